@@ -1,0 +1,505 @@
+Utrecht-RPC interface
+=====================
+
+Utrecht-RPC sits in one raster engine between setup, the rasterizer, shader
+dispatch and the memory hub. It queues primitives from setup, hands each one
+to the rasterizer with a scoreboard tag, passes the rasterizer's quads on to
+shader dispatch and counts every quad through shading and blending. On a
+preemption request it stops the quad stream at a quad boundary, records where
+the walk stood, waits for shading and blending to finish, and streams its
+state to the memory hub. A restore streams the state back, and the rasterizer
+resumes the walk at the next quad.
+
+This note gives what is seen at the ports and at the registers, fully enough
+to verify the block from. Cycle numbers count rising edges of ``core_clk``. A
+signal "in cycle t" is its value sampled at the rising edge that ends cycle t.
+A transfer on a valid/ready pair happens in a cycle in which both are high.
+
+Parameters
+----------
+
+==================  =======  =====================================================
+name                value    meaning
+==================  =======  =====================================================
+``SB_ENTRIES``      48       primitives allowed between the rasterizer's accept
+                             and their last blend tag at full rate
+``SB_HOLD``         6        cycles a slot is held inside the block (K in the plan)
+``SB_SLOTS``        54       scoreboard slots, ``SB_ENTRIES + SB_HOLD``
+``QUEUE_DEPTH``     128      primitive records in the queue
+==================  =======  =====================================================
+
+Ports
+-----
+
+Every output comes from a register, through at most one gate that forces it
+to its reset value while its domain is in reset (see Reset). Every input but
+the two ready inputs goes straight into a register.
+
+=======================  ===  =====  =============================================
+port                     dir  width  use
+=======================  ===  =====  =============================================
+``core_clk``             in   1      core clock, 1.111 ns
+``core_rst_n``           in   1      core reset, active low, asynchronous assert
+``ring_clk``             in   1      register ring clock, 4.0 ns, asynchronous
+``ring_rst_n``           in   1      ring reset, active low, asynchronous assert
+``setup_valid``          in   1      setup offers a primitive record
+``setup_data``           in   512    primitive record
+``setup_ready``          out  1      the block can take a record
+``rast_prim_valid``      out  1      the block offers a primitive to the rasterizer
+``rast_prim_data``       out  512    primitive record, unchanged from setup
+``rast_prim_tag``        out  8      scoreboard slot of the primitive
+``rast_prim_resume``     out  1      the primitive is resumed from ``rast_resume_data``
+``rast_resume_data``     out  128    saved walk state, zero when not resumed
+``rast_prim_ready``      in   1      the rasterizer takes the primitive
+``rast_quad_data``       in   200    four quad lanes
+``rast_walk_data``       in   128    walk state after the group on ``rast_quad_data``
+``rast_halt``            out  1      the rasterizer must stop its walk
+``rast_halt_ack``        in   1      the rasterizer has sent its last group
+``rast_credit``          out  2      group credits returned to the rasterizer
+``disp_quad_data``       out  200    four quad lanes to shader dispatch
+``disp_credit``          in   1      dispatch grants one group credit
+``ret_shade_valid``      in   4      shade retire tags valid
+``ret_shade_tag``        in   32     four shade retire tags
+``ret_blend_valid``      in   4      blend retire tags valid
+``ret_blend_tag``        in   32     four blend retire tags
+``hub_tx_tvalid``        out  1      save stream, AXI4-Stream
+``hub_tx_tdata``         out  128
+``hub_tx_tlast``         out  1
+``hub_tx_tready``        in   1
+``hub_rx_tvalid``        in   1      restore stream, AXI4-Stream
+``hub_rx_tdata``         in   128
+``hub_rx_tlast``         in   1
+``hub_rx_tready``        out  1
+``fe_cmd_valid``         in   1      front-end command
+``fe_cmd``               in   2      1 preempt, 2 restore, 3 start, 0 reserved
+``fe_cmd_ready``         out  1
+``fe_done_valid``        out  1      one-cycle response to a command
+``fe_done_status``       out  2      0 done, 1 refused, 2 malformed restore stream
+``ring_in_valid``        in   1      ring word in, on ``ring_clk``
+``ring_in_data``         in   32
+``ring_out_valid``       out  1      ring word out, on ``ring_clk``
+``ring_out_data``        out  32
+``scan_en``              in   1      scan shift enable, 0 in functional mode
+``scan_in``              in   16     scan chain inputs
+``scan_out``             out  16     scan chain outputs
+=======================  ===  =====  =============================================
+
+``rast_prim_ready`` and ``hub_tx_tready`` are used in the cycle they arrive,
+to advance the output registers, as valid/ready requires. The scan ports carry
+no function in RTL. ``scan_out`` is tied low there, and the chains are
+inserted in the layout.
+
+Formats
+-------
+
+A primitive record is 512 bits. The block does not read it. The rasterizer
+copies the record's rasterizer-ordered-view bit into the ``interlock`` field
+of every lane of that primitive.
+
+A quad lane is 50 bits. Lane i of ``rast_quad_data`` and ``disp_quad_data``
+occupies bits 50i+49 to 50i.
+
+==========  ========  ====================================================
+field       bits      meaning
+==========  ========  ====================================================
+valid       0         the lane carries a quad
+last        1         last quad of its primitive
+interlock   2         the primitive waits on the rasterizer-ordered-view
+                      interlock (used by the ECO revision only)
+tag         10:3      scoreboard slot of the primitive
+x           22:11     quad x, in quads
+y           34:23     quad y, in quads
+coverage    38:35     covered pixels of the quad
+payload     49:39     passed unchanged
+==========  ========  ====================================================
+
+The walk state on ``rast_walk_data`` and ``rast_resume_data`` is 128 bits:
+tag in bits 7:0, x of the next quad the walk will visit in 19:8, y in 31:20,
+and the three edge-function values there in 63:32, 95:64 and 127:96. The block
+only stores and returns it.
+
+Walk order
+----------
+
+The rasterizer walks primitives one at a time in the order it took them.
+Inside a primitive it walks 8x8-pixel tiles (4x4 quads) in raster order over
+the bounding box, and quads in raster order inside the tile, and sends covered
+quads only. The walk key of a quad is ``{y[11:2], x[11:2], y[1:0], x[1:0]}``,
+so quads of one primitive come with strictly rising keys. Two quads are in the
+same tile when bits 23:4 of their keys are equal.
+
+A group is a cycle in which lane 0 of ``rast_quad_data`` is valid. Valid lanes
+are contiguous from lane 0. A lane above an invalid lane is ignored. A group
+may hold quads of several primitives, but the lanes of one primitive in a
+group never span two tiles. A primitive with no covered quad sends exactly
+one lane, with ``last`` set and zero coverage.
+
+``rast_walk_data`` is sampled in every group. It describes the walk after the
+group's last lane.
+
+Normal operation
+----------------
+
+Setup
+~~~~~
+
+A record is taken in every cycle with ``setup_valid`` and ``setup_ready``
+high. The block raises ``setup_ready`` only in the states RUN and RESUME and
+only when it can store the record. Every record that setup transferred
+belongs to the current context and is either issued to the rasterizer or
+saved. A record taken in cycle t can be offered to the rasterizer from cycle
+t+4 when the queue was empty.
+
+Rasterizer, primitives
+~~~~~~~~~~~~~~~~~~~~~~
+
+Records are offered in the order setup gave them. While ``rast_prim_valid`` is
+high and no transfer happens, the offer (valid, data, tag, resume and resume
+data) stays unchanged, with one exception: the offer is withdrawn, and
+``rast_prim_valid`` falls, in the cycle in which ``rast_halt`` rises.
+``rast_prim_valid`` is low whenever ``rast_halt`` is high.
+
+The tag is a free scoreboard slot, allocated when the record is moved towards
+the port. Which free slot is chosen is not specified. A slot is never
+allocated a second time before it is freed. ``rast_prim_resume`` is set on the
+first primitive offered after a restore whose snapshot holds a partial
+primitive, and ``rast_resume_data`` then carries the saved walk state. On every
+other offer both are zero.
+
+Quads and the decision
+~~~~~~~~~~~~~~~~~~~~~~
+
+A group on ``rast_quad_data`` in cycle t reaches ``disp_quad_data`` in cycle
+t+2. Each lane is either passed or held. A passed lane with nonzero coverage
+appears on the same lane of ``disp_quad_data`` with every field unchanged. A
+held lane, a passed lane with zero coverage and an unused lane appear with
+all 50 bits zero. ``disp_quad_data`` is all zero in a cycle two cycles after
+a cycle with no group.
+
+Lanes pass in the states RUN and RESUME, and in HALT until the halt takes
+effect. In the base revision a group passes or is held as a whole: every
+group at the port from cycle p+1 on is held, where cycle p carried the
+preempt command's transfer, and every earlier group passes. In every other
+state every group is held.
+
+The consistency check runs on every passed lane. A lane continues the
+primitive before it if it is not lane 0 and the lane to its left is not
+``last``, or if it is lane 0 and the walk front holds a partial primitive (a
+primitive of which some lane passed and whose ``last`` lane has not). Any
+other lane starts a primitive. A continuing lane must carry the tag of the
+primitive it continues and a walk key above that of the quad before it in
+that primitive. The k-th starting lane in a group (k from 0) must carry the
+k-th oldest tag among the issued primitives that have not started, and there
+must be such a primitive. A lane with zero coverage must be a starting lane
+with ``last`` set. A group in which any passed lane fails is counted once in
+``ERR_WALK`` and is passed as it is. The scoreboard is then updated with the
+expected tags, and a starting lane for which no primitive is left updates no
+slot.
+
+For every passed lane, in issue order:
+
+- its slot's emitted count rises by one if its coverage is nonzero;
+- its slot's walk position becomes the lane's x and y;
+- its slot's walk is done if the lane is ``last``, and the primitive's queue
+  record is then released.
+
+Credits
+~~~~~~~
+
+``rast_credit`` in cycle t+2 is the sum of ``disp_credit`` in cycle t and one
+if a group in cycle t had no lane reaching dispatch (every lane held, or every
+passed lane with zero coverage). It is therefore 0, 1 or 2, and holds in
+every state outside reset. The block holds no quad buffer and keeps no credit
+count of its own.
+
+Retire tags
+~~~~~~~~~~~
+
+Each valid lane of ``ret_shade_valid``/``ret_shade_tag`` (tag i in bits
+8i+7 to 8i) adds one to the shaded count of that slot, and each valid lane of
+the blend pair adds one to the blended count. Several tags for one slot in one
+cycle all count. A tag whose slot is not allocated, including any value of
+``SB_SLOTS`` or more, is counted in ``ERR_TAG`` (once for each tag) and
+ignored. A slot is freed when its walk is done and its blended count equals
+its emitted count. A primitive with no covered quad is therefore freed as soon
+as its ``last`` lane passes. Counts are 16 bits and wrap.
+
+Throughput
+~~~~~~~~~~
+
+The block passes four quads and one primitive in every cycle while the
+rasterizer sends full groups, dispatch credits cover the round trip (see
+``doc/integration.rst``), and no more than ``SB_ENTRIES`` primitives lie
+between the rasterizer's accept and their last blend tag.
+
+Preemption
+----------
+
+Commands
+~~~~~~~~
+
+A command is taken in a cycle with ``fe_cmd_valid`` and ``fe_cmd_ready`` high.
+``fe_cmd_ready`` is low from the cycle after the transfer until the cycle
+after the command's response. Each command gets exactly one response: a
+cycle with ``fe_done_valid`` high and its status.
+
+=========  ===============  ==========================================  ======
+command    allowed in       effect                                      status
+=========  ===============  ==========================================  ======
+preempt    RUN, RESUME      halt, drain, save, then EMPTY; the           0
+                            response follows the save's last beat
+restore    EMPTY            load the stream, then RESUME; the            0, 2
+                            response follows the last beat's check
+start      EMPTY            RUN with an empty context                    0
+any        other states     none                                         1
+reserved   any state        none                                         1
+=========  ===============  ==========================================  ======
+
+The block leaves reset in EMPTY. A refused command is answered within four
+cycles and changes nothing but ``ERR_CMD``.
+
+States
+~~~~~~
+
+======  =========  ===================================================
+code    state      meaning
+======  =========  ===================================================
+0       EMPTY      no context: queue, skid, scoreboard and lane stages
+                   empty, ``setup_ready`` low, ``rast_halt`` high
+1       RUN        normal operation
+2       HALT       issue stopped, quads held from the halt on, waiting
+                   for ``rast_halt_ack``
+3       DRAIN      waiting for shading and blending to finish
+4       SAVE       streaming the state to the hub
+5       RESTORE    taking the state from the hub
+6       RESUME     as RUN, while restored primitives are re-issued
+======  =========  ===================================================
+
+Halt
+~~~~
+
+Let cycle p carry a preempt's transfer. Then:
+
+- ``setup_ready`` is low from cycle p+2, so records taken up to cycle p+1
+  belong to the saved context;
+- no new record moves towards the rasterizer port after cycle p+1, but an
+  offer already at the port stays until ``rast_halt`` rises;
+- groups from cycle p+1 on are held and credited back;
+- ``rast_halt`` rises in cycle p+3, and ``rast_prim_valid`` is low from then.
+
+On ``rast_halt`` the rasterizer stops its walk, drops every primitive that it
+holds, and raises ``rast_halt_ack`` for one cycle, in the cycle of its last
+group or later. It takes no primitive while ``rast_halt`` is high. An ack in
+any other state, or before ``rast_halt`` rose, is ignored.
+
+The snapshot is the walk state of the last passed group, if that group's last
+passed lane was not ``last``. Otherwise the snapshot holds no partial
+primitive.
+
+After the ack the block enters DRAIN. It leaves DRAIN when no group and no
+retire tag is left in its pipelines and every allocated slot has shaded and
+blended counts equal to its emitted count. The allocated slots are then
+exactly the issued primitives whose walk is not done.
+
+ECO revision
+~~~~~~~~~~~~
+
+The ECO revision changes only the halt decision. While the halt is in effect,
+a lane still passes if it continues a partial primitive whose ``interlock``
+bit is set, lies in the same tile as the quad before it, and every lane to
+its left in the group passes. Every other lane is held. A group can therefore
+pass in part, and its passed lanes then end with a ``last`` lane, so the
+snapshot holds no partial primitive.
+
+``rast_halt`` rises two cycles after the first group with a held lane, or in
+the cycle after the walk front stops holding a partial interlocked primitive,
+whichever comes first, and never before cycle p+3. An interlocked halt is
+therefore bounded by one tile (four groups) and the link latency. The base
+revision's rules above are the case in which no lane carries ``interlock``.
+
+Save stream
+~~~~~~~~~~~
+
+In SAVE the block sends one packet on the ``hub_tx`` stream, with
+``hub_tx_tlast`` on its last beat. It follows the AXI4-Stream rules: once
+``hub_tx_tvalid`` is high it stays high with the same data until the
+transfer. The stream runs at up to one beat every two cycles.
+
+=====  ===============  =======================================================
+beat   count            content
+=====  ===============  =======================================================
+0      1                header
+1      4 Q              queue records, oldest first, record bits 128j+127 to
+                        128j in beat j of the record
+next   S                scoreboard entries in issue order: the partial
+                        primitive first, if there is one, then the issued
+                        primitives that have not started, oldest first
+last   1                snapshot walk state, zero if it holds no partial
+                        primitive
+=====  ===============  =======================================================
+
+Header fields: bits 15:0 are 16'h5250, bits 23:16 the format version 1, bits
+31:24 the record count Q (0 to 128), bits 39:32 the entry count S, bit 40 set
+when the snapshot holds a partial primitive, bits 55:48 ``SB_ENTRIES``, all
+other bits zero.
+
+Scoreboard entry fields: slot in bits 7:0, started in 8, interlock in 9, x in
+21:10, y in 33:22, emitted in 49:34, shaded in 65:50, blended in 81:66, all
+other bits zero. Started is set only on the partial primitive's entry. The
+first S records of the packet are the S primitives of the entries, in the
+same order.
+
+After the last beat's transfer the block clears queue, skid, scoreboard and
+snapshot, sends the preempt's response with status 0, counts it in
+``SAVE_COUNT`` and enters EMPTY.
+
+Restore
+~~~~~~~
+
+In RESTORE ``hub_rx_tready`` is high while the block can store a beat, and
+low in every other state. The packet must have the save format. The block
+checks, as the beats come in:
+
+- the header's bits 23:0, ``Q`` of 128 or less, ``S`` of ``Q`` or less and of
+  ``SB_SLOTS`` or less, and bit 40 only when ``S`` is 1 or more;
+- every entry's slot below ``SB_SLOTS`` and not given twice, started set on
+  the first entry exactly when header bit 40 is set, and clear on all others;
+- ``hub_rx_tlast`` on the last beat that the header announces, and on no beat
+  before it.
+
+On a failed check the block takes and drops the beats up to and including
+the next ``hub_rx_tlast`` (if it has not seen it), clears everything, counts
+the stream in ``ERR_STREAM``, answers the restore with status 2 and returns
+to EMPTY.
+
+A good packet refills the queue with the Q records, marks the S slots
+allocated with their saved fields (shaded and blended take the saved values)
+and loads the snapshot. The block answers the restore with status 0, counts
+it in ``RESTORE_COUNT`` and enters RESUME. It then offers the records again
+from the oldest. The first S carry the saved slots in packet order, and the
+first carries ``rast_prim_resume`` and the snapshot when header bit 40 was
+set. Later records get free slots. The walk front holds the partial
+primitive, so the rasterizer's first group after the resume continues it.
+When the last restored slot has been offered and taken, the block enters
+RUN, at once when S is 0. A preempt in RESUME is taken as in RUN.
+
+Start
+~~~~~
+
+A start in EMPTY answers with status 0 and enters RUN. ``rast_halt`` falls
+in the same cycle as the state changes, and ``setup_ready`` rises one cycle
+later.
+
+Register ring
+-------------
+
+The ring runs on ``ring_clk``. A ring word is valid in every ``ring_clk``
+cycle with ``ring_in_valid`` high, and words go out one ``ring_clk`` cycle
+after they come in.
+
+==========  ====  =============================================================
+field       bits  meaning
+==========  ====  =============================================================
+kind        31:30 0 read request, 1 write request, 2 response, 3 error response
+hop         29:24 requests: nodes still to pass before the target
+address     23:16 register address
+data        15:0  write data, read data, or the error code
+==========  ====  =============================================================
+
+A node forwards a request whose hop is not zero with hop less one, and every
+response unchanged, in the next cycle. It takes a request whose hop is zero.
+
+- If the core domain is in reset, the node answers at once, in the slot that
+  the request left, with kind 3 and code 2.
+- If an earlier access is still open, it answers at once with kind 3 and code 1.
+- Otherwise the access crosses to the core domain. Its response, kind 2 with
+  the address and the read data (a write returns the data written), or kind 3
+  with code 3 for an unknown address or a write to a read-only register, goes
+  out in the first cycle after the crossing in which no word is forwarded.
+- A core reset that begins during the crossing turns its response into kind 3
+  with code 2.
+
+Error codes: 1 busy, 2 core in reset, 3 bad address.
+
+Registers
+---------
+
+All registers are 16 bits, in the core domain, and reset to the value shown.
+The error counters stop at 16'hFFFF. A write of any value clears an error
+counter. An event in the same cycle as the clearing write is lost.
+
+=======  ===============  ====  ======  =========================================
+address  name             acc   reset   content
+=======  ===============  ====  ======  =========================================
+8'h00    ``ID``           RO    5250    block identity
+8'h01    ``STATE``        RO    0       bits 2:0 state code
+8'h02    ``QUEUE_COUNT``  RO    0       records held in the queue, including
+                                        issued records whose walk is not done
+8'h03    ``FREE_SLOTS``   RO    54      free scoreboard slots
+8'h04    ``ERR_TAG``      W0C   0       retire tags on unallocated slots
+8'h05    ``ERR_WALK``     W0C   0       groups that failed the consistency check
+8'h06    ``ERR_STREAM``   W0C   0       malformed restore packets
+8'h07    ``ERR_CMD``      W0C   0       refused commands
+8'h08    ``SAVE_COUNT``   RO    0       completed saves, wrapping
+8'h09    ``RESTORE_COUNT`` RO   0       completed restores, wrapping
+8'h0A    ``SCRATCH``      RW    0       no function
+8'h0B    ``PARAM``        RO    3630    bits 7:0 ``SB_ENTRIES``, 15:8 ``SB_SLOTS``
+=======  ===============  ====  ======  =========================================
+
+W0C means that a write clears the register. ``QUEUE_COUNT`` and
+``FREE_SLOTS`` are sampled when the access reaches the core domain.
+
+Reset
+-----
+
+Each domain has its own reset, asserted asynchronously and released through
+a two-flop synchronizer clocked by the domain's clock. Each reset must be held
+for at least eight ``ring_clk`` cycles (32 ns).
+
+While the core domain is in reset, from the assertion of ``core_rst_n`` until
+the second rising edge of ``core_clk`` after its release:
+
+- ``setup_ready``, ``fe_cmd_ready``, ``hub_rx_tready``, ``rast_credit``,
+  ``rast_prim_valid``, every lane of ``disp_quad_data``, ``hub_tx_tvalid`` and
+  ``fe_done_valid`` are low, and ``rast_halt`` is high, from the assertion on
+  without waiting for a clock edge;
+- no input transfer is taken, and ``disp_credit``, retire tags, quads and
+  ``rast_halt_ack`` are ignored;
+- queue, scoreboard, snapshot, state (EMPTY), counters and registers return
+  to their reset values;
+- the ring node answers requests for this block with code 2, and an open
+  access gets code 2.
+
+While the ring domain is in reset, ``ring_out_valid`` is low, no ring word is
+taken or forwarded, and an open access is dropped without a response. The
+core side completes its part of the handshake and returns to idle. A write
+that had already reached the core domain is performed.
+
+A core reset also resets the link partners, as an integration rule (see
+``doc/integration.rst``): dispatch's credit pool, the rasterizer's credits,
+primitives and walk state, the shade and blend tags in flight, and both hub
+streams. Tags from before the reset would otherwise land on slots that the
+new context has allocated.
+
+Requests that meet
+------------------
+
+============================================  ====================================
+case                                          outcome
+============================================  ====================================
+retire tag for a slot in the cycle that       free order: the tag is counted on
+slot is allocated                             the new primitive or in ``ERR_TAG``
+shade and blend tags for one slot in one      all are counted
+cycle, or several tags of one kind
+preempt in the cycle of a primitive's         the group in cycle p passes and the
+``last`` quad (cycle p)                       snapshot holds no partial primitive
+setup transfer in cycle p or p+1              taken and saved
+restore while setup offers records            ``setup_ready`` is low in EMPTY, so
+                                              no record is taken
+command during a core reset                   not taken (``fe_cmd_ready`` low)
+ring request during a core reset              error response, code 2
+ring request while an access is open          error response, code 1
+``disp_credit`` in any state                  forwarded two cycles later
+groups in EMPTY, DRAIN, SAVE, RESTORE         held and credited back
+error event and clearing write in one cycle   the write wins
+============================================  ====================================
