@@ -1,0 +1,230 @@
+Utrecht-RPC integration notes
+=============================
+
+Utrecht-RPC is delivered as a flat hard block, one for each raster engine,
+twelve on the chip. Setup connects on the north edge, the rasterizer on the
+west, shader dispatch and the shade and blend retire tags on the east, and
+the memory hub, front end, register ring, clocks, resets and scan on the
+south. What the block does at its ports is specified in
+``doc/interface.rst``. These notes give what the chip and the block's link
+partners must provide around it.
+
+Clocks
+------
+
+=============  ==========  ==========  ======================================
+clock          functional  scan shift  notes
+=============  ==========  ==========  ======================================
+``core_clk``   1.111 ns    10 ns       all ports except the ring and scan
+``ring_clk``   4.0 ns      10 ns       ring ports, asynchronous to
+                                       ``core_clk``
+=============  ==========  ==========  ======================================
+
+In scan shift mode ``scan_en`` is 1 and both clocks run at 10 ns. The 16
+chains are ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 are clocked by
+``core_clk`` and chain 15 by ``ring_clk``. In functional mode ``scan_en`` must
+be 0.
+
+The block's port registers are clocked within 30 ps of the block's mean
+insertion delay, which the Liberty view gives for each corner.
+
+Resets
+------
+
+``core_rst_n`` and ``ring_rst_n`` are active low. Each may be asserted
+asynchronously and alone, and is released through a synchronizer inside the
+block. Each reset must be held for at least eight ``ring_clk`` cycles (32 ns)
+with both clocks running, because the flops behind the synchronizers are
+reset synchronously.
+
+The block's own link state is cleared by a core reset, but credits, tags,
+primitives and stream beats that are outside the block at that moment are
+not. The chip must therefore apply the following rule. When ``core_rst_n`` is
+asserted, and before the block leaves reset:
+
+- shader dispatch resets its credit pool to full, and the rasterizer resets
+  its credit count to zero
+- the rasterizer discards every primitive and its walk state
+- the shade and blend paths drop every retire tag in flight
+- the memory hub aborts both streams
+
+Tags from before the reset would otherwise be counted on slots that the new
+context has allocated, and a stale primitive would be drawn in it. A partial
+save packet is not a context and is discarded, and an aborted restore starts
+again from its header under a new restore command.
+
+The block is in reset until the second rising ``core_clk`` edge after
+``core_rst_n`` rises, and ``disp_credit`` pulses up to then are ignored.
+Dispatch therefore hands out its pool after that edge. A front-end command
+that is open when the core reset is asserted gets no response, and the front
+end must treat it as ended.
+
+Credit round trip
+-----------------
+
+The block holds no quad buffer and no credit count. It adds exactly two cycles
+from ``disp_credit`` to ``rast_credit``, and two cycles from
+``rast_quad_data`` to ``disp_quad_data``. Let a credit on ``rast_credit`` in
+cycle c be spent at the earliest by a group on ``rast_quad_data`` in cycle
+c + Lr, and let a group on ``disp_quad_data`` in cycle g free its slot with a
+``disp_credit`` pulse in cycle g + Ld. A credit then returns to dispatch
+4 + Lr + Ld cycles after it was granted, and dispatch's credit pool must hold
+at least
+
+  4 + Lr + Ld
+
+group credits for one group a cycle to flow. The block also returns a credit
+of its own, two cycles after the group, for every group of which no lane
+reaches dispatch, so ``rast_credit`` can be 0, 1 or 2 in one cycle. The
+rasterizer must count both.
+
+Link partners
+-------------
+
+Rasterizer
+~~~~~~~~~~
+
+In normal operation the rasterizer takes primitives in the order offered,
+walks them as the interface note describes, copies each record's
+rasterizer-ordered-view bit into the lanes' ``interlock`` field, sends the
+walk state with every group and spends one credit for each group.
+
+On ``rast_halt`` it must:
+
+- stop its walk and send no group after its last one
+- drop every primitive that it holds, including those it accepted but has not
+  started (the block saves them and offers them again)
+- raise ``rast_halt_ack`` for one cycle, in the cycle of its last group or
+  later
+- take no primitive while ``rast_halt`` is high
+
+In the ECO revision ``rast_halt`` rises only when the halt point is reached,
+and an interlocked primitive's tile may still be passed after the preempt, so
+the rasterizer keeps walking until ``rast_halt`` rises.
+
+When an offered primitive carries ``rast_prim_resume``, the rasterizer starts
+its walk at the quad and with the edge-function values in
+``rast_resume_data``, not at the primitive's first quad, and uses the tag
+offered with it.
+
+Shader dispatch, shade and blend
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Dispatch sizes its credit pool from the round trip above and grants one
+``disp_credit`` pulse for every group slot that it frees. Every quad that
+reaches dispatch must return exactly one shade tag and one blend tag, even a
+quad whose pixels are all discarded in shading, because a preemption waits
+until every slot's shaded and blended counts equal its emitted count.
+
+Memory hub
+~~~~~~~~~~
+
+- The hub takes one save packet for each preemption, up to 568 beats
+  (9,088 bytes) ending with ``hub_tx_tlast``, and keeps it as one context.
+  It may hold ``hub_tx_tready`` low at any time.
+- It returns the packet unchanged on the restore stream. ``hub_rx_tready`` is
+  high only while the block is restoring, so the hub may offer the first beat
+  before the restore command.
+- A malformed packet is taken up to its ``hub_rx_tlast`` and refused with
+  status 2, so the hub must always end a restore packet with
+  ``hub_rx_tlast``.
+- The block saves and restores at one beat every two cycles, 7.2 GB/s for one
+  instance and 86 GB/s when all twelve are preempted together.
+
+Front end
+~~~~~~~~~
+
+The front end issues one command at a time, since ``fe_cmd_ready`` stays low
+until the cycle after the response. A preempt is answered after the save's
+last beat, so its latency includes the time that shading and blending need
+to finish the quads already passed.
+
+Register ring
+-------------
+
+A ring request carries a hop count, the number of nodes it must still pass
+before its target. Every node forwards a request with the hop count less one
+and takes it at zero, so the ring controller addresses a node by its position
+downstream, counting the first node as 0. Each node adds one ``ring_clk``
+cycle to every word.
+
+- The block's node handles one access at a time. A request while one is open
+  is answered with error code 1, and one during a core reset with code 2.
+- An access crosses to ``core_clk`` and back in about four to five
+  ``ring_clk`` cycles. Its response is sent in the first cycle after that in
+  which the node forwards no word, so the controller must leave empty cycles
+  on the ring.
+- A response carries the register address but not the node. All twelve
+  instances have the same register map, so the controller keeps only one
+  access open on the ring at a time.
+- An access that is open when the ring is reset gets no response.
+
+Port budgets
+------------
+
+The external delays below are the specification's limits, relative to the
+port's clock. The block's share is the period less 35 ps of uncertainty and
+the external delay, and it includes the block's clock insertion, clock-to-Q
+and setup. The minimum external delay is 0 on every port, with 8 ps of hold
+uncertainty. Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output
+drives 10 fF.
+
+==================  =====  ===========  ============  =============
+interface           edge   external in  external out  block's share
+==================  =====  ===========  ============  =============
+setup               north  400 ps       400 ps        676 ps
+rasterizer          west   400 ps       450 ps        676 ps in,
+                                                      626 ps out
+shader dispatch     east   550 ps       550 ps        526 ps
+retire tags         east   600 ps                     476 ps
+memory hub          south  500 ps       500 ps        576 ps
+front end           south  550 ps       550 ps        526 ps
+register ring       south  1.6 ns       1.6 ns        2.365 ns
+scan (shift mode)   south  4.0 ns       4.0 ns        5.965 ns
+==================  =====  ===========  ============  =============
+
+In functional mode the scan ports may be held or gated, and where they are
+timed their external delay is 555 ps.
+
+Power
+-----
+
+The block's grid holds static IR drop within 3% per rail (21 mV at 0.7 V),
+measured from ideal sources at the block's supply pins on the M8 and M9 mesh.
+The chip grid's drop down to those pins adds to it and must be budgeted at
+chip level.
+
+The static-screen budget takes the idle power of all twelve instances, so
+each instance's idle power (clock running, no traffic) counts twelve times.
+In an idle block every register group and SRAM clock is gated off, which
+leaves the clock trunk, a few control flops and leakage. The measured
+standard-cell idle figure is given in the README. The SRAM Liberty
+gives 128.9 uW of leakage for each macro at the typical corner, which is
+1.29 mW for the ten SRAMs of one instance and 15.5 mW for twelve. That figure
+is an estimate, because the SRAM models are typical-only.
+
+At full clock activity each queue SRAM draws about 8.8 mW and each staging
+SRAM about 6.4 mW, including the flat 4 mW per SRAM that sign-off adds.
+
+Hand-off views
+--------------
+
+=============  ==========================================================
+view           content
+=============  ==========================================================
+GDS            the routed block. The kit has no layout for the two SRAM
+               macros, so they appear as empty cells under their LEF names
+               and the chip merges its memory layout in their place.
+LEF            abstract with pins on M4 and M6 (west, east) and M5 and M7
+               (north, south), obstructions on M1 to M7, and the supply
+               pins on the M8 and M9 mesh
+Liberty        timing model at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and
+               FF (0.77 V, 0 C). Every port is registered, so the arcs
+               are setup, hold and clock-to-output at the port registers.
+netlist        Verilog after scan insertion, with the SRAM instances
+SPEF           extracted parasitics for each corner
+SDC            one file for each mode, functional and scan shift
+=============  ==========================================================
+
+The Makefile builds every view from the routed database of the revision in
+use, the base or the ECO.

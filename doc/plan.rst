@@ -1,0 +1,556 @@
+Utrecht-RPC plan
+================
+
+Utrecht-RPC is the mid-draw preemption controller of one raster engine. It
+sits between setup, the rasterizer, shader dispatch, the shade and blend
+retire paths and the memory hub, and the chip carries twelve of them. In
+normal operation it queues primitives, tags each one with a scoreboard slot,
+passes the rasterizer's quads on to dispatch and counts every quad through
+shading and blending. On a preemption it stops the quads at a quad boundary,
+keeps the walk state of the partial primitive, lets shading and blending
+finish and streams queue, scoreboard and snapshot to the hub. A restore
+brings the context back and the rasterizer continues at the next quad.
+
+The block is one flat level (top ``rpc_top``, sign-off level ``rpc``) in
+ASAP7 at 900 MHz, about 50,000 cells with ten SRAMs. The ports, formats,
+states, registers and reset behaviour are specified in ``doc/interface.rst``.
+These notes cover how the block is built, and derive its main sizes and
+margins.
+
+Units
+-----
+
+=================  ===========================================================
+unit               contents
+=================  ===========================================================
+``prim_queue``     setup input register, the eight queue SRAM wrappers, write,
+                   issue and release pointers, tag allocation from the free
+                   list, and the two-entry offer skid (the output register and
+                   one refill entry)
+``quad_port``      west port registers for the four lanes, the walk state and
+                   ``rast_halt_ack``
+``halt_unit``      pass-or-hold decision, consistency check, halt control,
+                   the four lane pass bits and the snapshot register
+``scoreboard``     ``SB_SLOTS`` slots with twelve update ports, the
+                   registered walk-front entry, the issue-order tag FIFO with
+                   its four oldest tags in registers, free list and drain
+                   detection
+``retire_port``    east port registers for shade and blend tags and the
+                   one-hot decode stage
+``dispatch_port``  output lane registers, credit forwarding and recycling
+``save_restore``   stream format and checks, the staging FIFO over the two
+                   staging SRAM wrappers, reads and writes of queue,
+                   scoreboard and snapshot
+``preempt_ctrl``   front-end commands, responses and the block state
+``ring_node``      ring packet node on ``ring_clk`` and the ring side of the
+                   crossing
+``reg_file``       control and status registers on ``core_clk`` and the core
+                   side of the crossing
+=================  ===========================================================
+
+SRAMs, clock gates and synchronizers are instantiated only through the
+wrappers ``queue_ram``, ``stage_ram``, ``clock_gate``, ``sync_bit`` and
+``reset_sync``.
+
+Pipeline
+--------
+
+Primitive path
+~~~~~~~~~~~~~~
+
+A record crosses four registered steps from setup to the rasterizer: the
+input register, the SRAM write, the SRAM read and the output register. A
+record taken from setup in cycle t is therefore offered in cycle t+4 when the
+queue is empty, one cycle inside the five allowed. The queue holds 128
+records. A record stays in the queue until its walk is done, not just until it
+is issued, so a save always finds the records that a resume needs.
+
+The queue reads at the issue pointer and writes at the write pointer. The two
+addresses are equal only when the queue is empty (no read) or full (no
+write), and a record is read at the earliest one cycle after it was written,
+so the RTL never reads an address in the cycle it is written.
+
+``rast_prim_ready`` and ``hub_tx_tready`` are the only inputs used in the
+cycle they arrive. ``rast_prim_ready`` steers the skid and the output
+register, a fanout of about 650 enables, within the 651 ps that its 400 ps
+external delay leaves after uncertainty and setup.
+
+Quad path
+~~~~~~~~~
+
+A group crosses three stages. Q is the port register at the west edge, D is
+the decision logic and O is the output register near the east edge. A group
+on ``rast_quad_data`` in cycle t is in Q in cycle t+1, decided in D in the same
+cycle and on ``disp_quad_data`` in cycle t+2. The O registers take the lane
+fields straight from Q and only the four pass bits from the loop. The Q-to-O
+path crosses about 125 um of the core in about 650 ps, so no extra stage is
+needed.
+
+The passed lanes of each group leave a registered delta (tag, position,
+coverage, ``last`` per lane). The delta writes the per-entry position, emitted
+count and walk-done bit one cycle later, outside the loop.
+
+Retire path
+~~~~~~~~~~~
+
+Shade and blend tags are registered at the east port and decoded one-hot in
+the next stage. Each slot then adds up to four shaded and four blended
+increments a cycle, and the delta adds up to four emitted. These are the
+twelve update ports. A slot whose walk is done is freed from the decode
+stage by a bypass compare of its blended count plus the incoming increments
+against its emitted count, so freeing does not wait for the count register.
+
+Credits
+~~~~~~~
+
+``disp_credit`` is registered at the east port and the sum with the recycled
+credit is registered at the west port, so a credit reaches ``rast_credit``
+exactly two cycles after it arrives. A group with no lane reaching dispatch is
+recycled from D into the same west register. The block keeps no credit count.
+
+Scoreboard sizing
+-----------------
+
+``SB_ENTRIES`` counts the primitives that may lie between the rasterizer's
+accept and their last blend tag at full rate. A slot is also held for cycles
+outside that window, and at one primitive a cycle each such cycle costs one
+slot. We count them as follows:
+
+========================================================  ======
+cycles a slot is held outside the window                  cycles
+========================================================  ======
+offer cycle in the output register before the accept      1
+refill cycle in the skid entry                            1
+retire port register after the last blend tag             1
+retire decode stage, where the slot is freed              1
+free list write and pick, before the slot is allocatable  2
+total, ``SB_HOLD`` (K)                                    6
+========================================================  ======
+
+The table therefore holds ``SB_SLOTS`` = ``SB_ENTRIES`` + 6 = 54 slots. Tags
+are 8 bits, which covers every size up to 64 + 6 slots.
+
+Cell count and SB_ENTRIES
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``SB_ENTRIES`` = 48 is planned. It will be set within 32 to 64 once the first
+synthesis gives the cell count, and the figures will be entered here. No
+synthesis has run yet.
+
+Decision loop
+-------------
+
+In every cycle D decides, lane by lane, whether each quad passes or is held,
+and checks that it continues the primitive before it. The quad before lane 0
+is the walk front, held in the scoreboard's registered walk-front entry (tag,
+position, emitted count, walk-done, interlock). The quad before any other lane
+is the lane to its left. A lane that starts a primitive must carry the tag of
+FIFO entry head+k, where k is the number of starts to its left, so the loop
+holds a prefix count over the four lanes and a selection among the four
+registered FIFO heads. The FIFO pops 0 to 4 tags a cycle.
+
+The loop runs from the Q lane and walk registers, the walk-front entry, the
+FIFO heads and the halt state, through the start flags, prefix count, head
+selection and pass bits, back into the walk-front entry and the FIFO heads.
+It closes on these registers only and not on a ``SB_SLOTS``-to-1 multiplexer.
+The result of the consistency check leaves the loop to the ``ERR_WALK``
+counter, because a failing group is passed and updated with the expected
+tags.
+
+Four lane pass bits mask the FIFO pops, the walk-front selection, the deltas
+and the output valids lane by lane. In the base revision all four follow the
+halt state, but they are kept as four signals through synthesis, together
+with the per-lane new-tile bits from the boundary test, so that the ECO can
+drive them separately.
+
+Loop budget
+~~~~~~~~~~~
+
+The loop must close in one cycle at SS, 0.63 V, 100 C, with LVT scan flops.
+
+==================================================================  =====
+item                                                                ps
+==================================================================  =====
+period                                                              1111
+setup uncertainty                                                   -35
+clock-to-Q (SDFHx1 LVT, 3 fF, 40 to 80 ps clock slew, derated)      -85
+setup (SDFH)                                                        -25
+skew inside the loop cluster                                        -20
+clock-path derate on the unshared part of the tree                  -25
+ECO reserve                                                         -120
+left for the data path before derate                                801
+5% data-path derate (801 - 801 / 1.05)                              -38
+left for logic and wire                                             763
+==================================================================  =====
+
+763 ps is 21 levels of NAND2xp5 at 35 ps (735 ps) with 28 ps left for wire
+inside the cluster. The ECO adds three gate levels in series with the pass
+bits. They take 105 ps, or 110 ps with the derate, so a reserve of 70 ps would
+not hold them, and the 120 ps reserve leaves about 10 ps for the ECO's wire.
+The acceptance figure is a loop slack of at least 120 ps at SS in placed, and
+later routed, timing of the base revision.
+
+The loop registers are about 650 flops. They are placed in one cluster of
+about 30 x 35 um and clocked from one branch, so launch and capture share the
+tree down to its last levels. SLVT cells may be used on the loop and on port
+paths, inside the limit of 35% of cells.
+
+Block states
+------------
+
+The states and their codes are given in the interface note. Inside the block
+they mean the following:
+
+========  ========================================  ============================
+state     work in the block                         leaves for
+========  ========================================  ============================
+EMPTY     holds nothing, ``rast_halt`` high         RUN on start, RESTORE on
+                                                    restore
+RUN       issue, pass and count                     HALT on preempt
+HALT      issue stopped, held groups credited       DRAIN on ``rast_halt_ack``
+          back, snapshot frozen, ``rast_halt``
+          raised by the decision
+DRAIN     lane stages, retire pipeline and the      SAVE when every allocated
+          last delta drain                          slot has shaded and blended
+                                                    equal to emitted
+SAVE      stream out through the staging FIFO       EMPTY after the last beat
+RESTORE   stream in through the staging FIFO, with  RESUME, or EMPTY on a
+          checks                                    malformed packet
+RESUME    as RUN, restored records re-issued with   RUN after the last restored
+          their saved slots, ``rast_halt``          slot is taken, HALT on
+          released on entry                         preempt
+========  ========================================  ============================
+
+Halt and snapshot
+~~~~~~~~~~~~~~~~~
+
+A preempt transferred in cycle p is registered at the south port and sets the
+halt state at the end of cycle p+1. The group that arrived in cycle p+1 is
+decided in cycle p+2 and is the first one held. ``rast_halt`` and
+``rast_prim_valid`` are loaded from the halt decision at the same edge, so the
+offer is withdrawn in the cycle ``rast_halt`` rises. The rasterizer then takes
+no primitive until start or restore, and it drops every primitive it holds. A
+primitive that it accepted before the halt is still an issued primitive that
+has not started, and is saved as such.
+
+The snapshot register in ``halt_unit`` is loaded from the Q walk register on
+every passed group and freezes when the halt takes effect. It holds the walk
+position and the three edge-function values of the partial primitive, or a
+flag that there is none. On a restore it is returned with the first re-issued
+primitive as ``rast_resume_data``, and the rasterizer resumes the walk at the
+next quad. The pattern is the interrupt-time loop-state save of HiDSP
+("VLSI Design of a Digital Signal Processor for Audio Applications",
+section 4.3). There the program address unit saves the current address and
+the loop counter when an interrupt is taken and returns to them at the end of
+the service routine. Here the walk position plays the loop address and the
+edge-function values play the loop counter.
+
+Save stream
+~~~~~~~~~~~
+
+A save is one header beat, four beats per queue record, one beat per
+scoreboard entry and one snapshot beat. At most 128 records and
+``SB_SLOTS`` entries are saved:
+
+  1 + 4 x 128 + 54 + 1 = 568 beats
+
+The staging SRAMs are single-port, so each beat takes one write and one read
+cycle, and the stream runs at one beat every two cycles. A full save takes
+1,136 cycles, about 1.26 us, and is 9,088 bytes.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 8 40
+
+   * - use
+     - macro
+     - count
+     - arrangement
+   * - primitive queue, 128 x 512 bits
+     - ``fakeregfile_128x64`` (8.36 x 33.6 um, one read and one write port)
+     - 8
+     - SRAM k holds bits 64k to 64k+63 of every record, write mask tied high
+   * - staging FIFO, 256 x 128 bits
+     - ``fakeram_256x64`` (16.72 x 42.0 um, single port)
+     - 2
+     - SRAM 0 holds the low half of each beat and SRAM 1 the high half, one
+       access a cycle
+
+The kit has no usable simulation models for these macros, so the project
+writes behavioural models with the LEF's pins. Their Liberty is typical-only,
+so every figure that rests on it is an estimate, and the macros are timed with
+a 10% derate (late at SS, early at FF).
+
+Each clock pin is charged 1.345 pJ on each rising and each falling edge. At
+900 MHz that is 2 x 1.345 pJ x 0.9 GHz = 2.42 mW per clock pin. Sign-off
+adds a flat 4 mW per SRAM on top, which gives, at full clock activity:
+
+=====================  ==========  ============  ===========  ========
+SRAM                   clock pins  clock power   sign-off     total
+=====================  ==========  ============  ===========  ========
+queue (each of 8)      2           4.84 mW       4 mW         8.8 mW
+staging (each of 2)    1           2.42 mW       4 mW         6.4 mW
+=====================  ==========  ============  ===========  ========
+
+The ten SRAMs draw about 84 mW at full activity. The power grid is sized for
+these figures, not for 4 mW per SRAM. The staging clock is gated outside SAVE
+and RESTORE, and the queue SRAM clocks stop with their register group when no
+record moves.
+
+Reset
+-----
+
+Each domain has its own reset. ``core_rst_n`` and ``ring_rst_n`` assert
+asynchronously into a ``reset_sync`` of two flops with asynchronous clear,
+clocked by the domain's clock, and release after two edges. Behind the
+synchronizer every flop is reset synchronously, because the ASAP7 scan flops
+have no asynchronous reset. The synchronizer output also forces the ready
+outputs, ``rast_credit``, the valids and ``rast_halt`` through one gate each,
+so they take their reset values at the assertion without waiting for a clock
+edge. The clocks must run while a reset is held.
+
+A core reset alone returns the state to EMPTY and clears pointers, scoreboard,
+snapshot, counters and registers. The SRAM contents are not cleared, since the
+pointers make them unused. The ring node sees the core reset through its own
+``reset_sync`` on ``ring_clk``. It therefore sees the assertion at once and
+the release two ``ring_clk`` edges late. While it sees the core in reset it
+answers a request with error code 2 and starts no crossing, and an open
+access is answered with code 2. For up to three ``ring_clk`` cycles after the
+core has left reset the node still answers code 2.
+
+A ring reset alone clears the ring node. An open access is dropped without a
+response. The crossing is a four-phase request and acknowledge with held
+data, so the core side sees the request fall, completes its half and returns
+to idle. A write that had already reached the core is performed.
+
+The minimum reset length of eight ``ring_clk`` cycles covers the slower side
+of this. After either reset is asserted, the other side needs two
+synchronizer edges to see the level fall and one more cycle to drop its own
+level. With eight cycles both handshake levels are low before the reset ends,
+so no stale acknowledge can complete the first access after the release.
+
+Clocking
+--------
+
+============  ========  ========  ==============================================
+clock         func      shift     tree
+============  ========  ========  ==============================================
+``core_clk``  1.111 ns  10 ns     one tree, clock gates near the root of each
+                                  register group
+``ring_clk``  4.0 ns    10 ns     own small tree for the ring node and the ring
+                                  side of the crossing
+============  ========  ========  ==============================================
+
+``core_clk`` runs at 900 MHz and ``ring_clk`` at 250 MHz, and both shift scan
+at 100 MHz. The two clocks are asynchronous. Only the request and acknowledge
+levels of the crossing pass between them, through ``sync_bit``, and the data
+is held stable while they cross. There is no divided clock.
+
+The ``core_clk`` register groups are the scoreboard entries, the lane stages,
+the queue registers with the queue SRAMs, the sequencer with the staging SRAMs,
+and the registers. Each group's gate enable follows valid data, so an idle
+block keeps only the trunk and a few control flops toggling. This is what
+holds the standard-cell idle power within 15% of full load, against a tree
+that toggles on every quad under load. The SRAM clock pins are leaves of the
+register tree and have no separate macro tree.
+
+The loop cluster is clocked from one branch. Port registers on all four edges
+must be clocked within 30 ps of the mean arrival, which the tree's balancing
+targets together with the loop branch.
+
+Scan
+----
+
+There are 16 chains (``scan_in[15:0]``, ``scan_out[15:0]``), each within one
+clock domain. Chains 0 to 14 are on ``core_clk`` and balanced to within one
+flop. Chain 15 holds the ``ring_clk`` flops. At the estimate of 9,000 scan
+flops a core chain is about 600 flops, or about 6 us of shift at 100 MHz.
+
+- Clock-gate test enables are tied to ``scan_en``, so every group is clocked
+  during shift.
+- The first stage of every synchronizer and both reset synchronizers are
+  non-scan flops and stay out of the chains.
+- Resets need no test control during shift. They act through the flops' D
+  inputs, which the scan multiplexer bypasses.
+- Chain order follows placement.
+
+Floorplan
+---------
+
+Size
+~~~~
+
+We plan a 3:2 rectangle, wider than tall, at 54% starting utilization (cells
+after scan insertion, taps and macros over the core area).
+
+==========================================  ==============
+item                                        um2
+==========================================  ==============
+9,000 scan flops at 0.3645 um2 (SDFHx1)     3,280
+41,000 other cells at 0.09 um2              3,690
+8 queue SRAMs at 8.36 x 33.6 um             2,247
+2 staging SRAMs at 16.72 x 42.0 um          1,404
+total                                       about 10,620
+core at 54%                                 about 19,700
+==========================================  ==============
+
+A 3:2 core of 19,700 um2 is about 172 x 115 um. The first synthesis replaces
+this estimate.
+
+Pins
+~~~~
+
+Pins are ordered along each edge to match the unit behind them. West and east
+pins use the horizontal layers, north and south pins the vertical ones.
+
+=====  =====  =======  ======================================================
+edge   pins   layers   order
+=====  =====  =======  ======================================================
+west   983    M4, M6   from the north: the primitive offer (``rast_prim_*``,
+                       ``rast_resume_data``) beside the queue SRAMs, then
+                       ``rast_halt``, ``rast_credit``, ``rast_halt_ack``,
+                       ``rast_walk_data`` and the four lanes of
+                       ``rast_quad_data`` in front of the loop cluster
+north  514    M5, M7   ``setup_data`` in bit order over the queue SRAM block,
+                       then ``setup_valid`` and ``setup_ready``
+east   273    M4, M6   ``disp_quad_data`` and ``disp_credit``, then the shade
+                       and blend retire tags
+south  372    M5, M7   from the west: core scan chains and ``scan_en``,
+                       ``core_clk`` and ``core_rst_n``, the two hub streams
+                       under the staging SRAMs, the front end, then the ring
+                       ports with ``ring_clk``, ``ring_rst_n`` and chain 15
+=====  =====  =======  ======================================================
+
+The west edge is the densest. At two-track spacing (96 nm on M4, 128 nm on M6)
+its 115 um hold about 2,100 pin sites, so 983 pins use less than half of them.
+
+Placement
+~~~~~~~~~
+
+- NW corner: the queue SRAMs in two rows of four, inset by the setup input
+  registers along the north edge and the offer registers and skid along the
+  upper west edge. Each pair is mirrored so that its two pin edges face one
+  channel of about 14 um. The SRAM pins are on M4 and hold at FF needs two or
+  three buffers on each input, which the channel holds.
+- Lower west corner: the loop cluster of about 30 x 35 um (lane and walk port
+  registers, ``halt_unit``, the walk-front entry and the FIFO heads), directly
+  behind the lane pins. The per-entry scoreboard fields lie east of it.
+- Centre to east: the shaded and blended counters, fed by ``retire_port`` at
+  the east edge. ``dispatch_port`` runs along the east edge.
+- South centre: the two staging SRAMs with their pin edges facing across a
+  channel, and ``save_restore``, over the hub pins.
+- South-east: ``ring_node``, ``reg_file`` and the crossing, with the front-end
+  port registers between them and the hub.
+
+The floorplan script finds the macros and port groups by query and places
+them from the core size, so the positions follow the first synthesis's area.
+
+Power grid
+----------
+
+- M1 and M2 rails along the cell rows.
+- M5 vertical straps that cross the SRAMs' horizontal M4 supply pins. Every
+  queue SRAM (8.36 um wide) is crossed by at least two VDD and two VSS
+  straps, which sets a pitch of about 4 um for a VDD and VSS pair over the
+  SRAM block.
+- M6 horizontal straps.
+- M7 straps where M6 has to reach M8.
+- An M8 and M9 mesh that carries the block's supply pins.
+
+Signals are routed on M2 to M7. Static IR drop is held within 3% per rail,
+21 mV at 0.7 V, with the SRAM power of the table above and the cells' power
+from the workload's activity. The drop is measured from ideal sources at the
+block's supply pins. The block is flat, so the whole 3% is this level's share
+and is not divided further inside. The chip grid's drop down to the block's
+pins comes on top of it and is part of the chip's own budget, since drops at
+the two levels add.
+
+ECO provisions
+--------------
+
+The ECO changes only the halt decision, about 40 gates and one flop, under a
+frozen clock tree, SRAMs and pins, with at most 300 cells added or moved. The
+base revision keeps:
+
+- the interlock bit on every lane through the Q registers into the loop
+- the four lane pass bits and the per-lane new-tile bits, kept through
+  synthesis
+- 120 ps of loop slack at SS
+- placement density below 60% around ``halt_unit``
+- clock leaf nets in the cluster with room for one more sink
+- a chain order that can take one more flop in the chain through
+  ``halt_unit``
+
+With the ECO, a group can pass in part. For example a group A, A (last), B, B
+of an interlocked primitive A must pass lanes 0 and 1 and hold lanes 2 and 3.
+The base pass bits already mask pops, walk-front selection, deltas and output
+valids by lane, so the ECO only redrives the four bits.
+
+The ECO is a script on the routed base database. Its RTL change is a patch
+in ``eco/`` that make applies to a copy, and it has its own sign-off
+configuration with the same limits and a frozen table for the clock tree,
+SRAMs and pins.
+
+Verification
+------------
+
+The specification and a SystemVerilog reference model come before the RTL.
+The reference model predicts every port from the same inputs, group by group,
+including the save stream and the registers.
+
+Two Murphi models in ``model/`` check the protocol first, at the smallest size
+at which requests collide. The message model covers front-end commands, halt
+and acknowledge, credits, retire tags and the stream, and treats a message
+that a state does not expect as an error. The pipeline model follows D and
+the scoreboard cycle by cycle with the stalls and bypasses stated here. Both
+check that no passed quad is missing from the saved state, that no quad is
+lost or repeated across a resume, that credits are conserved and that every
+preemption ends. ``make model`` runs them outside CI. Their sizes, what they
+leave out and what they found will be recorded here, and each counterexample
+becomes a testbench case. The models have not run yet.
+
+The testbench is self-checking, is written from the specification by an
+author other than the RTL's, and has eleven runs:
+
+=======================  ====================================================
+run                      what it drives
+=======================  ====================================================
+``+test=workload``       full groups with exactly ``SB_ENTRIES`` primitives
+                         between accept and last blend tag, printing the
+                         quads and primitives per cycle (4.0 and 1.0), and its
+                         activity gives the power figures
+``+test=preempt``        preemptions at random points, including an offer
+                         pending at the preempt, then save, restore and resume
+``+test=interlock``      interlocked primitives, preempted at each group of a
+                         tile, in the base and the ECO revision
+``+test=empty_prims``    more groups of empty primitives than dispatch has
+                         credits, then a preemption
+``+test=multistart``     groups with two, three and four primitive starts at
+                         full rate
+``+test=commands``       every command in every state, a restore against
+                         setup traffic, a double preempt, an offer pending at
+                         the preempt
+``+test=core_reset``     core reset alone in mid-traffic, in mid-access and in
+                         mid-save, an access in the first cycle after, then a
+                         clean save
+``+test=ring_reset``     ring reset alone in mid-access, an access in the first
+                         cycle after, ring requests during a core reset
+``+test=cycles``         2 x ``SB_ENTRIES`` save and restore cycles
+``+test=stream``         restore packets that fail each check
+``+test=credits``        credit latency, recycled credits and conservation
+=======================  ====================================================
+
+Preemption points follow the randomized event ordering of "Design of CISC
+Micro Controller and Study on Verification Step", section IV.3. Each seed
+draws the cycle of the preempt against groups, ``last`` lanes, setup
+transfers, credits and retire tags, and new seeds are added rather than hand
+picked orderings, so that rare orderings are reached without the author
+choosing them.
+
+The port traces of the first passing RTL are kept reproducibly (its commit
+and the runs' seeds) and every later RTL and netlist is compared with them
+cycle by cycle. Mutants are run from the first landing whose testbench
+passes, and coverage from RTL freeze on.
