@@ -32,8 +32,8 @@ Ports
 -----
 
 Every output comes from a register, through at most one gate that forces it
-to its reset value while its domain is in reset (see Reset). Every input but
-the two ready inputs goes straight into a register.
+to its reset value while its domain is in reset (see Reset). Every data and
+valid input goes straight into a register.
 
 =======================  ===  =====  =============================================
 port                     dir  width  use
@@ -311,9 +311,10 @@ its left in the group passes. Every other lane is held. A group can therefore
 pass in part, and its passed lanes then end with a ``last`` lane, so the
 snapshot holds no partial primitive.
 
-``rast_halt`` rises two cycles after the first group with a held lane, or in
-the cycle after the walk front stops holding a partial interlocked primitive,
-whichever comes first, and never before cycle p+3. An interlocked halt is
+``rast_halt`` rises in cycle p+3 if the walk front holds no partial
+interlocked primitive in cycle p+2. Otherwise it rises two cycles after the
+first group with a held lane, or in the cycle after the walk front stops
+holding a partial interlocked primitive, whichever comes first. An interlocked halt is
 therefore bounded by one tile (four groups) and the link latency. The base
 revision's rules above are the case in which no lane carries ``interlock``.
 
@@ -388,7 +389,8 @@ Start
 
 A start in EMPTY answers with status 0 and enters RUN. ``rast_halt`` falls
 in the same cycle as the state changes, and ``setup_ready`` rises one cycle
-later.
+later. After a good restore ``rast_halt`` likewise falls in the cycle in
+which the state becomes RESUME.
 
 Register ring
 -------------
@@ -409,8 +411,12 @@ data        15:0  write data, read data, or the error code
 A node forwards a request whose hop is not zero with hop less one, and every
 response unchanged, in the next cycle. It takes a request whose hop is zero.
 
-- If the core domain is in reset, the node answers at once, in the slot that
-  the request left, with kind 3 and code 2.
+- If the core domain is in reset as the node sees it, the node answers at
+  once, in the slot that the request left, with kind 3 and code 2. The node
+  sees the core reset through a two-flop synchronizer on ``ring_clk``, so it
+  sees it up to three ``ring_clk`` cycles late at both ends, and requests in
+  the first three ``ring_clk`` cycles after the core domain leaves reset can
+  still get code 2.
 - If an earlier access is still open, it answers at once with kind 3 and code 1.
 - Otherwise the access crosses to the core domain. Its response, kind 2 with
   the address and the read data (a write returns the data written), or kind 3
@@ -419,7 +425,8 @@ response unchanged, in the next cycle. It takes a request whose hop is zero.
 - A core reset that begins during the crossing turns its response into kind 3
   with code 2.
 
-Error codes: 1 busy, 2 core in reset, 3 bad address.
+Error codes: 1 busy, 2 core in reset, 3 bad address. A response that the
+node creates carries hop 0.
 
 Registers
 ---------
@@ -436,17 +443,17 @@ address  name             acc   reset   content
 8'h02    ``QUEUE_COUNT``  RO    0       records held in the queue, including
                                         issued records whose walk is not done
 8'h03    ``FREE_SLOTS``   RO    54      free scoreboard slots
-8'h04    ``ERR_TAG``      W0C   0       retire tags on unallocated slots
-8'h05    ``ERR_WALK``     W0C   0       groups that failed the consistency check
-8'h06    ``ERR_STREAM``   W0C   0       malformed restore packets
-8'h07    ``ERR_CMD``      W0C   0       refused commands
+8'h04    ``ERR_TAG``      WC    0       retire tags on unallocated slots
+8'h05    ``ERR_WALK``     WC    0       groups that failed the consistency check
+8'h06    ``ERR_STREAM``   WC    0       malformed restore packets
+8'h07    ``ERR_CMD``      WC    0       refused commands
 8'h08    ``SAVE_COUNT``   RO    0       completed saves, wrapping
 8'h09    ``RESTORE_COUNT`` RO   0       completed restores, wrapping
 8'h0A    ``SCRATCH``      RW    0       no function
 8'h0B    ``PARAM``        RO    3630    bits 7:0 ``SB_ENTRIES``, 15:8 ``SB_SLOTS``
 =======  ===============  ====  ======  =========================================
 
-W0C means that a write clears the register. ``QUEUE_COUNT`` and
+WC means that a write of any value clears the register. ``QUEUE_COUNT`` and
 ``FREE_SLOTS`` are sampled when the access reaches the core domain.
 
 Reset
@@ -468,7 +475,9 @@ the second rising edge of ``core_clk`` after its release:
 - queue, scoreboard, snapshot, state (EMPTY), counters and registers return
   to their reset values;
 - the ring node answers requests for this block with code 2, and an open
-  access gets code 2.
+  access gets code 2;
+- a command that was taken and not yet answered gets no response, and the
+  front end must treat it as ended.
 
 While the ring domain is in reset, ``ring_out_valid`` is low, no ring word is
 taken or forwarded, and an open access is dropped without a response. The
