@@ -339,7 +339,7 @@ module scoreboard
     if (!rst_n || clear) begin
       allocated_q   <= '0;
       freed_q       <= '0;
-      alloc_valid_q <= 1'b0;
+      alloc_valid_q <= 1'b1;
       alloc_tag_q   <= '0;
     end else begin
       allocated_q   <= allocated_next;
@@ -588,7 +588,7 @@ module scoreboard
   end
 
   always_ff @(posedge free_list_clk) begin
-    if (!rst_n) begin
+    if (!rst_n || clear) begin
       free_count_q <= 8'(SB_SLOTS);
     end else begin
       free_count_q <= free_sum;
