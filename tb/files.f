@@ -1,0 +1,3 @@
+tb/rpc_model.sv
+tb/rpc_prim.sv
+tb/rpc_tb.sv
