@@ -1,0 +1,229 @@
+source flow/common.tcl
+source flow/scan.tcl
+
+# The floorplan is held to the starting utilization, a placed stage to the rest, chains included.
+set stage 3_global
+if {[info exists ::env(CHECK_STAGE)]} { set stage $::env(CHECK_STAGE) }
+set placed [expr {$stage ne "1_floorplan"}]
+
+set misses 0
+proc judge {ok text} {
+    puts [format "%-4s %s" [expr {$ok ? "ok" : "MISS"}] $text]
+    if {!$ok} { incr ::misses }
+}
+
+read_libraries
+read_db $flow_dir/$stage.odb
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+puts "check of $flow_dir/$stage.odb"
+
+# UTILIZATION AND OUTLINE
+
+set used 0.0
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set used [expr {$used + [microns [$box dx]] * [microns [$box dy]]}]
+}
+set utilization [expr {100.0 * $used / ([microns [$core dx]] * [microns [$core dy]])}]
+if {$placed} {
+    judge [expr {$utilization <= 65.0}] [format "utilization after placement %.1f%%, at most 65%%" $utilization]
+} else {
+    judge [expr {abs($utilization - 100 * $core_utilization) <= 1.0}] \
+        [format "starting utilization %.1f%% (cells after scan swap, taps, macros), target %.0f%% within 1 point" \
+            $utilization [expr {100 * $core_utilization}]]
+}
+set ratio [expr {double([$core dx]) / [$core dy]}]
+judge [expr {abs($ratio - $core_width_over_height) <= 0.02}] \
+    [format "core %.2f x %.2f um, width over height %.3f, target %.2f" \
+        [microns [$core dx]] [microns [$core dy]] $ratio $core_width_over_height]
+
+# MACROS
+
+# Queue SRAMs in the western half and upper three quarters, staging SRAMs in the southern third; every
+# SRAM's pin edge (west at R0, east at MY) faces the pin edge of another across a channel.
+set srams [concat [insts_of fakeregfile_128x64] [insts_of fakeram_256x64]]
+set channels {}
+judge [expr {[llength $srams] == 10}] "[llength $srams] SRAMs, 10 expected"
+proc pin_edge {inst} {
+    set box [$inst getBBox]
+    expr {[$inst getOrient] eq "MY" ? [$box xMax] : [$box xMin]}
+}
+foreach inst $srams {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    set orient [$inst getOrient]
+    set facing ""
+    foreach other $srams {
+        if {$other eq $inst || [$other getOrient] eq $orient} continue
+        set obox [$other getBBox]
+        if {[$obox yMin] >= [$box yMax] || [$box yMin] >= [$obox yMax]} continue
+        set gap [expr {$orient eq "MY" ? [pin_edge $other] - [pin_edge $inst] : [pin_edge $inst] - [pin_edge $other]}]
+        if {$gap > 0 && [microns $gap] <= 20.0} {
+            set facing [format "%s across %.2f um" [$other getName] [microns $gap]]
+            dict set channels [expr {min([pin_edge $inst], [pin_edge $other])}] \
+                [list [expr {([pin_edge $inst] + [pin_edge $other]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+    }
+    set x [expr {[microns [expr {([$box xMin] + [$box xMax]) / 2 - [$core xMin]}]] / [microns [$core dx]]}]
+    set y [expr {[microns [expr {([$box yMin] + [$box yMax]) / 2 - [$core yMin]}]] / [microns [$core dy]]}]
+    set queue [string match fakeregfile* [[$inst getMaster] getName]]
+    set where [expr {$queue ? $x < 0.5 && $y > 0.25 : $y < 0.34}]
+    judge [expr {$orient in {R0 MY} && $facing ne "" && $where}] \
+        [format "%s %s at (%.2f, %.2f) of the core, %s; pins face %s" $name $orient $x $y \
+            [expr {$queue ? "NW" : "south"}] [expr {$facing eq "" ? "nothing" : $facing}]]
+}
+set staging [insts_of fakeram_256x64]
+set middle [expr {([[[lindex $staging 0] getBBox] xMin] + [[[lindex $staging end] getBBox] xMax]) / 2}]
+set x [expr {[microns [expr {$middle - [$core xMin]}]] / [microns [$core dx]]}]
+judge [expr {$x > 0.3 && $x < 0.75}] [format "staging pair centred at %.2f of the core width, within 0.30 to 0.75" $x]
+
+# KEEP-OUTS
+
+# No row and no standard cell inside the halo of an SRAM; soft blockages over every pin channel.
+set intruders 0
+foreach inst $srams {
+    set box [$inst getBBox]
+    set halo [dbu $macro_halo]
+    set x1 [expr {[$box xMin] - $halo}]
+    set x2 [expr {[$box xMax] + $halo}]
+    set y1 [expr {[$box yMin] - $halo}]
+    set y2 [expr {[$box yMax] + $halo}]
+    foreach row [$block getRows] {
+        set rbox [$row getBBox]
+        if {[$rbox xMin] < $x2 && $x1 < [$rbox xMax] && [$rbox yMin] < $y2 && $y1 < [$rbox yMax]} { incr intruders }
+    }
+}
+judge [expr {$intruders == 0}] "rows reaching into SRAM halos of $macro_halo um: $intruders"
+set bare 0
+dict for {edge point} $channels {
+    lassign $point x y
+    set covered 0
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        if {[$blockage isSoft] && [$box xMin] <= $x && $x <= [$box xMax] && [$box yMin] <= $y && $y <= [$box yMax]} { set covered 1 }
+    }
+    if {!$covered} { incr bare }
+}
+judge [expr {[dict size $channels] && !$bare}] "pin channels [dict size $channels], without a soft blockage $bare"
+
+# PINS
+
+# Each interface on its edge and layers.
+proc edge_of {bterm die} {
+    set box [$bterm getBBox]
+    if {[$box xMin] <= [$die xMin]} { return west }
+    if {[$box xMax] >= [$die xMax]} { return east }
+    if {[$box yMax] >= [$die yMax]} { return north }
+    if {[$box yMin] <= [$die yMin]} { return south }
+    return inside
+}
+set sides {
+    setup_* north rast_* west disp_* east ret_* east hub_* south fe_* south ring_* south scan_* south
+    core_clk south core_rst_n south
+}
+set layers [dict create north $pin_layers_vertical south $pin_layers_vertical \
+    west $pin_layers_horizontal east $pin_layers_horizontal]
+set counts {}
+set wrong {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set expected ""
+    foreach {pattern side} $sides { if {$expected eq "" && [string match $pattern $name]} { set expected $side } }
+    set side [edge_of $bterm $die]
+    set layer [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
+    dict incr counts $side
+    if {$side ne $expected || $layer ni [dict get $layers $expected]} { lappend wrong "$name on $side $layer" }
+}
+judge [expr {![llength $wrong]}] "pins by edge: $counts; misplaced: [llength $wrong] [lrange $wrong 0 4]"
+
+# Order along each bus: bit k+8 never lies before bit k on its edge's direction of flow.
+proc along {bterm die} {
+    set box [$bterm getBBox]
+    switch [edge_of $bterm $die] {
+        north - south { return [expr {([$box xMin] + [$box xMax]) / 2}] }
+        default { return [expr {([$box yMin] + [$box yMax]) / 2}] }
+    }
+}
+set disorder {}
+foreach {bus width} {setup_data 512 rast_prim_data 512 rast_quad_data 200 rast_walk_data 128 disp_quad_data 200
+                     hub_rx_tdata 128 hub_tx_tdata 128 ring_in_data 32} {
+    set last ""
+    for {set bit 0} {$bit < $width} {incr bit 8} {
+        set position [along [$block findBTerm "$bus\[$bit\]"] $die]
+        if {$last ne "" && $position < $last} { lappend disorder "$bus\[$bit\]" }
+        set last $position
+    }
+}
+judge [expr {![llength $disorder]}] "buses in bit order along their edges: [llength $disorder] out of order [lrange $disorder 0 4]"
+
+# ROUTING LAYERS
+
+set channel [open signoff/rpc.limits.toml]
+regexp {top_layer\s*=\s*"(M\d)"} [read $channel] -> top_layer
+close $channel
+set highest [lindex [split $signal_layers -] 1]
+judge [expr {$highest eq $top_layer && [lindex [split $clock_layers -] 1] eq $top_layer}] \
+    "signal layers $signal_layers, clock layers $clock_layers, limit top layer $top_layer"
+set pin_layers [lsort -unique [concat $pin_layers_horizontal $pin_layers_vertical]]
+judge [expr {[lindex [lsort $pin_layers] end] <= $top_layer}] "pin layers $pin_layers, none above $top_layer"
+
+# SCAN CHAINS
+
+if {$placed} {
+    # Each chain is traced back from scan_out[k] through buffers and inverters to scan_in[k].
+    proc driver_of {net} {
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return $iterm } }
+        return ""
+    }
+    set domains {}
+    set core_lengths {}
+    set chained 0
+    for {set k 0} {$k < $chain_count} {incr k} {
+        set net [[$block findBTerm "scan_out\[$k\]"] getNet]
+        set flops {}
+        set clocks {}
+        set ok 0
+        for {set step 0} {$step < 100000} {incr step} {
+            if {[llength [lmap bterm [$net getBTerms] { if {[$bterm getName] ne "scan_in\[$k\]"} continue; set bterm }]]} {
+                set ok 1
+                break
+            }
+            set driver [driver_of $net]
+            if {$driver eq ""} break
+            set inst [$driver getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match SDFH* $master]} {
+                lappend flops $inst
+                dict set clocks [clock_root [$inst findITerm CLK]] 1
+                set net [[$inst findITerm SI] getNet]
+            } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+                set net [[lindex [lmap iterm [$inst getITerms] { if {![$iterm isInputSignal]} continue; set iterm }] 0] getNet]
+            } else {
+                break
+            }
+            if {$net eq "NULL"} break
+        }
+        set domain [join [dict keys $clocks] ,]
+        judge [expr {$ok && [dict size $clocks] == 1}] "chain $k: [llength $flops] flops, clock $domain"
+        incr chained [llength $flops]
+        if {$domain eq "core_clk"} { lappend core_lengths [llength $flops] }
+    }
+    set scan_flops [llength [insts_of SDFH*]]
+    judge [expr {$chained == $scan_flops}] "flops in chains $chained of $scan_flops scan flops"
+    set spread [expr {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths]}]
+    judge [expr {$spread <= 1}] "core chains balanced: [llength $core_lengths] chains, lengths differ by $spread"
+    set excluded 0
+    foreach inst [insts_of SDFH*] {
+        foreach pattern $chain_excluded { if {[string match $pattern [$inst getName]]} { incr excluded } }
+    }
+    judge [expr {$excluded == 0}] "synchronizer stages in chains: $excluded"
+    set enable [[$block findBTerm scan_en] getNet]
+    set loads [llength [$enable getITerms]]
+    judge [expr {$loads <= 64}] "scan_en drives $loads pins straight, the rest through its buffer tree"
+}
+
+puts "check: $misses misses"
+exit [expr {$misses ? 1 : 0}]

@@ -1,0 +1,48 @@
+source flow/settings.tcl
+set_thread_count $threads
+
+proc read_libraries {} {
+    foreach file $::lef_files { read_lef $file }
+    foreach file $::lib_files { read_liberty $file }
+}
+
+proc read_constraints {} {
+    read_sdc $::func_sdc
+    # The flow times the scan enable as a free input on the core clock, so that shift paths get hold
+    # repair and the enable gets a buffer tree; sign-off holds it by case analysis in each mode.
+    unset_case_analysis [get_ports scan_en]
+    set_input_delay {*}[at_mean_arrival core_clk] -max 555 [get_ports scan_en]
+    set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports scan_en]
+    source $::platform/setRC.tcl
+    set_dont_use $::dont_use
+}
+
+proc load_stage {name} {
+    read_libraries
+    read_db $::flow_dir/$name.odb
+    read_constraints
+}
+
+proc save_stage {name} {
+    file mkdir $::flow_dir
+    write_db $::flow_dir/$name.odb
+    write_def $::flow_dir/$name.def
+    puts "saved $::flow_dir/$name.odb"
+}
+
+proc microns {dbu} {
+    expr {double($dbu) / [[ord::get_db_tech] getDbUnitsPerMicron]}
+}
+
+proc dbu {microns} {
+    expr {round($microns * [[ord::get_db_tech] getDbUnitsPerMicron])}
+}
+
+# Instances of the masters that match, in dictionary order of their names.
+proc insts_of {pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match $pattern [[$inst getMaster] getName]]} { lappend found [list [$inst getName] $inst] }
+    }
+    lmap pair [lsort -dictionary -index 0 $found] { lindex $pair 1 }
+}

@@ -1,0 +1,67 @@
+source flow/common.tcl
+source flow/scan.tcl
+
+read_libraries
+read_verilog $netlist
+link_design $top
+read_constraints
+
+# CORE SIZE
+
+# Cells are counted as after the scan swap. The taps are counted on a first core sized without them, then
+# the core is built again at the full area.
+set cell_area 0.0
+set macro_area 0.0
+set swaps [scan_swaps]
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[dict exists $swaps [$inst getName]]} { set master [dict get $swaps [$inst getName]] }
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+
+proc build_core {area} {
+    global row_height site_width core_width_over_height core_margin tap_distance tap_cell macro_halo
+    set height [expr {$row_height * round(sqrt($area / $core_width_over_height) / $row_height)}]
+    set width [expr {$site_width * 8 * round($height * $core_width_over_height / ($site_width * 8))}]
+    initialize_floorplan -site asap7sc7p5t \
+        -die_area [list 0 0 [expr {$width + 2 * $core_margin}] [expr {$height + 2 * $core_margin}]] \
+        -core_area [list $core_margin $core_margin [expr {$core_margin + $width}] [expr {$core_margin + $height}]]
+    uplevel #0 source flow/macros.tcl
+    tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+        -halo_width_x $macro_halo -halo_width_y $macro_halo
+    set taps 0.0
+    foreach inst [insts_of $tap_cell] {
+        set taps [expr {$taps + [microns [[$inst getMaster] getWidth]] * [microns [[$inst getMaster] getHeight]]}]
+    }
+    return [list $width $height $taps]
+}
+
+set first [expr {($cell_area + $macro_area) / $core_utilization}]
+lassign [build_core $first] width height tap_area
+tapcell_ripup
+foreach blockage [[ord::get_db_block] getBlockages] { odb::dbBlockage_destroy $blockage }
+set tap_area [expr {$tap_area * sqrt(1 + $tap_area / $core_utilization / $first)}]
+lassign [build_core [expr {($cell_area + $macro_area + $tap_area) / $core_utilization}]] width height tap_area
+puts [format "core: cells %.0f um2, taps %.0f um2, macros %.0f um2 in %.2f x %.2f um" \
+    $cell_area $tap_area $macro_area $width $height]
+
+source $platform/openRoad/make_tracks.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# GRID AND PINS
+
+source flow/pdn.tcl
+source flow/pins.tcl
+
+# SCAN FLOPS
+
+scan_swap $swaps
+global_connect
+
+report_design_area
+save_stage 1_floorplan

@@ -1,0 +1,71 @@
+DESIGN_JSON ?= design.json
+SYNTH_DIR ?= build/synth
+FLOW_DIR ?= build/flow
+FLOW_TOP := rpc_top
+SYNTH_NETLIST := $(SYNTH_DIR)/$(FLOW_TOP).v
+FUNC_SDC := constraints/rpc_func.sdc
+SHIFT_SDC := constraints/rpc_shift.sdc
+EARLY_DEF ?= $(FLOW_DIR)/3_global.def
+
+export FLOW_DIR
+export FLOW_NETLIST = $(SYNTH_NETLIST)
+
+design_field = $(shell python3 -c 'import json, sys; d = json.load(open("$(DESIGN_JSON)")); print(" ".join(d.get("$(1)") or []))' 2>/dev/null)
+RTL_FILES := $(call design_field,files)
+
+FLOW_COMMON := flow/settings.tcl flow/common.tcl
+FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/macros.tcl flow/pdn.tcl flow/pins.tcl flow/scan.tcl
+
+# SYNTHESIS
+
+$(SYNTH_DIR)/files.f: $(DESIGN_JSON)
+	mkdir -p $(SYNTH_DIR)
+	python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); \
+	print("\n".join(["+incdir+" + i for i in d.get("inc") or []] + ["+define+" + x for x in d.get("defines") or []] + d["files"]))' > $@
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/files.f $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl
+	$(call synthesize,$(FLOW_TOP),$(SYNTH_DIR)/files.f,$(FUNC_SDC),$(SYNTH_DIR))
+	cat $(SYNTH_DIR)/counts.txt
+
+synth: $(SYNTH_NETLIST)
+
+# FLOORPLAN AND PLACEMENT
+
+# Each stage reads the one before it from $(FLOW_DIR) and saves a database and a DEF.
+$(FLOW_DIR)/1_floorplan.odb: $(SYNTH_NETLIST) $(FUNC_SDC) $(FLOW_COMMON) $(FLOORPLAN_SCRIPTS)
+	mkdir -p $(FLOW_DIR)
+	$(call layout,flow/floorplan.tcl,$(FLOW_DIR)/1_floorplan.log)
+
+$(FLOW_DIR)/2_scan.odb: $(FLOW_DIR)/1_floorplan.odb flow/scan_stitch.tcl flow/scan.tcl
+	$(call layout,flow/scan_stitch.tcl,$(FLOW_DIR)/2_scan.log)
+
+$(FLOW_DIR)/3_global.odb: $(FLOW_DIR)/2_scan.odb flow/global_place.tcl
+	$(call layout,flow/global_place.tcl,$(FLOW_DIR)/3_global.log)
+
+$(FLOW_DIR)/4_detail.odb: $(FLOW_DIR)/3_global.odb flow/detail_place.tcl flow/report_timing.tcl
+	$(call layout,flow/detail_place.tcl,$(FLOW_DIR)/4_detail.log)
+
+floorplan: $(FLOW_DIR)/1_floorplan.odb
+place: $(FLOW_DIR)/4_detail.odb
+
+# CHECKS
+
+# Synthesis through global placement, then the checks on that database.
+ci-flow: $(FLOW_DIR)/3_global.odb
+	$(call layout,flow/ci_checks.tcl,$(FLOW_DIR)/ci_checks.log)
+	grep -E '^(FAIL|unconstrained|macros:|unconnected|ci checks)' $(FLOW_DIR)/ci_checks.log
+
+check-floorplan: $(FLOW_DIR)/3_global.odb
+	CHECK_STAGE=1_floorplan $(call layout,flow/check_floorplan.tcl,$(FLOW_DIR)/check_1_floorplan.log)
+	grep -E '^(ok|MISS|check)' $(FLOW_DIR)/check_1_floorplan.log
+	CHECK_STAGE=3_global $(call layout,flow/check_floorplan.tcl,$(FLOW_DIR)/check_3_global.log)
+	grep -E '^(ok|MISS|check)' $(FLOW_DIR)/check_3_global.log
+
+# The last netlist of the CI flow against the RTL.
+eqcheck: $(FLOW_DIR)/3_global.odb
+	$(call equivalence,$(FLOW_TOP),$(SYNTH_DIR)/files.f,$(FLOW_DIR)/3_global.v,$(SYNTH_DIR)/stages,$(FLOW_DIR)/eqcheck)
+
+early: $(EARLY_DEF)
+	signoff run signoff/rpc.toml --early $(EARLY_DEF)
+
+.PHONY: synth floorplan place ci-flow check-floorplan eqcheck early

@@ -1,0 +1,80 @@
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_left [microns [$core xMin]]
+set core_right [microns [$core xMax]]
+set core_bottom [microns [$core yMin]]
+set core_top [microns [$core yMax]]
+
+proc snap {value step} { expr {$step * floor($value / $step + 1e-9)} }
+
+proc place_sram {inst x y orientation} {
+    $inst setPlacementStatus PLACED
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+    $inst setPlacementStatus FIRM
+}
+
+# QUEUE SRAMS, NW CORNER
+
+# Two rows of four. Each pair faces its pin edges (MY on the left, R0 on the right) across one channel, and
+# pairs stand back to back. The band to the west holds the primitive output registers and must stay at least
+# 14 um wide so that its rows get taps; the band to the north holds the setup input registers.
+set queue [insts_of fakeregfile_128x64]
+set queue_width 8.36
+set queue_height 33.6
+set west_band 14.04
+set north_band 8.64
+set channel 14.04
+set back_gap [expr {2 * $macro_halo}]
+set row_gap 4.32
+
+set columns {}
+set x [expr {$core_left + $west_band}]
+foreach {orientation after} [list MY $channel R0 $back_gap MY $channel R0 0] {
+    set x [snap $x $site_width]
+    lappend columns [list $x $orientation]
+    set x [expr {$x + $queue_width + $after}]
+}
+set queue_east $x
+set top_row [snap [expr {$core_top - $north_band - $queue_height}] $macro_grid_y]
+set bottom_row [snap [expr {$top_row - $row_gap - $queue_height}] $macro_grid_y]
+
+foreach inst $queue index {0 1 2 3 4 5 6 7} {
+    lassign [lindex $columns [expr {$index % 4}]] x orientation
+    set y [expr {$index < 4 ? $top_row : $bottom_row}]
+    place_sram $inst $x $y $orientation
+}
+
+# STAGING SRAMS, SOUTH CENTRE
+
+# Pin edges face each other over one channel; the band below holds the hub port registers. Where the pair
+# would reach under the queue block, it moves east until a channel's width of rows lies between them.
+set staging [insts_of fakeram_256x64]
+set staging_width 16.72
+set staging_height 42.0
+set south_band 6.48
+set y [snap [expr {$core_bottom + $south_band}] $macro_grid_y]
+set staging_top [expr {$y + $staging_height}]
+set staging_west [expr {($core_left + $core_right - $channel) / 2 - $staging_width}]
+if {$staging_top + $macro_halo > $bottom_row} {
+    set staging_west [expr {max($staging_west, $queue_east + $channel)}]
+}
+set staging_west [snap $staging_west $site_width]
+set middle [expr {$staging_west + $staging_width + $channel / 2}]
+place_sram [lindex $staging 0] $staging_west $y MY
+place_sram [lindex $staging 1] [snap [expr {$middle + $channel / 2}] $site_width] $y R0
+
+# CHANNEL BLOCKAGES
+
+# Soft blockages keep global placement out of the pin channels, which are left to the SRAM nets and
+# their hold buffers; legalization and repair may still use them.
+foreach {left right} [list 0 1 2 3] {
+    set x1 [expr {[lindex $columns $left 0] + $queue_width + $macro_halo}]
+    set x2 [expr {[lindex $columns $right 0] - $macro_halo}]
+    create_blockage -region [list $x1 $bottom_row $x2 [expr {$top_row + $queue_height}]] -soft
+}
+set x1 [expr {[microns [[[lindex $staging 0] getBBox] xMax]] + $macro_halo}]
+set x2 [expr {[microns [[[lindex $staging 1] getBBox] xMin]] - $macro_halo}]
+create_blockage -region [list $x1 $y $x2 $staging_top] -soft
+
+puts [format "macros: queue block %.2f to %.2f um wide, rows at %.2f and %.2f; staging at %.2f" \
+    [lindex $columns 0 0] $queue_east $top_row $bottom_row $y]

@@ -1,0 +1,86 @@
+# Every edge is given as groups in data-flow order, each with the stretch of the edge that it takes
+# (in um along the edge from the die's lower left corner). The placer keeps an ordered group on one layer, which
+# leaves the second layer of an edge unused, so each group is cut into runs of eight pins with their share
+# of the stretch instead: runs keep the order, and the pins of a run may take either layer.
+
+proc bus {name high {low 0}} {
+    set names {}
+    for {set bit $low} {$bit <= $high} {incr bit} { lappend names "$name\[$bit\]" }
+    return $names
+}
+
+proc pin_group {edge from to names} {
+    set count [llength $names]
+    for {set first 0} {$first < $count} {incr first 8} {
+        set last [expr {min($first + 8, $count)}]
+        set begin [expr {$from + ($to - $from) * $first / $count}]
+        set end [expr {$from + ($to - $from) * $last / $count}]
+        set ports [get_ports [lrange $names $first [expr {$last - 1}]]]
+        set_io_pin_constraint -region [format "%s:%.3f-%.3f" $edge $begin $end] -pin_names $ports
+    }
+}
+
+# Edge length that a group needs at every second track on the given layers, with a fifth to spare.
+proc pin_stretch {names layers} {
+    set per_um 0.0
+    foreach layer $layers {
+        set pitch [microns [[[ord::get_db_tech] findLayer $layer] getPitch]]
+        set per_um [expr {$per_um + 1.0 / (2 * $pitch)}]
+    }
+    expr {1.2 * [llength $names] / $per_um}
+}
+
+set die [$block getDieArea]
+set die_width [microns [$die dx]]
+set die_height [microns [$die dy]]
+set edge_margin 2.0
+
+# NORTH: SETUP, ABOVE THE QUEUE SRAMS
+
+pin_group top $edge_margin [expr {$queue_east + 4}] [concat setup_valid [bus setup_data 511] setup_ready]
+
+# WEST: RASTERIZER
+
+# Primitive outputs leave beside the queue SRAMs; lanes and walk state enter lower down, behind which the
+# decision loop sits.
+set prim_out [concat [bus rast_prim_data 511] rast_prim_valid [bus rast_prim_tag 7] rast_prim_resume rast_prim_ready]
+set lanes_in [concat [bus rast_quad_data 199] [bus rast_walk_data 127] rast_halt_ack rast_halt [bus rast_credit 1] \
+    [bus rast_resume_data 127]]
+set split [expr {max($bottom_row, $edge_margin + [pin_stretch $lanes_in $pin_layers_horizontal])}]
+set split [expr {min($split, $die_height - $edge_margin - [pin_stretch $prim_out $pin_layers_horizontal])}]
+pin_group left $split [expr {$die_height - $edge_margin}] $prim_out
+pin_group left $edge_margin $split $lanes_in
+
+# EAST: SHADER DISPATCH BELOW, RETIRE TAGS ABOVE
+
+set split [expr {$die_height / 2}]
+pin_group right $edge_margin $split [concat [bus disp_quad_data 199] disp_credit]
+pin_group right $split [expr {$die_height - $edge_margin}] \
+    [concat [bus ret_shade_valid 3] [bus ret_shade_tag 31] [bus ret_blend_valid 3] [bus ret_blend_tag 31]]
+
+# SOUTH: SCAN, CLOCK, HUB, FRONT END, RING
+
+# The hub pins lie under the staging SRAMs; front end and ring follow to the east, each given at least the
+# stretch that it needs.
+set scan_pins [concat scan_en [bus scan_in 14] [bus scan_out 14]]
+set clock_pins {core_rst_n core_clk}
+set hub_pins [concat hub_rx_tvalid hub_rx_tlast [bus hub_rx_tdata 127] hub_rx_tready \
+    hub_tx_tready hub_tx_tvalid hub_tx_tlast [bus hub_tx_tdata 127]]
+set fe_pins [concat fe_cmd_valid [bus fe_cmd 1] fe_cmd_ready fe_done_valid [bus fe_done_status 1]]
+set ring_pins [concat ring_rst_n ring_clk {scan_in[15]} {scan_out[15]} ring_in_valid [bus ring_in_data 31] \
+    ring_out_valid [bus ring_out_data 31]]
+
+set ring_west [expr {min($staging_west + 2 * $staging_width + $channel + 8,
+                         $die_width - $edge_margin - [pin_stretch $ring_pins $pin_layers_vertical])}]
+set fe_west [expr {$ring_west - [pin_stretch $fe_pins $pin_layers_vertical]}]
+set hub_east [expr {min($staging_west + 2 * $staging_width + $channel, $fe_west)}]
+set hub_west [expr {min($staging_west, $hub_east - [pin_stretch $hub_pins $pin_layers_vertical])}]
+set clock_west [expr {$hub_west - 4}]
+
+pin_group bottom $edge_margin $clock_west $scan_pins
+pin_group bottom $clock_west $hub_west $clock_pins
+pin_group bottom $hub_west $hub_east $hub_pins
+pin_group bottom $fe_west $ring_west $fe_pins
+pin_group bottom $ring_west [expr {$die_width - $edge_margin}] $ring_pins
+
+place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -corner_avoidance $edge_margin

@@ -1,0 +1,60 @@
+# PATHS
+
+set top rpc_top
+set platform $::env(FLOW_HOME)/platforms/asap7
+set flow_dir build/flow
+if {[info exists ::env(FLOW_DIR)]} { set flow_dir $::env(FLOW_DIR) }
+set netlist build/synth/rpc_top.v
+if {[info exists ::env(FLOW_NETLIST)]} { set netlist $::env(FLOW_NETLIST) }
+set func_sdc constraints/rpc_func.sdc
+if {[info exists ::env(FLOW_SDC)]} { set func_sdc $::env(FLOW_SDC) }
+set threads 8
+if {[info exists ::env(FLOW_THREADS)]} { set threads $::env(FLOW_THREADS) }
+
+# LIBRARIES
+
+# Slow corner only: placement is judged at SS, hold at FF comes with the clock tree.
+set lib_dir $platform/lib/NLDM
+set lib_files {}
+foreach vt {LVT RVT SLVT} {
+    lappend lib_files $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+    foreach group {AO INVBUF OA SIMPLE} {
+        lappend lib_files [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib.gz]
+    }
+}
+lappend lib_files $lib_dir/fakeregfile_128x64.lib $lib_dir/fakeram_256x64.lib
+
+set lef_files [list $platform/lef/asap7_tech_1x_201209.lef]
+foreach vt {L R SL} { lappend lef_files $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
+lappend lef_files $platform/lef/fakeregfile_128x64.lef $platform/lef/fakeram_256x64.lef
+
+# Cells that repair may not add: no scan twin, scan flops, clock gates, latches, the weakest sizes.
+set dont_use {DFFHQx4_* DFFLQ* SDF* ICG* DHL* DLL* *x1p*_ASAP7*}
+
+# FLOORPLAN
+
+set core_utilization 0.54
+set core_width_over_height 1.5
+set core_margin 2.16                 ;# 8 rows and 45 M4 tracks, so rows and pin tracks stay in step
+set row_height 0.27
+set site_width 0.054
+set macro_grid_y 2.16                ;# rows (0.27) and M4 tracks (0.048) together
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set macro_halo 1.08                  ;# rows kept clear around every SRAM
+
+# ROUTING
+
+set signal_layers M2-M7
+set clock_layers M4-M7
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5 M7}
+
+# PLACEMENT
+
+set place_density 0.62
+set chain_count 16
+set ring_chain 15                    ;# scan_in[15] and scan_out[15] run in the ring domain
+
+# Register leaf names inside the synchronizer and reset-synchronizer wrappers; they stay out of the chains.
+set chain_excluded {*.first_q$* *.second_q$*}
