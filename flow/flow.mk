@@ -65,7 +65,14 @@ check-floorplan: $(FLOW_DIR)/3_global.odb
 eqcheck: $(FLOW_DIR)/3_global.odb
 	$(call equivalence,$(FLOW_TOP),$(SYNTH_DIR)/files.f,$(FLOW_DIR)/3_global.v,$(SYNTH_DIR)/stages,$(FLOW_DIR)/eqcheck)
 
+# A small picture of the placed design for the documents.
+PICTURE_STAGE ?= 4_detail
+picture: $(FLOW_DIR)/$(PICTURE_STAGE).odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/$(PICTURE_STAGE).def PICTURE_PNG=$(FLOW_DIR)/picture.png \
+		openroad -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
+	convert $(FLOW_DIR)/picture.png -colors 32 doc/rpc_placed.png
+
 early: $(EARLY_DEF)
 	signoff run signoff/rpc.toml --early $(EARLY_DEF)
 
-.PHONY: synth floorplan place ci-flow check-floorplan eqcheck early
+.PHONY: synth floorplan place ci-flow check-floorplan eqcheck early picture

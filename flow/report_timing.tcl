@@ -9,7 +9,9 @@ proc registers_of {patterns} {
     return $found
 }
 
-set loop [registers_of {u_halt_unit.* u_scoreboard.* u_quad_port.*}]
+# The loop closes on the port registers, the halt state, the walk-front entry and the issue-order FIFO heads.
+set loop [registers_of {u_quad_port.* u_halt_unit.* u_scoreboard.front_* u_scoreboard.head_q*
+                        u_scoreboard.head_ptr_q* u_scoreboard.total_q*}]
 set srams [get_cells -filter "ref_name =~ fake*"]
 group_path -name loop -from $loop -to $loop
 group_path -name sram_out -from $srams
@@ -26,3 +28,33 @@ report_checks -path_delay max -format end -group_path_count 1 -digits 1
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 \
     > $flow_dir/reports/${stage_name}_max.txt
 report_checks -path_delay min -group_path_count 3 -digits 1 > $flow_dir/reports/${stage_name}_min.txt
+
+# CELLS BY THRESHOLD
+
+set flavours {}
+set total 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> flavour]} continue
+    if {[[$inst getMaster] getType] ne "CORE"} continue
+    dict incr flavours $flavour
+    incr total
+}
+dict for {flavour count} $flavours {
+    puts [format "cells %-2s %6d %5.1f%%" $flavour $count [expr {100.0 * $count / $total}]]
+}
+
+# EXTENT OF THE DECISION LOOP
+
+set xs {}
+set ys {}
+foreach cell $loop {
+    lassign [[[ord::get_db_block] findInst [get_full_name $cell]] getLocation] x y
+    lappend xs [microns $x]
+    lappend ys [microns $y]
+}
+set xs [lsort -real $xs]
+set ys [lsort -real $ys]
+set low [expr {int(0.05 * [llength $xs])}]
+set high [expr {int(0.95 * [llength $xs])}]
+puts [format "loop registers: %d, 90%% of them within x %.1f to %.1f and y %.1f to %.1f um" [llength $xs] \
+    [lindex $xs $low] [lindex $xs $high] [lindex $ys $low] [lindex $ys $high]]
