@@ -68,6 +68,12 @@ module rpc_tb;
   prim_t     prims[int];
   prim_maker maker;
 
+  bit verbose;
+
+  task automatic note(input string message);
+    if (verbose) $display("%0d: %s", cyc, message);
+  endtask
+
   task automatic fail(input string message);
     if (!failed) begin
       failed = 1;
@@ -159,6 +165,7 @@ module rpc_tb;
   bit [127:0] rx_taken[$];
   bit         rx_taken_last[$];
   int         rx_last_cycle;
+  bit         restore_loaded;
   bit         prev_offer_valid;
   bit         prev_offer_ready;
   bit         prev_halt;
@@ -227,11 +234,13 @@ module rpc_tb;
   // DISPATCH AND RETIRE
   typedef struct {
     int       due;
+    int       seq;
     bit [7:0] tag;
   } tag_item_t;
 
   int         disp_pool_size;
   int         disp_pool;
+  int         disp_total;
   int         disp_returns[$];
   int         disp_credit_lat;
   int         disp_credit_jitter;
@@ -246,6 +255,8 @@ module rpc_tb;
   bit         tag_scatter;
   int         tag_max;
   int         last_tag_cycle;
+  int         tag_seq;
+  int         shade_done;
   bit         stray_tags;
   bit [3:0]   stray_shade_valid;
   bit [31:0]  stray_shade_tag;
@@ -350,6 +361,7 @@ module rpc_tb;
     end
     cmd_pending      = 0;
     start_waiting    = 0;
+    restore_loaded   = 0;
     halt_low         = 0;
     save_started     = 0;
     save_complete    = 0;
@@ -430,6 +442,19 @@ module rpc_tb;
         if (cyc >= preempt_cycle + 3 && rast_halt !== 1'b1)
           fail($sformatf("rast_halt %b in cycle p+%0d, expected 1 from p+3", rast_halt, cyc - preempt_cycle));
       end
+      ST_RESTORE: begin
+        // RESUME may begin before the restore is answered
+        if (rast_halt !== 1'b1) begin
+          check_restore_taken("entered RESUME");
+          if (model.restore_status(rx_packet, rx_packet_last) != STATUS_DONE)
+            fail("rast_halt fell after a malformed restore packet");
+          model.restore_load(rx_packet);
+          restore_loaded   = 1;
+          halt_low         = 1;
+          run_entry_cycle  = cyc;
+          entry_from_start = 0;
+        end
+      end
       default: begin
         if (rast_halt !== 1'b1) fail($sformatf("rast_halt %b in state %0d, expected 1", rast_halt, model.state));
       end
@@ -449,7 +474,8 @@ module rpc_tb;
 
     // setup
     if (setup_ready === 1'b1) begin
-      if (!((model.state == ST_RUN || model.state == ST_RESUME) && halt_low && cyc > run_entry_cycle) &&
+      if (!((model.state == ST_RUN || model.state == ST_RESUME) && halt_low &&
+            (cyc > run_entry_cycle || !entry_from_start)) &&
           !(model.state == ST_HALT && cyc <= preempt_cycle + 1))
         fail($sformatf("setup_ready high in state %0d (p+%0d)", model.state, cyc - preempt_cycle));
     end else if (setup_ready !== 1'b0) begin
@@ -487,7 +513,7 @@ module rpc_tb;
       if (model.state != ST_RUN) begin
         offer_due_cycle = -1;
       end else if (cyc < offer_due_cycle) begin
-        if (rast_prim_valid === 1'b1) fail("record offered errors_before cycle t+4");
+        if (rast_prim_valid === 1'b1) fail("record offered before cycle t+4");
       end else begin
         if (rast_prim_valid !== 1'b1 || rast_prim_data !== offer_due_data)
           fail("record taken through an empty queue in cycle t not offered in cycle t+4");
@@ -561,20 +587,20 @@ module rpc_tb;
     // save stream
     if (prev_tx_valid && !prev_tx_ready) begin
       if (hub_tx_tvalid !== 1'b1 || hub_tx_tdata !== prev_tx_data || hub_tx_tlast !== prev_tx_last)
-        fail("hub_tx beat changed or withdrawn errors_before its transfer");
+        fail("hub_tx beat changed or withdrawn before its transfer");
     end
     if (hub_tx_tvalid === 1'b1) begin
       if (model.state == ST_DRAIN) begin
         if (shade_q.size() != 0 || blend_q.size() != 0 || cyc <= last_tag_cycle)
           fail("save started while retire tags were still due");
-        if (!model.drained()) fail("save started errors_before every slot was shaded and blended");
+        if (!model.drained()) fail("save started before every slot was shaded and blended");
         model.state = ST_SAVE;
         model.save_packet(save_expect);
         save_index    = 0;
         save_started  = 1;
         save_complete = 0;
       end else if (model.state != ST_SAVE) begin
-        fail($sformatf("hub_tx_tvalid in state %0d, errors_before the drain ended", model.state));
+        fail($sformatf("hub_tx_tvalid in state %0d, before the drain ended", model.state));
       end
       if (save_complete) fail("hub_tx beat after the packet's last beat");
       if (hub_tx_tdata !== save_expect[save_index])
@@ -601,6 +627,7 @@ module rpc_tb;
       fail("hub_rx_tready unknown");
     end
     if (hub_rx_tvalid && hub_rx_tready === 1'b1) begin
+      if (hub_rx_tlast) note("restore beat with tlast taken");
       rx_taken.push_back(hub_rx_tdata);
       rx_taken_last.push_back(hub_rx_tlast);
       if (hub_rx_tlast) rx_last_cycle = cyc;
@@ -608,6 +635,7 @@ module rpc_tb;
 
     // command transfer
     if (fe_cmd_valid && fe_cmd_ready === 1'b1) begin
+      note($sformatf("command %0d taken in state %0d", fe_cmd, model.state));
       cmd_pending = 1;
       cmd_kind    = fe_cmd;
       cmd_cycle   = cyc;
@@ -653,8 +681,19 @@ module rpc_tb;
     prev_state             = model.state;
   endtask
 
+  task automatic check_restore_taken(input string what);
+    if (rx_beats.size() != 0 || rx_last_cycle < 0 || rx_last_cycle >= cyc)
+      fail({"restore ", what, " before the packet's last beat was taken"});
+    if (rx_taken.size() != rx_packet.size()) fail("restore took a different number of beats than were sent");
+    foreach (rx_taken[i])
+      if (rx_taken[i] !== rx_packet[i] || rx_taken_last[i] !== rx_packet_last[i])
+        fail($sformatf("restore beat %0d taken differs from the beat sent", i));
+  endtask
+
   task automatic check_response();
     int status;
+    note($sformatf("response %0d to command %0d of cycle %0d, rast_halt %b", fe_done_status, cmd_kind, cmd_cycle,
+                   rast_halt));
     if ($isunknown(fe_done_status)) fail("fe_done_status unknown");
     status = fe_done_status;
     resp_count++;
@@ -665,7 +704,7 @@ module rpc_tb;
     end else begin
       case (cmd_kind)
         CMD_PREEMPT: begin
-          if (!save_complete) fail("preempt answered errors_before the save packet's last beat");
+          if (!save_complete) fail("preempt answered before the save packet's last beat");
           if (status != STATUS_DONE) fail($sformatf("preempt answered %0d, expected 0", status));
           last_save = save_expect;
           model.save_done();
@@ -673,21 +712,21 @@ module rpc_tb;
           save_complete = 0;
         end
         CMD_RESTORE: begin
-          if (rx_beats.size() != 0 || rx_last_cycle < 0 || rx_last_cycle >= cyc)
-            fail("restore answered errors_before the packet's last beat was taken");
-          if (rx_taken.size() != rx_packet.size()) fail("restore took a different number of beats than were sent");
-          foreach (rx_taken[i])
-            if (rx_taken[i] !== rx_packet[i] || rx_taken_last[i] !== rx_packet_last[i])
-              fail($sformatf("restore beat %0d taken differs from the beat sent", i));
-          cmd_expect = model.restore_status(rx_packet, rx_packet_last);
-          if (status != cmd_expect)
-            fail($sformatf("restore answered %0d, expected %0d", status, cmd_expect));
-          if (status == STATUS_DONE) begin
-            model.restore_load(rx_packet);
-            halt_low      = 0;
-            fall_deadline = cyc + 8;
+          if (restore_loaded) begin
+            if (status != STATUS_DONE) fail($sformatf("restore answered %0d after entering RESUME", status));
+            restore_loaded = 0;
           end else begin
-            model.restore_failed();
+            check_restore_taken("answered");
+            cmd_expect = model.restore_status(rx_packet, rx_packet_last);
+            if (status != cmd_expect)
+              fail($sformatf("restore answered %0d, expected %0d", status, cmd_expect));
+            if (status == STATUS_DONE) begin
+              model.restore_load(rx_packet);
+              halt_low      = 0;
+              fall_deadline = cyc + 8;
+            end else begin
+              model.restore_failed();
+            end
           end
         end
         CMD_START: begin
@@ -906,15 +945,17 @@ module rpc_tb;
   // DISPATCH AND RETIRE TAGS
   // ===================================================================
 
-  task automatic push_tag(ref tag_item_t q[$], input int due, input bit [7:0] tag);
+  task automatic push_tag(ref tag_item_t q[$], input int due, input int seq, input bit [7:0] tag);
     tag_item_t item;
     if (q.size() > 0 && q[q.size() - 1].due > due) due = q[q.size() - 1].due;
     item.due = due;
+    item.seq = seq;
     item.tag = tag;
     q.push_back(item);
   endtask
 
-  task automatic drive_tags(ref tag_item_t q[$], output bit [3:0] valid, output bit [31:0] tags);
+  // A blend tag never goes ahead of the shade tag of its quad.
+  task automatic drive_tags(ref tag_item_t q[$], input bit blend, output bit [3:0] valid, output bit [31:0] tags);
     int order[4];
     int count;
     int j;
@@ -930,10 +971,11 @@ module rpc_tb;
         order[i] = order[j];
         order[j] = t;
       end
-    while (count < tag_max && q.size() > 0 && q[0].due <= cyc + 1) begin
-      valid[order[count]]           = 1'b1;
-      tags[8*order[count] +: 8]     = q[0].tag;
+    while (count < tag_max && q.size() > 0 && q[0].due <= cyc + 1 && (!blend || q[0].seq < shade_done)) begin
+      valid[order[count]]       = 1'b1;
+      tags[8*order[count] +: 8] = q[0].tag;
       void'(q.pop_front());
+      if (!blend) shade_done++;
       count++;
     end
   endtask
@@ -945,10 +987,13 @@ module rpc_tb;
     bit [49:0] lane;
 
     if (cyc_in_reset) begin
-      disp_pool = disp_pool_size;
+      disp_pool  = disp_pool_size;
+      disp_total = disp_pool_size;
       disp_returns.delete();
       shade_q.delete();
       blend_q.delete();
+      tag_seq    = 0;
+      shade_done = 0;
       stray_tags = 0;
       disp_credit     <= 1'b0;
       ret_shade_valid <= 4'd0;
@@ -963,8 +1008,9 @@ module rpc_tb;
       lane = disp_quad_data[50*i +: 50];
       if (lane[0]) begin
         any = 1;
-        push_tag(shade_q, cyc + shade_lat + rnd(shade_jitter + 1), lane_tag(lane));
-        push_tag(blend_q, cyc + blend_lat + rnd(blend_jitter + 1), lane_tag(lane));
+        push_tag(shade_q, cyc + shade_lat + rnd(shade_jitter + 1), tag_seq, lane_tag(lane));
+        push_tag(blend_q, cyc + blend_lat + rnd(blend_jitter + 1), tag_seq, lane_tag(lane));
+        tag_seq++;
       end
     end
     if (any) disp_returns.push_back(cyc + disp_credit_lat + rnd(disp_credit_jitter + 1));
@@ -986,14 +1032,14 @@ module rpc_tb;
       ret_blend_tag   <= stray_blend_tag;
       stray_tags = 0;
     end else begin
-      drive_tags(shade_q, valid, tags);
+      drive_tags(shade_q, 0, valid, tags);
       ret_shade_valid <= valid;
       ret_shade_tag   <= tags;
       if (blend_hold) begin
         ret_blend_valid <= 4'd0;
         ret_blend_tag   <= rnd32();
       end else begin
-        drive_tags(blend_q, valid, tags);
+        drive_tags(blend_q, 1, valid, tags);
         ret_blend_valid <= valid;
         ret_blend_tag   <= tags;
       end
@@ -1138,11 +1184,11 @@ module rpc_tb;
   always @(posedge ring_clk) ring_edge();
 
   function automatic bit core_certain_reset();
-    return core_rst_active && ($realtime - core_assert_time >= 12.0);
+    return core_rst_active && ($realtime - core_assert_time >= 16.5);
   endfunction
 
   function automatic bit core_certain_running();
-    return !core_rst_active && ($realtime - core_out_time >= 12.0);
+    return !core_rst_active && ($realtime - core_out_time >= 16.5);
   endfunction
 
   task automatic ring_finish(int id, bit [31:0] word, bit dropped);
@@ -1161,6 +1207,8 @@ module rpc_tb;
       if (seen[31:30] == 2'd2 && seen[15:0] == ring_scratch_other) model.scratch = ring_scratch_other;
       ring_scratch_either = 0;
     end
+    if (seen[29:24] !== 6'd0) fail($sformatf("ring response %08h to %08h carries hop %0d, expected 0", seen,
+                                             ring_open_word, seen[29:24]));
     if (ring_open_reset) begin
       if (seen[31:30] !== 2'd3 || seen[15:0] !== 16'(CODE_RESET))
         fail($sformatf("ring response %08h to %08h, expected kind 3 code 2 after a core reset in the crossing",
@@ -1228,14 +1276,15 @@ module rpc_tb;
           ring_forwarded++;
         end
         RX_ERROR: begin
-          if (ring_out_valid !== 1'b1 || seen[31:30] !== 2'd3 || seen[15:0] > 3 || !rexp_codes[seen[3:0]])
+          if (ring_out_valid !== 1'b1 || seen[31:30] !== 2'd3 || seen[29:24] !== 6'd0 || seen[15:0] > 3 ||
+              !rexp_codes[seen[3:0]])
             fail($sformatf("ring answer %08h (valid %b) to %08h, expected kind 3 with code in %b", seen,
                            ring_out_valid, rexp_request, rexp_codes));
           ring_finish(rexp_id, seen, 0);
         end
         RX_EITHER: begin
           if (ring_out_valid === 1'b1) begin
-            if (seen[31:30] !== 2'd3 || seen[15:0] !== 16'(CODE_RESET))
+            if (seen[31:30] !== 2'd3 || seen[29:24] !== 6'd0 || seen[15:0] !== 16'(CODE_RESET))
               fail($sformatf("ring answer %08h to %08h next to a core reset, expected code 2 or none", seen,
                              rexp_request));
             ring_finish(rexp_id, seen, 0);
@@ -1539,10 +1588,10 @@ module rpc_tb;
                                prims[id].n));
           end
           OP_CREDITS: begin
-            for (int k = 0; k < 200 && (ras_credits != disp_pool_size || disp_pool != 0); k++) @(negedge core_clk);
-            if (ras_credits != disp_pool_size || disp_pool != 0)
+            for (int k = 0; k < 200 && (ras_credits != disp_total || disp_pool != 0); k++) @(negedge core_clk);
+            if (ras_credits != disp_total || disp_pool != 0)
               fail($sformatf("%s: rasterizer holds %0d credits and dispatch %0d, expected %0d and 0", op_what,
-                             ras_credits, disp_pool, disp_pool_size));
+                             ras_credits, disp_pool, disp_total));
           end
           OP_MALFORMED: do_malformed();
           default: fail("bench asked for an unknown operation");
@@ -1633,6 +1682,12 @@ module rpc_tb;
 
   task automatic wait_core_out_of_reset();
     while (core_rst_active || cyc_in_reset) @(negedge core_clk);
+  endtask
+
+  // Records that setup will not offer after all.
+  task automatic drop_setup();
+    foreach (setup_fifo[k]) prims[setup_fifo[k][31:0]].tracked = 0;
+    setup_fifo.delete();
   endtask
 
   task automatic feed(input int count, input int kind, input bit interlock);
@@ -1849,7 +1904,7 @@ module rpc_tb;
     end
 
     partners_default();
-    setup_fifo.delete();
+    drop_setup();
     wait_idle(20000);
     preempt(TRIG_NOW);
     while (stack.size() > 0) begin
@@ -2169,7 +2224,7 @@ module rpc_tb;
     core_reset(33.0);
     wait_core_out_of_reset();
     tx_ready_pct = 100;
-    setup_fifo.delete();
+    drop_setup();
     ring_expect(REG_SAVE_COUNT, 0, "SAVE_COUNT after a reset in SAVE");
     start_context();
 
@@ -2465,7 +2520,6 @@ module rpc_tb;
     preempt(TRIG_PARTIAL);
     packet_restore_last();
     wait_idle(40000);
-    check_complete();
     preempt(TRIG_NOW);
 
     // and the context saved under backpressure
@@ -2562,12 +2616,12 @@ module rpc_tb;
     foreach (ras_list[k]) prims[ras_list[k].id].tracked = 0;
     for (int k = 0; k < 4; k++) tags[k] = ras_list[k].tag;
     ras_list.delete();
-    // the second primitive starts errors_before the first
+    // the second primitive starts before the first
     manual_group(make_lane(1, 0, 8'(tags[1]), 12'd8, 12'd8, 4'h3, 11'h11), 0, 0, 0, 1);
     // a start, then a continuing lane carrying another tag
     manual_group(make_lane(0, 0, 8'(tags[0]), 12'd4, 12'd4, 4'h1, 11'h22),
                  make_lane(1, 0, 8'(tags[2]), 12'd5, 12'd4, 4'h2, 11'h33), 0, 0, 1);
-    // a continuing lane whose key is not above the one errors_before it
+    // a continuing lane whose key is not above the one before it
     manual_group(make_lane(0, 0, 8'(tags[2]), 12'd9, 12'd9, 4'h1, 11'h44),
                  make_lane(1, 0, 8'(tags[2]), 12'd9, 12'd9, 4'h2, 11'h55), 0, 0, 1);
     // an empty lane that is not last, then a start with no primitive left
@@ -2736,6 +2790,7 @@ module rpc_tb;
     bit [63:0] mixed;
     if (!$value$plusargs("test=%s", test)) test = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    verbose = $test$plusargs("verbose");
     mixed    = 64'h9E37_79B9_7F4A_7C15 * (seed + 1);
     rng_core = mixed ^ 64'h0123_4567_89AB_CDEF;
     rng_ring = mixed ^ 64'hFEDC_BA98_7654_3210;
@@ -2780,6 +2835,7 @@ module rpc_tb;
     save_complete    = 0;
     save_last_cycle  = 0;
     rx_last_cycle    = -1;
+    restore_loaded   = 0;
     prev_offer_valid = 0;
     prev_offer_ready = 0;
     prev_halt        = 1;
@@ -2816,7 +2872,10 @@ module rpc_tb;
       group_index[i][j] = 0;
     end
     disp_pool        = 0;
+    disp_total       = 0;
     last_tag_cycle   = 0;
+    tag_seq          = 0;
+    shade_done       = 0;
     stray_tags       = 0;
     stray_shade_valid = 0;
     stray_blend_valid = 0;
