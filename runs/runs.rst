@@ -1,0 +1,19 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Timing is setup and hold at SS
+(0.63 V, 100 C) with the functional constraints; before the clock tree the clocks are ideal. Area is
+the cell area with taps and SRAMs; utilization is over the core. Overflow and DRC figures need global
+and detailed routing, which these runs did not reach.
+
+===== ======================= ========== ========== ========== ==================== ===== =================== =========
+run   stage reached           WNS (ps)   TNS (ps)   hold (ps)  overflow             DRC   area (um2)          commit
+===== ======================= ========== ========== ========== ==================== ===== =================== =========
+001   synthesis               -54 (est.) not given  not given  not run              --    8,919 (cells only)  ced7440
+002   global placement        -119.3     -703.2     not given  top 5% at 1.03 (est.) --   10,358 (57.4%)      05f4a4f
+002   detailed placement      +28.4      0          +22.0      not run              --    10,330 (57.4%)      05f4a4f
+003   floorplan check failing --         --         --         --                   --    --                  05f4a4f
+===== ======================= ========== ========== ========== ==================== ===== =================== =========
+
+Run 001's slack is synthesis's estimate of the layout. The overflow of run 002 is the placer's
+routing estimate (demand over capacity in the most crowded 5% of the die), not a global route.
