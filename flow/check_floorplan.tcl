@@ -108,6 +108,33 @@ dict for {edge point} $channels {
 }
 judge [expr {[dict size $channels] && !$bare}] "pin channels [dict size $channels], without a soft blockage $bare"
 
+# SUPPLY STRAPS OVER THE SRAMS
+
+# M5 straps that run over at least nine tenths of an SRAM's height, by net; two of each over every queue SRAM.
+proc straps_over {block inst} {
+    set box [$inst getBBox]
+    set counts {VDD 0 VSS 0}
+    foreach name {VDD VSS} {
+        foreach swire [[$block findNet $name] getSWires] {
+            foreach shape [$swire getWires] {
+                if {[$shape isVia] || [[$shape getTechLayer] getName] ne "M5"} continue
+                if {[$shape xMin] < [$box xMin] || [$shape xMax] > [$box xMax]} continue
+                set over [expr {min([$shape yMax], [$box yMax]) - max([$shape yMin], [$box yMin])}]
+                if {$over >= 0.9 * [$box dy]} { dict incr counts $name }
+            }
+        }
+    }
+    return $counts
+}
+set thin {}
+foreach inst [insts_of fakeregfile_128x64] {
+    set counts [straps_over $block $inst]
+    if {[dict get $counts VDD] < 2 || [dict get $counts VSS] < 2} { lappend thin "[$inst getName] $counts" }
+}
+set example [straps_over $block [lindex [insts_of fakeregfile_128x64] 0]]
+judge [expr {![llength $thin]}] \
+    "M5 straps over each queue SRAM at least 2 VDD and 2 VSS (first: $example); short of it: [llength $thin]"
+
 # PINS
 
 # Each interface on its edge and layers.
@@ -169,6 +196,37 @@ judge [expr {$highest eq $top_layer && [lindex [split $clock_layers -] 1] eq $to
     "signal layers $signal_layers, clock layers $clock_layers, limit top layer $top_layer"
 set pin_layers [lsort -unique [concat $pin_layers_horizontal $pin_layers_vertical]]
 judge [expr {[lindex [lsort $pin_layers] end] <= $top_layer}] "pin layers $pin_layers, none above $top_layer"
+
+# DENSITY AROUND THE HALT UNIT
+
+# Cell area over the box that holds the middle 80% of halt_unit's cells, widened by 5 um, for the ECO's gates.
+if {$placed} {
+    set xs {}
+    set ys {}
+    foreach inst [$block getInsts] {
+        if {![string match u_halt_unit.* [$inst getName]]} continue
+        lassign [$inst getLocation] x y
+        lappend xs [microns $x]
+        lappend ys [microns $y]
+    }
+    set xs [lsort -real $xs]
+    set ys [lsort -real $ys]
+    set count [llength $xs]
+    set x1 [expr {[lindex $xs [expr {$count / 10}]] - 5}]
+    set x2 [expr {[lindex $xs [expr {9 * $count / 10}]] + 5}]
+    set y1 [expr {[lindex $ys [expr {$count / 10}]] - 5}]
+    set y2 [expr {[lindex $ys [expr {9 * $count / 10}]] + 5}]
+    set used 0.0
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        set dx [expr {min([microns [$box xMax]], $x2) - max([microns [$box xMin]], $x1)}]
+        set dy [expr {min([microns [$box yMax]], $y2) - max([microns [$box yMin]], $y1)}]
+        if {$dx > 0 && $dy > 0} { set used [expr {$used + $dx * $dy}] }
+    }
+    set density [expr {100 * $used / (($x2 - $x1) * ($y2 - $y1))}]
+    judge [expr {$count > 0 && $density <= 60.0}] [format "density around halt_unit (%d cells, %.1f x %.1f um) %.1f%%, at most 60%%" \
+        $count [expr {$x2 - $x1}] [expr {$y2 - $y1}] $density]
+}
 
 # SCAN CHAINS
 
