@@ -28,57 +28,57 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeregfile_128x64 */
 
 # Port delays count from the mean clock arrival at the registers once the tree is built.
 source /opt/signoff/sdc.tcl
-set core [at_mean_arrival core_clk]
-set ring [at_mean_arrival ring_clk]
+set core_arrival [at_mean_arrival core_clk]
+set ring_arrival [at_mean_arrival ring_clk]
 
 # CORE_CLK: SETUP
 
 set setup_in [get_ports {setup_valid setup_data[*]}]
-set_input_delay {*}$core -max 400 $setup_in
-set_input_delay {*}$core -min 0 $setup_in
-set_output_delay {*}$core -max 400 [get_ports setup_ready]
-set_output_delay {*}$core -min 0 [get_ports setup_ready]
+set_input_delay {*}$core_arrival -max 400 $setup_in
+set_input_delay {*}$core_arrival -min 0 $setup_in
+set_output_delay {*}$core_arrival -max 400 [get_ports setup_ready]
+set_output_delay {*}$core_arrival -min 0 [get_ports setup_ready]
 
 # CORE_CLK: RASTERIZER
 
 set rast_in [get_ports {rast_prim_ready rast_quad_data[*] rast_walk_data[*] rast_halt_ack}]
 set rast_out [get_ports {rast_prim_valid rast_prim_data[*] rast_prim_tag[*] rast_prim_resume
                          rast_resume_data[*] rast_halt rast_credit[*]}]
-set_input_delay {*}$core -max 400 $rast_in
-set_input_delay {*}$core -min 0 $rast_in
-set_output_delay {*}$core -max 450 $rast_out
-set_output_delay {*}$core -min 0 $rast_out
+set_input_delay {*}$core_arrival -max 400 $rast_in
+set_input_delay {*}$core_arrival -min 0 $rast_in
+set_output_delay {*}$core_arrival -max 450 $rast_out
+set_output_delay {*}$core_arrival -min 0 $rast_out
 
 # CORE_CLK: SHADER DISPATCH
 
-set_input_delay {*}$core -max 550 [get_ports disp_credit]
-set_input_delay {*}$core -min 0 [get_ports disp_credit]
-set_output_delay {*}$core -max 550 [get_ports {disp_quad_data[*]}]
-set_output_delay {*}$core -min 0 [get_ports {disp_quad_data[*]}]
+set_input_delay {*}$core_arrival -max 550 [get_ports disp_credit]
+set_input_delay {*}$core_arrival -min 0 [get_ports disp_credit]
+set_output_delay {*}$core_arrival -max 550 [get_ports {disp_quad_data[*]}]
+set_output_delay {*}$core_arrival -min 0 [get_ports {disp_quad_data[*]}]
 
 # CORE_CLK: RETIRE TAGS
 
 set retire_in [get_ports {ret_shade_valid[*] ret_shade_tag[*] ret_blend_valid[*] ret_blend_tag[*]}]
-set_input_delay {*}$core -max 600 $retire_in
-set_input_delay {*}$core -min 0 $retire_in
+set_input_delay {*}$core_arrival -max 600 $retire_in
+set_input_delay {*}$core_arrival -min 0 $retire_in
 
 # CORE_CLK: MEMORY HUB
 
 set hub_in [get_ports {hub_tx_tready hub_rx_tvalid hub_rx_tdata[*] hub_rx_tlast}]
 set hub_out [get_ports {hub_tx_tvalid hub_tx_tdata[*] hub_tx_tlast hub_rx_tready}]
-set_input_delay {*}$core -max 500 $hub_in
-set_input_delay {*}$core -min 0 $hub_in
-set_output_delay {*}$core -max 500 $hub_out
-set_output_delay {*}$core -min 0 $hub_out
+set_input_delay {*}$core_arrival -max 500 $hub_in
+set_input_delay {*}$core_arrival -min 0 $hub_in
+set_output_delay {*}$core_arrival -max 500 $hub_out
+set_output_delay {*}$core_arrival -min 0 $hub_out
 
 # CORE_CLK: FRONT END
 
 set fe_in [get_ports {fe_cmd_valid fe_cmd[*]}]
 set fe_out [get_ports {fe_cmd_ready fe_done_valid fe_done_status[*]}]
-set_input_delay {*}$core -max 550 $fe_in
-set_input_delay {*}$core -min 0 $fe_in
-set_output_delay {*}$core -max 550 $fe_out
-set_output_delay {*}$core -min 0 $fe_out
+set_input_delay {*}$core_arrival -max 550 $fe_in
+set_input_delay {*}$core_arrival -min 0 $fe_in
+set_output_delay {*}$core_arrival -max 550 $fe_out
+set_output_delay {*}$core_arrival -min 0 $fe_out
 
 # CORE_CLK: SCAN PORTS
 
@@ -87,26 +87,26 @@ set scan_core_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in
                              scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set scan_core_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
                               scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-set_input_delay {*}$core -max 555 $scan_core_in
-set_input_delay {*}$core -min 0 $scan_core_in
-set_output_delay {*}$core -max 555 $scan_core_out
-set_output_delay {*}$core -min 0 $scan_core_out
+set_input_delay {*}$core_arrival -max 555 $scan_core_in
+set_input_delay {*}$core_arrival -min 0 $scan_core_in
+set_output_delay {*}$core_arrival -max 555 $scan_core_out
+set_output_delay {*}$core_arrival -min 0 $scan_core_out
 
 # RING_CLK: REGISTER RING
 
 set ring_in [get_ports {ring_in_valid ring_in_data[*]}]
 set ring_out [get_ports {ring_out_valid ring_out_data[*]}]
-set_input_delay {*}$ring -max 1600 $ring_in
-set_input_delay {*}$ring -min 0 $ring_in
-set_output_delay {*}$ring -max 1600 $ring_out
-set_output_delay {*}$ring -min 0 $ring_out
+set_input_delay {*}$ring_arrival -max 1600 $ring_in
+set_input_delay {*}$ring_arrival -min 0 $ring_in
+set_output_delay {*}$ring_arrival -max 1600 $ring_out
+set_output_delay {*}$ring_arrival -min 0 $ring_out
 
 # RING_CLK: SCAN PORTS
 
-set_input_delay {*}$ring -max 555 [get_ports {scan_in[15]}]
-set_input_delay {*}$ring -min 0 [get_ports {scan_in[15]}]
-set_output_delay {*}$ring -max 555 [get_ports {scan_out[15]}]
-set_output_delay {*}$ring -min 0 [get_ports {scan_out[15]}]
+set_input_delay {*}$ring_arrival -max 555 [get_ports {scan_in[15]}]
+set_input_delay {*}$ring_arrival -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$ring_arrival -max 555 [get_ports {scan_out[15]}]
+set_output_delay {*}$ring_arrival -min 0 [get_ports {scan_out[15]}]
 
 # ASYNCHRONOUS RESETS
 

@@ -27,8 +27,8 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeregfile_128x64 *
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeregfile_128x64 */fakeram_256x64}]
 
 source /opt/signoff/sdc.tcl
-set core [at_mean_arrival core_clk]
-set ring [at_mean_arrival ring_clk]
+set core_arrival [at_mean_arrival core_clk]
+set ring_arrival [at_mean_arrival ring_clk]
 
 # CORE_CLK: SCAN AND DATA PORTS
 
@@ -46,19 +46,19 @@ set core_out [get_ports {setup_ready rast_prim_valid rast_prim_data[*] rast_prim
                          scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
                          scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13]
                          scan_out[14]}]
-set_input_delay {*}$core -max 4000 $core_in
-set_input_delay {*}$core -min 0 $core_in
-set_output_delay {*}$core -max 4000 $core_out
-set_output_delay {*}$core -min 0 $core_out
+set_input_delay {*}$core_arrival -max 4000 $core_in
+set_input_delay {*}$core_arrival -min 0 $core_in
+set_output_delay {*}$core_arrival -max 4000 $core_out
+set_output_delay {*}$core_arrival -min 0 $core_out
 
 # RING_CLK: SCAN AND REGISTER RING
 
 set ring_in [get_ports {ring_in_valid ring_in_data[*] scan_in[15]}]
 set ring_out [get_ports {ring_out_valid ring_out_data[*] scan_out[15]}]
-set_input_delay {*}$ring -max 4000 $ring_in
-set_input_delay {*}$ring -min 0 $ring_in
-set_output_delay {*}$ring -max 4000 $ring_out
-set_output_delay {*}$ring -min 0 $ring_out
+set_input_delay {*}$ring_arrival -max 4000 $ring_in
+set_input_delay {*}$ring_arrival -min 0 $ring_in
+set_output_delay {*}$ring_arrival -max 4000 $ring_out
+set_output_delay {*}$ring_arrival -min 0 $ring_out
 
 # ASYNCHRONOUS RESETS
 
