@@ -330,7 +330,7 @@ module scoreboard
 
   clock_gate u_free_list_gate (
     .clk         (clk),
-    .enable      (~rst_n | clear | alloc_take | release_valid_q | restore_slot_ok | (|freed_q) | (|freed_next)),
+    .enable      (~rst_n | clear | alloc_take | release_valid_q | restore_slot_ok | (|freed_q)),
     .test_enable (test_enable),
     .gated_clk   (free_list_clk)
   );
@@ -338,14 +338,34 @@ module scoreboard
   always_ff @(posedge free_list_clk) begin
     if (!rst_n || clear) begin
       allocated_q   <= '0;
-      freed_q       <= '0;
       alloc_valid_q <= 1'b1;
       alloc_tag_q   <= '0;
     end else begin
       allocated_q   <= allocated_next;
-      freed_q       <= freed_next;
       alloc_valid_q <= alloc_next_valid;
       alloc_tag_q   <= alloc_next_tag;
+    end
+  end
+
+  // Free pulses are kept on their own gate, opened by the registered count
+  // updates, so the compare stays off every clock gate enable.
+  logic update_any;
+  logic freed_clk;
+
+  assign update_any = (|delta_valid_q) | (|shade_add) | (|blend_add);
+
+  clock_gate u_freed_gate (
+    .clk         (clk),
+    .enable      (~rst_n | clear | update_any | (|freed_q)),
+    .test_enable (test_enable),
+    .gated_clk   (freed_clk)
+  );
+
+  always_ff @(posedge freed_clk) begin
+    if (!rst_n || clear) begin
+      freed_q <= '0;
+    end else begin
+      freed_q <= freed_next;
     end
   end
 
@@ -424,13 +444,15 @@ module scoreboard
 
     clock_gate u_slot_gate (
       .clk         (clk),
-      .enable      (~rst_n | clear | take_hit[s] | restore_hit[s] | update),
+      .enable      (~rst_n | clear | freed_q[s] | release_hit[s] | restore_hit[s] | update),
       .test_enable (test_enable),
       .gated_clk   (slot_clk)
     );
 
+    // A slot is zeroed when it is freed, so that allocation, which follows
+    // the ready input, does not open the slot clock.
     always_ff @(posedge slot_clk) begin
-      if (!rst_n || clear || take_hit[s]) begin
+      if (!rst_n || clear || freed_q[s] || release_hit[s]) begin
         emitted_q   <= '0;
         shaded_q    <= '0;
         blended_q   <= '0;
