@@ -68,6 +68,7 @@ package rpc_prim_pkg;
   localparam int PK_SMALL  = 3;
   localparam int PK_TILE   = 4;
   localparam int PK_LARGE  = 5;
+  localparam int PK_HUGE   = 6;
 
   // Primitives of a few shapes, numbered in the order they are made.
   class prim_maker;
@@ -115,10 +116,10 @@ package rpc_prim_pkg;
           for (int q = 0; q < 16; q++)
             p.add_quad(12'(4 * tx + q % 4), 12'(4 * ty + q / 4), 4'(1 + rnd(15)), 11'(rnd(2048)));
         end
-        PK_RANDOM, PK_LARGE: begin
-          wide = (kind == PK_LARGE) ? 2 + rnd(2) : 1 + rnd(2);
-          high = 1 + rnd(2);
-          pick = (kind == PK_LARGE) ? 60 : 1 + rnd(40);
+        PK_RANDOM, PK_LARGE, PK_HUGE: begin
+          wide = (kind == PK_HUGE) ? 4 : (kind == PK_LARGE) ? 2 + rnd(2) : 1 + rnd(2);
+          high = (kind == PK_HUGE) ? 2 : 1 + rnd(2);
+          pick = (kind == PK_HUGE) ? 100 : (kind == PK_LARGE) ? 60 : 1 + rnd(40);
           for (int ry = 0; ry < high; ry++)
             for (int rx = 0; rx < wide; rx++)
               for (int q = 0; q < 16; q++)

@@ -161,6 +161,8 @@ module rpc_tb;
   bit         save_started;
   bit         save_complete;
   int         save_last_cycle;
+  int         save_beat_cycle;
+  int         save_back_to_back;
   bit [127:0] last_save[$];
   bit [127:0] rx_taken[$];
   bit         rx_taken_last[$];
@@ -299,6 +301,7 @@ module rpc_tb;
   int         fe_trigger_prim;
   int         fe_trigger_group;
   bit         fe_hold_in_reset;
+  bit         reset_junk;
 
   // ===================================================================
   // CORE DOMAIN CYCLE
@@ -609,6 +612,8 @@ module rpc_tb;
       if (hub_tx_tlast !== (save_index == save_expect.size() - 1))
         fail($sformatf("save beat %0d of %0d: hub_tx_tlast %b", save_index, save_expect.size(), hub_tx_tlast));
       if (hub_tx_tready === 1'b1) begin
+        if (save_beat_cycle == cyc - 1) save_back_to_back++;
+        save_beat_cycle = cyc;
         save_index++;
         if (save_index == save_expect.size()) begin
           save_complete   = 1;
@@ -847,6 +852,11 @@ module rpc_tb;
       void'(ras_list.pop_front());
   endtask
 
+  // Noise on the inputs that a core reset ignores, up to the last edge in reset.
+  function automatic bit junk();
+    return reset_junk && core_rst_active;
+  endfunction
+
   task automatic rasterizer_step();
     bit [199:0] quads;
     bit [127:0] walk;
@@ -866,10 +876,10 @@ module rpc_tb;
       ras_idle      = 0;
       man_quads.delete();
       man_walk.delete();
-      rast_quad_data  <= '0;
+      rast_quad_data  <= junk() ? {rnd32(), rnd32(), rnd32(), rnd32(), rnd32(), rnd32(), 8'(rnd(256)), 1'b1} : '0;
       rast_walk_data  <= rnd128();
-      rast_prim_ready <= 1'b0;
-      rast_halt_ack   <= 1'b0;
+      rast_prim_ready <= junk() && rnd(2);
+      rast_halt_ack   <= junk() && rnd(2);
       return;
     end
 
@@ -995,9 +1005,9 @@ module rpc_tb;
       tag_seq    = 0;
       shade_done = 0;
       stray_tags = 0;
-      disp_credit     <= 1'b0;
-      ret_shade_valid <= 4'd0;
-      ret_blend_valid <= 4'd0;
+      disp_credit     <= junk() && rnd(2);
+      ret_shade_valid <= junk() ? 4'(rnd(16)) : 4'd0;
+      ret_blend_valid <= junk() ? 4'(rnd(16)) : 4'd0;
       ret_shade_tag   <= rnd32();
       ret_blend_tag   <= rnd32();
       return;
@@ -1070,7 +1080,7 @@ module rpc_tb;
   task automatic hub_tx_step();
     if (cyc_in_reset) begin
       tx_hold_left = 0;
-      hub_tx_tready <= 1'b0;
+      hub_tx_tready <= junk() && rnd(2);
       return;
     end
     if (tx_hold_left > 0) begin
@@ -1088,8 +1098,8 @@ module rpc_tb;
     if (cyc_in_reset) begin
       rx_beats.delete();
       rx_lasts.delete();
-      hub_rx_tvalid <= 1'b0;
-      hub_rx_tlast  <= 1'b0;
+      hub_rx_tvalid <= junk() && rnd(2);
+      hub_rx_tlast  <= junk() && rnd(2);
       hub_rx_tdata  <= rnd128();
       return;
     end
@@ -1116,8 +1126,8 @@ module rpc_tb;
     bit raise;
     if (!cyc_in_reset && fe_cmd_valid && fe_cmd_ready === 1'b1) fe_req = 0;
     if (cyc_in_reset) begin
-      fe_cmd_valid <= fe_req && fe_hold_in_reset;
-      fe_cmd       <= 2'(fe_req_cmd);
+      fe_cmd_valid <= (fe_req && fe_hold_in_reset) || (junk() && rnd(2));
+      fe_cmd       <= (fe_req && fe_hold_in_reset) ? 2'(fe_req_cmd) : 2'(rnd(4));
       return;
     end
     raise = 0;
@@ -1906,11 +1916,13 @@ module rpc_tb;
     partners_default();
     drop_setup();
     wait_idle(20000);
+    check_registers("RUN after the preemptions");
     preempt(TRIG_NOW);
     while (stack.size() > 0) begin
       packet = stack.pop_back();
       restore(packet.beats, STATUS_DONE);
       wait_idle(20000);
+      check_registers("RUN after a stacked context");
       preempt(TRIG_NOW);
     end
     check_complete();
@@ -2087,12 +2099,14 @@ module rpc_tb;
     while (model.state != ST_DRAIN) @(negedge core_clk);
     ras_ack_hold = 0;
     cycles(10);
-    ras_stray = 3;
+    ras_stray        = 3;
+    ras_spurious_ack = 1;
     ring_expect(REG_STATE, ST_DRAIN, "DRAIN");
     blend_hold = 0;
     while (model.state != ST_SAVE) @(negedge core_clk);
     cycles(5);
-    ras_stray = 3;
+    ras_stray        = 3;
+    ras_spurious_ack = 1;
     ring_expect(REG_STATE, ST_SAVE, "SAVE");
     send_command(CMD_START, TRIG_NOW);
     cycles(20);
@@ -2116,7 +2130,8 @@ module rpc_tb;
     send_command(CMD_RESTORE, TRIG_NOW);
     while (model.state != ST_RESTORE) @(negedge core_clk);
     cycles(10);
-    ras_stray = 4;
+    ras_stray        = 4;
+    ras_spurious_ack = 1;
     ring_expect(REG_STATE, ST_RESTORE, "RESTORE");
     rx_pct = 100;
     wait_response(status);
@@ -2166,6 +2181,7 @@ module rpc_tb;
 
     partners_default();
     bring_up();
+    reset_junk = 1;
     ring_write(REG_SCRATCH, 16'hC3A5);
     start_context();
 
@@ -2302,26 +2318,35 @@ module rpc_tb;
     check_registers("after the resets");
   endtask
 
-  // Twice SB_ENTRIES save and restore cycles.
+  // Save and restore cycles, four for each slot. Each starts a large
+  // primitive and preempts inside it, so that the partial entry moves over
+  // every slot and lane, and a few more primitives wait unstarted.
   task automatic test_cycles();
-    packet_t packet;
+    prim_t p;
     partners_default();
     bring_up();
     start_context();
-    for (int r = 0; r < 2 * SB_ENTRIES; r++) begin
-      feed_mixed(2 + rnd(8), 10);
-      ras_ready_pct = 50 + rnd(51);
-      ras_random_lanes = rnd(2);
-      cycles(rnd(30));
-      preempt_random_point();
-      packet = new();
-      packet.beats = last_save;
-      restore(packet.beats, STATUS_DONE);
+    for (int r = 0; r < 4 * SB_SLOTS; r++) begin
+      p = make_prim((r % 3 == 0) ? PK_HUGE : PK_LARGE, rnd(4) == 0);
+      setup_fifo.push_back(p.record);
+      feed_mixed(rnd(4), 20);
+      ras_capacity     = 1 + rnd(8);
+      ras_group_pct    = 50 + rnd(51);
+      ras_random_lanes = rnd(4) != 0;
+      cycles(rnd(20));
+      if (rnd(8) == 0) preempt_random_point();
+      else preempt(TRIG_PARTIAL);
+      packet_restore_last();
+      if (r % 24 == 23) begin
+        wait_idle(20000);
+        check_registers("RUN after save and restore cycles");
+      end
     end
     partners_default();
     wait_idle(20000);
     check_complete();
     ring_expect(REG_FREE_SLOTS, SB_SLOTS, "after the save and restore cycles");
+    check_registers("RUN after the save and restore cycles");
     preempt(TRIG_NOW);
     check_credits("after the save and restore cycles");
     check_registers("after the save and restore cycles");
@@ -2662,6 +2687,7 @@ module rpc_tb;
 
     // a core reset clears the rest
     foreach (prims[k]) prims[k].tracked = 0;
+    reset_junk = 1;
     core_reset(35.0);
     wait_core_out_of_reset();
     check_registers("after the core reset");
@@ -2834,6 +2860,8 @@ module rpc_tb;
     save_started     = 0;
     save_complete    = 0;
     save_last_cycle  = 0;
+    save_beat_cycle  = -10;
+    save_back_to_back = 0;
     rx_last_cycle    = -1;
     restore_loaded   = 0;
     prev_offer_valid = 0;
@@ -2905,6 +2933,7 @@ module rpc_tb;
     ring_responses   = 0;
     ring_scratch_either = 0;
     ring_scratch_other  = 0;
+    reset_junk       = 0;
     op_busy          = 0;
     op_code          = 0;
     op_arg           = 0;
@@ -2955,6 +2984,8 @@ module rpc_tb;
     endcase
 
     cycles(20);
+    $display("core cycles %0d, saves %0d, restores %0d, groups passed %0d and held %0d, save beats back to back %0d",
+             cyc, model.save_count, model.restore_count, groups_passed, groups_held, save_back_to_back);
     if (!failed) $display("BENCH PASS");
     $finish;
   end
