@@ -21,10 +21,10 @@ Parameters
 ==================  =======  =====================================================
 name                value    meaning
 ==================  =======  =====================================================
-``SB_ENTRIES``      48       primitives allowed between the rasterizer's accept
+``SB_ENTRIES``      61       primitives allowed between the rasterizer's accept
                              and their last blend tag at full rate
 ``SB_HOLD``         6        cycles a slot is held inside the block (K in the plan)
-``SB_SLOTS``        54       scoreboard slots, ``SB_ENTRIES + SB_HOLD``
+``SB_SLOTS``        67       scoreboard slots, ``SB_ENTRIES + SB_HOLD``
 ``QUEUE_DEPTH``     128      primitive records in the queue
 ==================  =======  =====================================================
 
@@ -33,7 +33,8 @@ Ports
 
 Every output comes from a register, through at most one gate that forces it
 to its reset value while its domain is in reset (see Reset). Every data and
-valid input goes straight into a register.
+valid input goes straight into a register, except the ring words, which
+pass through the ring node's forwarding logic into its output register.
 
 =======================  ===  =====  =============================================
 port                     dir  width  use
@@ -442,7 +443,7 @@ address  name             acc   reset   content
 8'h01    ``STATE``        RO    0       bits 2:0 state code
 8'h02    ``QUEUE_COUNT``  RO    0       records held in the queue, including
                                         issued records whose walk is not done
-8'h03    ``FREE_SLOTS``   RO    54      free scoreboard slots
+8'h03    ``FREE_SLOTS``   RO    67      free scoreboard slots
 8'h04    ``ERR_TAG``      WC    0       retire tags on unallocated slots
 8'h05    ``ERR_WALK``     WC    0       groups that failed the consistency check
 8'h06    ``ERR_STREAM``   WC    0       malformed restore packets
@@ -450,7 +451,7 @@ address  name             acc   reset   content
 8'h08    ``SAVE_COUNT``   RO    0       completed saves, wrapping
 8'h09    ``RESTORE_COUNT`` RO   0       completed restores, wrapping
 8'h0A    ``SCRATCH``      RW    0       no function
-8'h0B    ``PARAM``        RO    3630    bits 7:0 ``SB_ENTRIES``, 15:8 ``SB_SLOTS``
+8'h0B    ``PARAM``        RO    433D    bits 7:0 ``SB_ENTRIES``, 15:8 ``SB_SLOTS``
 =======  ===============  ====  ======  =========================================
 
 WC means that a write of any value clears the register. ``QUEUE_COUNT`` and
