@@ -2,7 +2,7 @@
 module save_restore
   import rpc_pkg::*;
 #(
-  parameter  int SB_ENTRIES = 48,
+  parameter  int SB_ENTRIES = 61,
   localparam int SB_SLOTS   = SB_ENTRIES + SB_HOLD
 )(
   input  logic                  clk,
