@@ -1,8 +1,8 @@
 package rpc_model_pkg;
 
-  localparam int SB_ENTRIES  = 48;
+  localparam int SB_ENTRIES  = 61;
   localparam int SB_HOLD     = 6;
-  localparam int SB_SLOTS    = 54;
+  localparam int SB_SLOTS    = SB_ENTRIES + SB_HOLD;
   localparam int QUEUE_DEPTH = 128;
 
   // STATE CODES

@@ -189,6 +189,8 @@ module rpc_tb;
   int         starts_histogram[5];
   int         quads_dispatched;
   int         prims_issued;
+  int         slot_uses[SB_SLOTS];
+  int         partial_slots[SB_SLOTS];
   int         window_start;
   int         window_end;
   int         window_quads;
@@ -525,6 +527,7 @@ module rpc_tb;
     end
     if (rast_prim_valid === 1'b1 && rast_prim_ready === 1'b1) begin
       model.issue(rast_prim_tag);
+      if (rast_prim_tag < SB_SLOTS) slot_uses[rast_prim_tag]++;
       prims_issued++;
       if (cyc >= window_start && cyc < window_end) window_prims++;
     end
@@ -712,6 +715,7 @@ module rpc_tb;
           if (!save_complete) fail("preempt answered before the save packet's last beat");
           if (status != STATUS_DONE) fail($sformatf("preempt answered %0d, expected 0", status));
           last_save = save_expect;
+          if (save_expect[0][40]) partial_slots[save_expect[1 + 4 * save_expect[0][31:24]][7:0]]++;
           model.save_done();
           save_started  = 0;
           save_complete = 0;
@@ -1746,7 +1750,7 @@ module rpc_tb;
     disp_grant_pct     = 100;
     shade_lat          = 20;
     shade_jitter       = 0;
-    blend_lat          = 45;
+    blend_lat          = SB_ENTRIES - 3;
     blend_jitter       = 0;
     blend_hold         = 0;
     tag_scatter        = 0;
@@ -2318,26 +2322,68 @@ module rpc_tb;
     check_registers("after the resets");
   endtask
 
-  // Save and restore cycles, four for each slot. Each starts a large
-  // primitive and preempts inside it, so that the partial entry moves over
-  // every slot and lane, and a few more primitives wait unstarted.
+  // Save and restore cycles. In the ladder, blend tags are held while k
+  // one-quad primitives take k slots, so that the next, large primitive is
+  // the partial entry on another slot each time, halted at a random group.
+  // The random cycles that follow mix a long blend latency, which fills
+  // every slot, with a short one and a stalling rasterizer, which lets
+  // blends catch up in the middle of a walk.
   task automatic test_cycles();
     prim_t p;
     partners_default();
     bring_up();
     start_context();
     for (int r = 0; r < 4 * SB_SLOTS; r++) begin
+      wait_idle(20000);
+      ras_capacity     = 2 + rnd(7);
+      ras_random_lanes = rnd(4) != 0;
+      ras_multi        = rnd(2);
+      tag_scatter      = rnd(2);
+      blend_hold       = 1;
+      for (int k = 0; k < r % SB_SLOTS; k++) begin
+        p = make_prim_count(1);
+        setup_fifo.push_back(p.record);
+      end
+      p = make_prim((r / SB_SLOTS) % 2 ? PK_HUGE : PK_LARGE, rnd(4) == 0);
+      setup_fifo.push_back(p.record);
+      if (SB_SLOTS - r % SB_SLOTS > 3) feed_mixed(rnd(3), 20);
+      fe_trigger_prim  = p.id;
+      fe_trigger_group = rnd((p.n + 3) / 4);
+      fork
+        preempt(TRIG_GROUP);
+        begin
+          while (model.state == ST_RUN || model.state == ST_RESUME) @(negedge core_clk);
+          cycles(rnd(10));
+          blend_hold = 0;
+        end
+      join
+      packet_restore_last();
+    end
+    for (int r = 0; r < 24; r++) begin
+      if (rnd(2) == 0) begin
+        shade_lat     = 40 + rnd(60);
+        blend_lat     = 150 + rnd(150);
+        blend_jitter  = rnd(60);
+        ras_group_pct = 60 + rnd(41);
+      end else begin
+        shade_lat     = 1 + rnd(8);
+        blend_lat     = 3 + rnd(20);
+        blend_jitter  = rnd(10);
+        ras_group_pct = 20 + rnd(81);
+      end
+      shade_jitter     = rnd(10);
+      tag_scatter      = 1;
+      ras_capacity     = 1 + rnd(8);
+      ras_random_lanes = rnd(4) != 0;
       p = make_prim((r % 3 == 0) ? PK_HUGE : PK_LARGE, rnd(4) == 0);
+      feed_mixed(rnd(40), 20);
       setup_fifo.push_back(p.record);
       feed_mixed(rnd(4), 20);
-      ras_capacity     = 1 + rnd(8);
-      ras_group_pct    = 50 + rnd(51);
-      ras_random_lanes = rnd(4) != 0;
-      cycles(rnd(20));
-      if (rnd(8) == 0) preempt_random_point();
+      cycles(rnd(200));
+      if (rnd(6) == 0) preempt_random_point();
       else preempt(TRIG_PARTIAL);
       packet_restore_last();
-      if (r % 24 == 23) begin
+      if (r % 8 == 7) begin
         wait_idle(20000);
         check_registers("RUN after save and restore cycles");
       end
@@ -2485,7 +2531,7 @@ module rpc_tb;
     lasts_for(lasts, bad.size());
     malformed("S above Q", bad, lasts);
     slots.push_back(perm[3]);
-    build_packet(bad, head_records(records, 60), slots, 0, 0, 0, 0, 0);
+    build_packet(bad, head_records(records, SB_SLOTS + 13), slots, 0, 0, 0, 0, 0);
     void'(slots.pop_back());
     lasts_for(lasts, bad.size());
     malformed("S above SB_SLOTS", bad, lasts);
@@ -2494,7 +2540,7 @@ module rpc_tb;
     lasts_for(lasts, bad.size());
     malformed("partial flag with no entry", bad, lasts);
     bad = good;
-    bad[1 + 4 * QUEUE_DEPTH + 5][7:0] = 8'(SB_SLOTS + rnd(200));
+    bad[1 + 4 * QUEUE_DEPTH + 5][7:0] = 8'(SB_SLOTS + rnd(256 - SB_SLOTS));
     lasts_for(lasts, bad.size());
     malformed("slot out of range", bad, lasts);
     bad = good;
@@ -2721,7 +2767,7 @@ module rpc_tb;
     ring_bg_pct     = 50;
 
     ring_expect(REG_ID, 16'h5250, "ID");
-    ring_expect(REG_PARAM, 16'h3630, "PARAM");
+    ring_expect(REG_PARAM, {8'(SB_SLOTS), 8'(SB_ENTRIES)}, "PARAM");
     check_registers("after reset");
     ring_expect(REG_SCRATCH, 16'h0000, "SCRATCH after reset");
 
@@ -2878,6 +2924,8 @@ module rpc_tb;
     foreach (starts_histogram[i]) starts_histogram[i] = 0;
     quads_dispatched = 0;
     prims_issued     = 0;
+    foreach (slot_uses[i]) slot_uses[i] = 0;
+    foreach (partial_slots[i]) partial_slots[i] = 0;
     window_start     = 1 << 30;
     window_end       = 1 << 30;
     window_quads     = 0;
@@ -2986,6 +3034,8 @@ module rpc_tb;
     cycles(20);
     $display("core cycles %0d, saves %0d, restores %0d, groups passed %0d and held %0d, save beats back to back %0d",
              cyc, model.save_count, model.restore_count, groups_passed, groups_held, save_back_to_back);
+    if (verbose)
+      foreach (slot_uses[i]) $display("slot %0d issued %0d times, partial in %0d saves", i, slot_uses[i], partial_slots[i]);
     if (!failed) $display("BENCH PASS");
     $finish;
   end
