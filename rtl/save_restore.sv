@@ -78,11 +78,52 @@ module save_restore
   );
 
   // ==========================================================================
-  // SAVE PRODUCER
+  // STAGING BUFFER
   // ==========================================================================
   // Even cycles write the staging buffer and odd cycles read it, because each
-  // staging SRAM has a single port.
+  // staging SRAM has a single port. Save and restore keep the same order.
   logic                     phase_q;
+  logic [8:0]               stage_write_ptr_q;
+  logic [8:0]               stage_read_ptr_q;
+  logic [8:0]               stage_count;
+  logic                     stage_full;
+  logic                     stage_write;
+  logic                     stage_read;
+  logic                     tx_write;
+  logic                     tx_read;
+  logic                     rx_write;
+  logic                     rx_read;
+
+  assign stage_count = stage_write_ptr_q - stage_read_ptr_q;
+  assign stage_full  = stage_count[8];
+  assign stage_write = tx_write | rx_write;
+  assign stage_read  = tx_read | rx_read;
+
+  always_ff @(posedge seq_clk) begin
+    if (!rst_n || clear || save_start || restore_start) begin
+      phase_q <= 1'b0;
+    end else if (save_active || restore_active) begin
+      phase_q <= ~phase_q;
+    end
+  end
+
+  always_ff @(posedge seq_clk) begin
+    if (!rst_n || clear || save_start || restore_start) begin
+      stage_write_ptr_q <= '0;
+      stage_read_ptr_q  <= '0;
+    end else begin
+      if (stage_write) begin
+        stage_write_ptr_q <= stage_write_ptr_q + 9'd1;
+      end
+      if (stage_read) begin
+        stage_read_ptr_q <= stage_read_ptr_q + 9'd1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // SAVE PRODUCER
+  // ==========================================================================
   kind_t                    kind_q;
   logic [7:0]               records_q;
   logic [7:0]               entries_q;
@@ -96,19 +137,10 @@ module save_restore
   logic                     beat_valid_q;
   logic [BEAT_W-1:0]        beat_data_q;
   logic [BEAT_COUNT_W-1:0]  beat_total_q;
-
-  logic [8:0]               stage_write_ptr_q;
-  logic [8:0]               stage_read_ptr_q;
-  logic [8:0]               stage_count;
-  logic                     stage_full;
-  logic                     stage_write;
-  logic                     stage_read;
   logic                     fetch;
 
-  assign stage_count = stage_write_ptr_q - stage_read_ptr_q;
-  assign stage_full  = stage_count[8];
-  assign stage_write = save_active & ~phase_q & beat_valid_q & ~stage_full;
-  assign fetch       = save_active & ~phase_q & (kind_q != KIND_END) & (~beat_valid_q | stage_write);
+  assign tx_write = save_active & ~phase_q & beat_valid_q & ~stage_full;
+  assign fetch    = save_active & ~phase_q & (kind_q != KIND_END) & (~beat_valid_q | tx_write);
 
   assign save_read = fetch & (kind_q == KIND_QUEUE);
   assign save_part = part_q;
@@ -129,7 +161,6 @@ module save_restore
 
   always_ff @(posedge seq_clk) begin
     if (!rst_n || clear) begin
-      phase_q      <= 1'b0;
       kind_q       <= KIND_END;
       records_q    <= '0;
       entries_q    <= '0;
@@ -139,7 +170,6 @@ module save_restore
       entry_q      <= '0;
       beat_total_q <= '0;
     end else if (save_start) begin
-      phase_q      <= 1'b0;
       kind_q       <= KIND_HEADER;
       records_q    <= queue_count;
       entries_q    <= entry_count;
@@ -149,7 +179,6 @@ module save_restore
       entry_q      <= '0;
       beat_total_q <= BEAT_COUNT_W'(2) + {queue_count, 2'b00} + BEAT_COUNT_W'(entry_count);
     end else if (save_active) begin
-      phase_q <= ~phase_q;
       if (fetch) begin
         case (kind_q)
           KIND_HEADER: begin
@@ -196,7 +225,7 @@ module save_restore
         fetch_q      <= fetch;
         fetch_kind_q <= kind_q;
         fetch_part_q <= part_q;
-        if (stage_write) begin
+        if (tx_write) begin
           beat_valid_q <= 1'b0;
         end
       end else if (fetch_q) begin
@@ -212,19 +241,86 @@ module save_restore
     end
   end
 
-  // STAGING BUFFER
+  // ==========================================================================
+  // RESTORE PORT
+  // ==========================================================================
+  logic                     port_valid_q;
+  logic                     port_taken_q;
+  logic                     port_last_q;
+  logic [BEAT_W-1:0]        port_data_q;
+  logic                     port_clk;
+  logic                     port_beat;
+  logic                     rx_ready_q;
+  logic                     rx_closed_q;
+  logic                     stage_room;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_valid_q <= 1'b0;
+      port_taken_q <= 1'b0;
+    end else begin
+      port_valid_q <= hub_rx_tvalid;
+      port_taken_q <= rx_ready_q;
+    end
+  end
+
+  clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (rx_ready_q),
+    .test_enable (test_enable),
+    .gated_clk   (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    port_data_q <= hub_rx_tdata;
+    port_last_q <= hub_rx_tlast;
+  end
+
+  assign port_beat = port_valid_q & port_taken_q;
+  assign rx_write  = port_beat;
+
+  // The beat with tlast ends the packet, after a failed check as well, so
+  // nothing behind it is taken.
+  always_ff @(posedge seq_clk) begin
+    if (!rst_n || clear || restore_start) begin
+      rx_closed_q <= 1'b0;
+    end else if (port_beat && port_last_q) begin
+      rx_closed_q <= 1'b1;
+    end
+  end
+
+  // Ready is raised only in odd cycles, so that each beat reaches the port
+  // register in an even cycle and is written there. The room counts the beat
+  // that the port register holds now.
+  assign stage_room = {1'b0, stage_count} + 10'(port_beat) < 10'd256;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear || !restore_active || phase_q || rx_closed_q || (port_beat && port_last_q)) begin
+      rx_ready_q <= 1'b0;
+    end else begin
+      rx_ready_q <= stage_room;
+    end
+  end
+
+  assign hub_rx_tready = rx_ready_q;
+
+  // ==========================================================================
+  // STAGING SRAMS
+  // ==========================================================================
   logic                     stage_clk;
   logic [7:0]               stage_addr;
+  logic [BEAT_W-1:0]        stage_write_data;
   logic [BEAT_W-1:0]        stage_data;
 
   clock_gate u_stage_gate (
     .clk         (clk),
-    .enable      (save_active),
+    .enable      (save_active | restore_active),
     .test_enable (test_enable),
     .gated_clk   (stage_clk)
   );
 
-  assign stage_addr = stage_write ? stage_write_ptr_q[7:0] : stage_read_ptr_q[7:0];
+  assign stage_addr       = stage_write ? stage_write_ptr_q[7:0] : stage_read_ptr_q[7:0];
+  assign stage_write_data = restore_active ? port_data_q : beat_data_q;
 
   for (genvar h = 0; h < 2; h++) begin : g_stage
     stage_ram u_stage_ram (
@@ -232,7 +328,7 @@ module save_restore
       .enable     (stage_write | stage_read),
       .write      (stage_write),
       .addr       (stage_addr),
-      .write_data (beat_data_q[h*64 +: 64]),
+      .write_data (stage_write_data[h*64 +: 64]),
       .read_data  (stage_data[h*64 +: 64])
     );
   end
@@ -252,26 +348,20 @@ module save_restore
   logic                     tx_fire;
   logic                     tx_free;
 
-  assign stage_read = save_active & phase_q & (stage_count != 9'd0) & ~(tx_valid_q & hold_valid_q);
-  assign tx_fire    = tx_valid_q & hub_tx_tready;
-  assign tx_free    = ~tx_valid_q | tx_fire;
+  assign tx_read = save_active & phase_q & (stage_count != 9'd0) & ~(tx_valid_q & hold_valid_q);
+  assign tx_fire = tx_valid_q & hub_tx_tready;
+  assign tx_free = ~tx_valid_q | tx_fire;
 
   always_ff @(posedge seq_clk) begin
     if (!rst_n || clear || save_start) begin
-      stage_write_ptr_q <= '0;
-      stage_read_ptr_q  <= '0;
-      read_pending_q    <= 1'b0;
-      read_last_q       <= 1'b0;
-      read_count_q      <= '0;
+      read_pending_q <= 1'b0;
+      read_last_q    <= 1'b0;
+      read_count_q   <= '0;
     end else begin
-      if (stage_write) begin
-        stage_write_ptr_q <= stage_write_ptr_q + 9'd1;
+      if (tx_read) begin
+        read_count_q <= read_count_q + 1'b1;
       end
-      if (stage_read) begin
-        stage_read_ptr_q <= stage_read_ptr_q + 9'd1;
-        read_count_q     <= read_count_q + 1'b1;
-      end
-      read_pending_q <= stage_read;
+      read_pending_q <= tx_read;
       read_last_q    <= read_count_q + 1'b1 == beat_total_q;
     end
   end
@@ -317,42 +407,48 @@ module save_restore
   end
 
   // ==========================================================================
-  // RESTORE
+  // RESTORE CHECKS
   // ==========================================================================
+  logic                     rx_pending_q;
+  logic                     rx_pending_last_q;
   logic                     rx_valid_q;
-  logic                     rx_taken_q;
   logic                     rx_last_q;
   logic [BEAT_W-1:0]        rx_data_q;
-  logic                     rx_ready_q;
   logic                     rx_clk;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      rx_valid_q <= 1'b0;
-      rx_taken_q <= 1'b0;
+  assign rx_read = restore_active & phase_q & (stage_count != 9'd0);
+
+  // The port takes nothing after the beat with tlast, so that beat is the
+  // newest in the staging buffer once the port has closed.
+  always_ff @(posedge seq_clk) begin
+    if (!rst_n || clear || restore_start) begin
+      rx_pending_q      <= 1'b0;
+      rx_pending_last_q <= 1'b0;
+      rx_valid_q        <= 1'b0;
     end else begin
-      rx_valid_q <= hub_rx_tvalid;
-      rx_taken_q <= rx_ready_q;
+      rx_pending_q      <= rx_read;
+      rx_pending_last_q <= rx_closed_q & (stage_read_ptr_q + 9'd1 == stage_write_ptr_q);
+      rx_valid_q        <= rx_pending_q;
     end
   end
 
   clock_gate u_rx_gate (
     .clk         (clk),
-    .enable      (rx_ready_q),
+    .enable      (rx_pending_q),
     .test_enable (test_enable),
     .gated_clk   (rx_clk)
   );
 
   always_ff @(posedge rx_clk) begin
-    rx_data_q <= hub_rx_tdata;
-    rx_last_q <= hub_rx_tlast;
+    rx_data_q <= stage_data;
+    rx_last_q <= rx_pending_last_q;
   end
 
   logic beat;
 
-  assign beat = rx_valid_q & rx_taken_q;
+  assign beat = rx_valid_q;
 
-  // CHECKS
+  // HEADER AND ENTRY CHECKS
   logic [BEAT_COUNT_W-1:0]  rx_index_q;
   logic [BEAT_COUNT_W-1:0]  rx_total_q;
   logic [BEAT_COUNT_W-1:0]  rx_queue_end_q;
@@ -459,26 +555,6 @@ module save_restore
       end
     end
   end
-
-  // Ready is registered, so it counts the beat that may cross in this cycle.
-  // Before the header is known, beats are taken one at a time.
-  logic [BEAT_COUNT_W-1:0] rx_accounted;
-
-  assign rx_accounted = rx_index_q + BEAT_COUNT_W'(beat) + BEAT_COUNT_W'(rx_ready_q);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || clear || !restore_active || rx_finished_q || finish) begin
-      rx_ready_q <= 1'b0;
-    end else if (failed) begin
-      rx_ready_q <= 1'b1;
-    end else if (!rx_header_q) begin
-      rx_ready_q <= ~rx_ready_q & ~beat;
-    end else begin
-      rx_ready_q <= rx_accounted < rx_total_q;
-    end
-  end
-
-  assign hub_rx_tready = rx_ready_q;
 
   // WRITES
   logic                     good_beat;
