@@ -47,10 +47,6 @@ package rpc_model_pkg;
   localparam int CODE_ADDRESS   = 3;
 
   // LANE FIELDS
-  function automatic bit lane_valid(bit [49:0] lane);
-    return lane[0];
-  endfunction
-
   function automatic bit lane_last(bit [49:0] lane);
     return lane[1];
   endfunction
@@ -131,7 +127,6 @@ package rpc_model_pkg;
     bit [15:0]  scratch;
 
     int         group_failed; // last group failed the consistency check
-    int         slots_freed;  // slots freed since the counter was cleared
 
     function new();
       reset();
@@ -148,7 +143,6 @@ package rpc_model_pkg;
       restore_count = 0;
       scratch       = 0;
       group_failed  = 0;
-      slots_freed   = 0;
     endfunction
 
     function void clear_context();
@@ -367,7 +361,6 @@ package rpc_model_pkg;
     function void try_free(int s);
       if (allocated[s] && walk_done[s] && blended[s] == emitted[s]) begin
         clear_slot(s);
-        slots_freed++;
       end
     endfunction
 

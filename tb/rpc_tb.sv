@@ -153,14 +153,11 @@ module rpc_tb;
   int         cmd_expect;
   int         resp_count;
   int         last_status;
-  int         last_resp_cycle;
-  int         ack_cycle;
   int         ignored_acks;
   bit [127:0] save_expect[$];
   int         save_index;
   bit         save_started;
   bit         save_complete;
-  int         save_last_cycle;
   int         save_beat_cycle;
   int         save_back_to_back;
   bit [127:0] last_save[$];
@@ -187,8 +184,9 @@ module rpc_tb;
   int         groups_held;
   int         walk_errors_seen;
   int         starts_histogram[5];
-  int         quads_dispatched;
   int         prims_issued;
+  int         latency_checks;
+  int         start_checks;
   int         slot_uses[SB_SLOTS];
   int         partial_slots[SB_SLOTS];
   int         window_start;
@@ -488,6 +486,7 @@ module rpc_tb;
     end else if (model.state == ST_RUN && halt_low && entry_from_start && cyc == run_entry_cycle + 1) begin
       fail("setup_ready did not rise one cycle after rast_halt fell on start");
     end
+    if (model.state == ST_RUN && halt_low && entry_from_start && cyc == run_entry_cycle + 1) start_checks++;
     if (setup_valid && setup_ready === 1'b1) begin
       if (model.queue_count() >= QUEUE_DEPTH)
         fail($sformatf("setup record taken with %0d records already held", model.queue_count()));
@@ -523,6 +522,7 @@ module rpc_tb;
         if (rast_prim_valid !== 1'b1 || rast_prim_data !== offer_due_data)
           fail("record taken through an empty queue in cycle t not offered in cycle t+4");
         offer_due_cycle = -1;
+        latency_checks++;
       end
     end
     if (rast_prim_valid === 1'b1 && rast_prim_ready === 1'b1) begin
@@ -551,7 +551,6 @@ module rpc_tb;
           lane = quads[50*i +: 50];
           if (i == 0 ? !front_before : lane_last(quads[50*(i-1) +: 50])) starts++;
           if (lane_coverage(lane) != 0) begin
-            quads_dispatched++;
             if (cyc >= window_start && cyc < window_end) window_quads++;
           end
           if (group_id[cyc % 8][i] > 0) begin
@@ -584,7 +583,6 @@ module rpc_tb;
     if (rast_halt_ack === 1'b1) begin
       if (model.state == ST_HALT && rast_halt === 1'b1 && cyc >= preempt_cycle + 3) begin
         model.state = ST_DRAIN;
-        ack_cycle   = cyc;
       end else begin
         ignored_acks++;
       end
@@ -620,7 +618,6 @@ module rpc_tb;
         save_index++;
         if (save_index == save_expect.size()) begin
           save_complete   = 1;
-          save_last_cycle = cyc;
         end
       end
     end else if (hub_tx_tvalid !== 1'b0) begin
@@ -705,7 +702,6 @@ module rpc_tb;
     if ($isunknown(fe_done_status)) fail("fe_done_status unknown");
     status = fe_done_status;
     resp_count++;
-    last_resp_cycle = cyc;
     if (cmd_expect == STATUS_REFUSED) begin
       if (status != STATUS_REFUSED)
         fail($sformatf("command %0d of cycle %0d answered %0d, expected 1 (refused)", cmd_kind, cmd_cycle, status));
@@ -1191,7 +1187,6 @@ module rpc_tb;
   bit         ring_dropped[int];
   int         ring_ids;
   int         ring_forwarded;
-  int         ring_responses;
   bit         ring_scratch_either;
   bit [15:0]  ring_scratch_other;
 
@@ -1239,7 +1234,6 @@ module rpc_tb;
                          expected[15:0]));
       end
     end
-    ring_responses++;
     ring_finish(ring_open_id, seen, 0);
     ring_open = 0;
   endtask
@@ -1879,7 +1873,9 @@ module rpc_tb;
 
     partners_default();
     partners_random();
-    disp_pool_size = 8 + rnd(24);
+    disp_pool_size  = 8 + rnd(24);
+    ring_background = 1;
+    ring_bg_pct     = 20 + rnd(40);
     bring_up();
     start_context();
     for (int r = 0; r < 14; r++) begin
@@ -1918,6 +1914,7 @@ module rpc_tb;
     end
 
     partners_default();
+    ring_background = 1;
     drop_setup();
     wait_idle(20000);
     check_registers("RUN after the preemptions");
@@ -2899,13 +2896,10 @@ module rpc_tb;
     cmd_expect       = 0;
     resp_count       = 0;
     last_status      = -1;
-    last_resp_cycle  = 0;
-    ack_cycle        = 0;
     ignored_acks     = 0;
     save_index       = 0;
     save_started     = 0;
     save_complete    = 0;
-    save_last_cycle  = 0;
     save_beat_cycle  = -10;
     save_back_to_back = 0;
     rx_last_cycle    = -1;
@@ -2922,8 +2916,9 @@ module rpc_tb;
     groups_held      = 0;
     walk_errors_seen = 0;
     foreach (starts_histogram[i]) starts_histogram[i] = 0;
-    quads_dispatched = 0;
     prims_issued     = 0;
+    latency_checks   = 0;
+    start_checks     = 0;
     foreach (slot_uses[i]) slot_uses[i] = 0;
     foreach (partial_slots[i]) partial_slots[i] = 0;
     window_start     = 1 << 30;
@@ -2978,7 +2973,6 @@ module rpc_tb;
     ring_open_reset  = 0;
     ring_ids         = 0;
     ring_forwarded   = 0;
-    ring_responses   = 0;
     ring_scratch_either = 0;
     ring_scratch_other  = 0;
     reset_junk       = 0;
@@ -3034,6 +3028,8 @@ module rpc_tb;
     cycles(20);
     $display("core cycles %0d, saves %0d, restores %0d, groups passed %0d and held %0d, save beats back to back %0d",
              cyc, model.save_count, model.restore_count, groups_passed, groups_held, save_back_to_back);
+    $display("offers timed through an empty queue %0d, starts timed %0d, ring words forwarded %0d, ignored acks %0d",
+             latency_checks, start_checks, ring_forwarded, ignored_acks);
     if (verbose)
       foreach (slot_uses[i]) $display("slot %0d issued %0d times, partial in %0d saves", i, slot_uses[i], partial_slots[i]);
     if (!failed) $display("BENCH PASS");
