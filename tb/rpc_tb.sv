@@ -2790,7 +2790,7 @@ module rpc_tb;
     end
     check_registers("after writes to read-only registers");
 
-    // W0C registers answer with the data written
+    // WC registers answer with the data written
     for (int address = REG_ERR_TAG; address <= REG_ERR_CMD; address++) begin
       value = rnd(65536);
       ring_access(RING_WRITE, address, value, response);
