@@ -10,7 +10,7 @@ while IFS= read -r plusargs; do
     vcd="$out/$name.vcd"
     # shellcheck disable=SC2086
     "$out/sim" $plusargs +period_ns=$period +vcd=$vcd > "$out/$name.log" 2>&1 || true
-    tail -1 "$out/$name.log" | grep -q "^BENCH PASS" || { echo "$name: the run did not pass"; failed=1; continue; }
+    grep -v '^- ' "$out/$name.log" | tail -1 | grep -q "^BENCH PASS" || { echo "$name: the run did not pass"; failed=1; continue; }
     if [ "$action" = record ]; then
         python3 tests/port_trace.py record --vcd "$vcd" --trace "tests/cases/traces/$name.trace.gz" \
             --note "run $plusargs on commit $(git rev-parse --short HEAD)"
@@ -20,7 +20,7 @@ while IFS= read -r plusargs; do
     fi
     rm -f "$vcd"
 done < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
-if [ "$action" = record ]; then
+if [ "$action" = record ] && [ $failed = 0 ]; then
     printf 'commit %s\n' "$(git rev-parse HEAD)" > tests/cases/traces/REFERENCE
 fi
 exit $failed
