@@ -284,7 +284,9 @@ Let cycle p carry a preempt's transfer. Then:
 - ``setup_ready`` is low from cycle p+2, so records taken up to cycle p+1
   belong to the saved context;
 - no new record moves towards the rasterizer port after cycle p+1, but an
-  offer already at the port stays until ``rast_halt`` rises;
+  offer already at the port stays until ``rast_halt`` rises. A primitive is
+  issued when the rasterizer takes it. A withdrawn offer is not issued, so
+  its slot is freed and its record is saved as an unissued record;
 - groups from cycle p+1 on are held and credited back;
 - ``rast_halt`` rises in cycle p+3, and ``rast_prim_valid`` is low from then.
 
@@ -325,7 +327,8 @@ Save stream
 In SAVE the block sends one packet on the ``hub_tx`` stream, with
 ``hub_tx_tlast`` on its last beat. It follows the AXI4-Stream rules: once
 ``hub_tx_tvalid`` is high it stays high with the same data until the
-transfer. The stream runs at up to one beat every two cycles.
+transfer. In steady state the stream runs at one beat every two cycles, and
+beats held in the output stage by backpressure can follow each other.
 
 =====  ===============  =======================================================
 beat   count            content
