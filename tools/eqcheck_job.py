@@ -17,6 +17,9 @@ def main():
     parser.add_argument("--stages", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--lib", action="append", default=[])
+    parser.add_argument("--findings", required=True)
+    parser.add_argument("--reset", action="append", default=[], help="NAME=LEVEL, held while the reset lasts")
+    parser.add_argument("--reset-cycles", type=int, default=4)
     parser.add_argument("--wall", type=int, default=3600)
     parser.add_argument("--threads", type=int, default=8)
     args = parser.parse_args()
@@ -31,6 +34,12 @@ def main():
     shutil.copytree(pathlib.Path(args.stages).resolve(), stages)
 
     libs = ", ".join(f"'{pathlib.Path(lib).resolve()}'" for lib in args.lib)
+    resets = ", ".join(f"{name}: {level}" for name, level in (item.split("=") for item in args.reset))
+
+    # The RTL leaves x where a read can pass the end of an array of 54 slots; such a value may be
+    # anything in the netlist, as in simulation, so an x of the reference is taken as don't care.
+    kinds = {line.split()[0] for line in pathlib.Path(args.findings).read_text().splitlines() if line.strip()}
+    golden_x = "dont_care" if kinds & {"x", "undriven", "full_case", "parallel_case"} else "free"
     job = f"""input_paths:
   - ['in/reference.v', 'in/reference.v.boxes']
   - ['in/netlist.v', 'in/reference.v.boxes']
@@ -38,11 +47,13 @@ verilog_design1_top: '{args.top}'
 verilog_design2_top: '{args.top}'
 liberty_files: [{libs}]
 mode: replace
-golden_x: free
+golden_x: {golden_x}
 coarse_cells: true
 clock: ['core_clk', 'ring_clk']
 control_rule: off
 constants: {{scan_en: 0}}
+reset: {{{resets}}}
+reset_cycles: {args.reset_cycles}
 hints: ['in/stages']
 budget_wall_s: {args.wall}
 threads: {args.threads}

@@ -10,8 +10,12 @@ synthesize = gatesyn tools/synth.tcl $(1) $(2) $(3) $(4) $(SYNTH_THREADS) > $(4)
 
 # LAYOUT
 
+# laypnr takes OpenROAD's commands and Tcl, so it also stands in for OPENROAD_EXE where a later stage
+# runs the stock flow's makefile.
+LAYOUT_EXE := laypnr
+
 # $(call layout,SCRIPT,LOG), run from the project's root with the flow's variables in the environment.
-layout = FLOW_THREADS=$(LAYOUT_THREADS) laypnr -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
+layout = FLOW_THREADS=$(LAYOUT_THREADS) $(LAYOUT_EXE) -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
 
 # EQUIVALENCE
 
@@ -24,9 +28,9 @@ gatesyn ref --top $(1) -f $(2) --lib $(EQ_LIBERTY_FIRST) $(foreach lib,$(EQ_LIBE
 	--remove-port scan_out -o $(5)/in/reference.v --findings $(5)/in/findings.txt > $(5)/ref.log 2>&1 \
 	|| { tail -20 $(5)/ref.log; exit 1; }
 python3 tools/eqcheck_job.py --top $(1) --netlist $(3) --stages $(4) --work $(5) \
+	--findings $(5)/in/findings.txt --reset core_rst_n=0 --reset ring_rst_n=0 \
 	--wall $(EQCHECK_WALL) --threads $(SYNTH_THREADS) $(foreach lib,$(EQ_LIBERTY_FIRST) $(EQ_LIBERTY_REST),--lib $(lib))
-cd $$(realpath $(5)) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; \
-	tail -15 $$(realpath $(5))/eqcheck.log; exit $$status
+cd $$(realpath $(5)) && { eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -15 eqcheck.log; exit $$status; }
 endef
 
 EQ_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
