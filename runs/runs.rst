@@ -13,6 +13,7 @@ run   stage reached           WNS (ps)   TNS (ps)   hold (ps)  overflow         
 002   global placement        -119.3     -703.2     not given  top 5% at 1.03 (est.) --   10,358 (57.4%)      05f4a4f
 002   detailed placement      +28.4      0          +22.0      not run              --    10,330 (57.4%)      05f4a4f
 003   floorplan check failing --         --         --         --                   --    --                  05f4a4f
+004   trial clock tree        -201.6     -483.9     -51.5      not run              --    not given           ff17f14
 ===== ======================= ========== ========== ========== ==================== ===== =================== =========
 
 Run 001's slack is synthesis's estimate of the layout. The overflow of run 002 is the placer's
