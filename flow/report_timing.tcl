@@ -9,9 +9,7 @@ proc registers_of {patterns} {
     return $found
 }
 
-# The loop closes on the port registers, the halt state, the walk-front entry and the issue-order FIFO heads.
-set loop [registers_of {u_quad_port.* u_halt_unit.* u_scoreboard.front_* u_scoreboard.head_q*
-                        u_scoreboard.head_ptr_q* u_scoreboard.total_q*}]
+set loop [registers_of $loop_registers]
 set srams [get_cells -filter "ref_name =~ fake*"]
 group_path -name loop -from $loop -to $loop
 group_path -name sram_out -from $srams

@@ -16,7 +16,7 @@ proc scan_swaps {} {
     return $swaps
 }
 
-# The flop is built anew under its own name, since its scan twin has two pins more.
+# The flop is built anew under its own name and in its own group, since its scan twin has two pins more.
 proc scan_swap {swaps} {
     set block [ord::get_db_block]
     set enable [[$block findBTerm scan_en] getNet]
@@ -27,8 +27,10 @@ proc scan_swap {swaps} {
             set net [$iterm getNet]
             if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [[$iterm getMTerm] getName] $net }
         }
+        set group [$old getGroup]
         odb::dbInst_destroy $old
         set new [odb::dbInst_create $block $master $name]
+        if {$group ne "NULL"} { $group addInst $new }
         dict for {pin net} $nets { [$new findITerm $pin] connect $net }
         [$new findITerm SE] connect $enable
     }

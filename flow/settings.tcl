@@ -52,6 +52,13 @@ set pin_layers_vertical {M5 M7}
 
 # PLACEMENT
 
+# Registers of the decision loop: port registers, halt state, walk-front entry and the issue-order FIFO
+# heads. They are kept in one region at the lower west edge, behind the lane pins, so that launch and
+# capture share the clock tree down to its last levels.
+set loop_registers {u_quad_port.* u_halt_unit.* u_scoreboard.front_* u_scoreboard.head_q*
+                    u_scoreboard.head_ptr_q* u_scoreboard.total_q*}
+set loop_region_area 1200.0          ;# um2, for about 650 flops and their logic at 60%
+
 set place_density 0.62
 set chain_count 16
 set ring_chain 15                    ;# scan_in[15] and scan_out[15] run in the ring domain
