@@ -5,8 +5,9 @@ The plan was reviewed against the requirements before design work began, by
 working concrete cases through it and recomputing its budgets. The
 specification was reviewed again once the interface note was written. Rows R1
 to R11 come from the first review and S1 to S4 from the second. Every fix is
-now in the plan or the interface note. No test or run has been made yet, so
-every cover below is planned.
+now in the plan or the interface note. A cover marked as passing passed in
+the twelve testbench runs at commit ``90adb8a`` (``signoff run --only
+design,bench,mutants``). A cover marked planned has not run yet.
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +28,7 @@ every cover below is planned.
      - The block returns its own credit for every group of which no lane
        reaches dispatch, in every state. Emitted counts only passed lanes
        with nonzero coverage.
-     - ``+test=empty_prims`` (planned)
+     - ``+test=empty`` (passes)
    * - R2
      - high
      - Primitives of 5, 1, 2 and 8 quads give a group A (last), B (last), C,
@@ -37,7 +38,7 @@ every cover below is planned.
      - The k-th start in a group is checked against FIFO entry head+k. The
        four oldest tags are held in registers and 0 to 4 pop a cycle, within
        the loop budget.
-     - ``+test=multistart``, Murphi pipeline model (planned)
+     - ``+test=starts`` (passes), Murphi pipeline model
    * - R3
      - high
      - ECO revision: ``rast_halt`` rose with the command, so the rasterizer
@@ -47,7 +48,8 @@ every cover below is planned.
      - ``rast_halt`` is driven by the halt decision. It rises after the first
        held lane, or when no partial interlocked primitive may continue, so an
        interlocked halt is bounded by one tile plus the link latency.
-     - ``+test=interlock`` on both revisions, Murphi message model (planned)
+     - ``+test=interlock`` on the base revision (passes), on the ECO
+       revision (planned), Murphi message model
    * - R4
      - high
      - After a save the block serves the next context. A restore taken in
@@ -55,7 +57,7 @@ every cover below is planned.
        restored queue.
      - EMPTY holds nothing and keeps ``setup_ready`` low. A start leaves
        EMPTY for RUN, and a restore is refused in every other state.
-     - ``+test=commands`` (planned)
+     - ``+test=commands`` (passes)
    * - R5
      - high
      - A core reset alone in mid-traffic lost credits in flight, and stale
@@ -65,7 +67,7 @@ every cover below is planned.
      - The reset synchronizer output forces the ready outputs, valids and
        ``rast_credit`` from the assertion on. The integration rule resets the
        partners' credits and drops tags in flight.
-     - ``+test=core_reset``, ``+test=ring_reset`` (planned)
+     - ``+test=reset`` (passes)
    * - R6
      - high
      - The loop budget left out the clock-path derate on the unshared tree
@@ -95,7 +97,7 @@ every cover below is planned.
        ``SB_HOLD`` = 6 derived in the plan. A slot is allocated at the output
        register and freed from the decode stage by a bypass.
      - ``+test=workload``, which must print 4.0 quads and 1.0 primitive a
-       cycle (planned)
+       cycle (passes with 4.000 and 1.000 at 61 entries)
    * - R9
      - medium
      - After a restore, re-issued primitives took fresh tags while the
@@ -103,7 +105,7 @@ every cover below is planned.
        lost per preemption and issue stopped after about 16.
      - Entries are saved in issue order with their slot. A restore rebuilds
        the FIFO and the free list, and re-issue uses the saved slots.
-     - ``+test=cycles``, 2 x ``SB_ENTRIES`` save and restore cycles (planned)
+     - ``+test=cycles``, 2 x ``SB_ENTRIES`` save and restore cycles (passes)
    * - R10
      - medium
      - Each queue SRAM's Liberty charges 1.345 pJ per clock edge on two clock
@@ -123,7 +125,7 @@ every cover below is planned.
        does.
      - Exactly two cycles, stated in the interface note, with the credit
        round trip in the integration notes.
-     - ``+test=credits``, port-trace comparison (planned)
+     - ``+test=errors`` (passes), port-trace comparison (recorded at ``90adb8a``)
    * - S1
      - high
      - A primitive on offer when a preempt arrives could still be accepted
@@ -132,7 +134,7 @@ every cover below is planned.
        ``rast_halt`` stays high until start or restore. The rasterizer drops
        every primitive it holds on ``rast_halt``.
      - ``+test=commands`` and ``+test=preempt``, each with an offer pending
-       at the preempt (planned)
+       at the preempt (both pass)
    * - S2
      - high
      - The base loop could not express the ECO's halt inside a group. For an
@@ -152,8 +154,8 @@ every cover below is planned.
      - The integration rule also makes the rasterizer discard its primitives
        and walk state and the hub abort both streams before the block leaves
        reset.
-     - ``+test=core_reset``, a reset in mid-save and then a clean save
-       (planned)
+     - ``+test=reset``, a reset in mid-save and then a clean save
+       (passes)
    * - S4
      - medium
      - The ring node could not refuse an access during a core reset, and an
@@ -161,4 +163,4 @@ every cover below is planned.
      - While the core is in reset the node answers with error code 2 and
        starts no crossing. Every access that a core reset cancels is answered
        with code 2.
-     - ``+test=ring_reset`` and ``+test=core_reset`` (planned)
+     - ``+test=reset`` and ``+test=ring`` (both pass)

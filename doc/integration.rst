@@ -119,7 +119,7 @@ until every slot's shaded and blended counts equal its emitted count.
 Memory hub
 ~~~~~~~~~~
 
-- The hub takes one save packet for each preemption, up to 568 beats
+- The hub takes one save packet for each preemption, up to 581 beats
   (9,088 bytes) ending with ``hub_tx_tlast``, and keeps it as one context.
   It may hold ``hub_tx_tready`` low at any time.
 - It returns the packet unchanged on the restore stream. ``hub_rx_tready`` is

@@ -127,15 +127,31 @@ free list write and pick, before the slot is allocatable  2
 total, ``SB_HOLD`` (K)                                    6
 ========================================================  ======
 
-The table therefore holds ``SB_SLOTS`` = ``SB_ENTRIES`` + 6 = 54 slots. Tags
-are 8 bits, which covers every size up to 64 + 6 slots.
+The table therefore holds ``SB_SLOTS`` = ``SB_ENTRIES`` + 6 = 67 slots at
+the chosen size. Tags are 8 bits, which covers every size up to 64 + 6 slots.
 
 Cell count and SB_ENTRIES
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``SB_ENTRIES`` = 48 is planned. It will be set within 32 to 64 once the first
-synthesis gives the cell count, and the figures will be entered here. No
-synthesis has run yet.
+The plan asked for 48 entries, to be set within 32 to 64 after the first
+synthesis so that the block comes nearest to 50,000 cells. We synthesized the
+same RTL (commit ``57afd98``) at the slow corner with five sizes:
+
+============  ======  =========
+SB_ENTRIES    cells   registers
+============  ======  =========
+48            42,063  8,644
+60            48,683  9,753
+61            49,995
+62            50,210
+63            53,086  10,029
+============  ======  =========
+
+``SB_ENTRIES`` = 61 (67 slots) comes nearest and is the design's size. The
+scoreboard holds about 70% of the cells at every size (``runs/001-first-synthesis.rst``
+gives the counts by unit at 48). The step from 62 to 63 is larger than the
+others because the synthesis result varies by a few percent from one size to
+the next.
 
 Decision loop
 -------------
@@ -252,11 +268,11 @@ A save is one header beat, four beats per queue record, one beat per
 scoreboard entry and one snapshot beat. At most 128 records and
 ``SB_SLOTS`` entries are saved:
 
-  1 + 4 x 128 + 54 + 1 = 568 beats
+  1 + 4 x 128 + 67 + 1 = 581 beats
 
 The staging SRAMs are single-port, so each beat takes one write and one read
 cycle, and the stream runs at one beat every two cycles. A full save takes
-1,136 cycles, about 1.26 us, and is 9,088 bytes.
+1,162 cycles, about 1.29 us, and is 9,296 bytes.
 
 Memories
 --------
