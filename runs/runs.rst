@@ -14,7 +14,10 @@ run   stage reached           WNS (ps)   TNS (ps)   hold (ps)  overflow         
 002   detailed placement      +28.4      0          +22.0      not run              --    10,330 (57.4%)      05f4a4f
 003   floorplan check failing --         --         --         --                   --    --                  05f4a4f
 004   trial clock tree        -201.6     -483.9     -51.5      not run              --    not given           ff17f14
+005   global placement        -52.3      -232.2     not given  not run              --    11,503 (57%)        105b4a0
+005   detailed placement      +76.6      0          +21.4      not run              --    11,504 (57%)        105b4a0
 ===== ======================= ========== ========== ========== ==================== ===== =================== =========
 
-Run 001's slack is synthesis's estimate of the layout. The overflow of run 002 is the placer's
+WNS is the worst setup slack of any path group, so a positive figure is the margin left. Run 001's
+slack is synthesis's estimate of the layout. The overflow of run 002 is the placer's
 routing estimate (demand over capacity in the most crowded 5% of the die), not a global route.
