@@ -1,3 +1,4 @@
+# Eight threads for a run alone; give 4 to each when two runs share the machine.
 SYNTH_THREADS ?= 8
 LAYOUT_THREADS ?= 8
 EQCHECK_WALL ?= 3600
