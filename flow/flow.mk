@@ -45,6 +45,9 @@ $(FLOW_DIR)/3_global.odb: $(FLOW_DIR)/2_scan.odb flow/global_place.tcl
 $(FLOW_DIR)/4_detail.odb: $(FLOW_DIR)/3_global.odb flow/detail_place.tcl flow/report_timing.tcl
 	$(call layout,flow/detail_place.tcl,$(FLOW_DIR)/4_detail.log)
 
+# Each stage writes its DEF beside its database.
+$(FLOW_DIR)/%.def: $(FLOW_DIR)/%.odb ;
+
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 place: $(FLOW_DIR)/4_detail.odb
 
