@@ -3,20 +3,21 @@ Runs
 
 Each run that decided something has a record beside this table. Timing is setup and hold at SS
 (0.63 V, 100 C) with the functional constraints; before the clock tree the clocks are ideal. Area is
-the cell area with taps and SRAMs; utilization is over the core. Overflow and DRC figures need global
-and detailed routing, which these runs did not reach.
+the cell area with taps and SRAMs; utilization is over the core. Overflow is from a global route (run
+006 only) and DRC counts need detailed routing, which no run has reached yet.
 
-===== ======================= ========== ========== ========== ==================== ===== =================== =========
-run   stage reached           WNS (ps)   TNS (ps)   hold (ps)  overflow             DRC   area (um2)          commit
-===== ======================= ========== ========== ========== ==================== ===== =================== =========
-001   synthesis               -54 (est.) not given  not given  not run              --    8,919 (cells only)  ced7440
-002   global placement        -119.3     -703.2     not given  top 5% at 1.03 (est.) --   10,358 (57.4%)      05f4a4f
-002   detailed placement      +28.4      0          +22.0      not run              --    10,330 (57.4%)      05f4a4f
-003   floorplan check failing --         --         --         --                   --    --                  05f4a4f
-004   trial clock tree        -201.6     -483.9     -51.5      not run              --    not given           ff17f14
-005   global placement        -52.3      -232.2     not given  not run              --    11,503 (57%)        105b4a0
-005   detailed placement      +76.6      0          +21.4      not run              --    11,504 (57%)        105b4a0
-===== ======================= ========== ========== ========== ==================== ===== =================== =========
+=== ======================= ========== ========= ========= ================== === ================== =======
+run stage reached           WNS (ps)   TNS (ps)  hold (ps) overflow           DRC area (um2)         commit
+=== ======================= ========== ========= ========= ================== === ================== =======
+001 synthesis               -54 (est.) not given not given not run            --  8,919 (cells only) ced7440
+002 global placement        -119.3     -703.2    not given 1.03 (placer est.) --  10,358 (57.4%)     05f4a4f
+002 detailed placement      +28.4      0         +22.0     not run            --  10,330 (57.4%)     05f4a4f
+003 floorplan check failing --         --        --        --                 --  --                 05f4a4f
+004 trial clock tree        -201.6     -483.9    -51.5     not run            --  not given          ff17f14
+005 global placement        -52.3      -232.2    not given not run            --  11,503 (57%)       105b4a0
+005 detailed placement      +76.6      0         +21.4     not run            --  11,504 (57%)       105b4a0
+006 trial global route      met        0         +21.2     214 tracks         --  11,504 (57%)       f4616d6
+=== ======================= ========== ========= ========= ================== === ================== =======
 
 WNS is the worst setup slack of any path group, so a positive figure is the margin left. Run 001's
 slack is synthesis's estimate of the layout. The overflow of run 002 is the placer's
