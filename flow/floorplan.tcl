@@ -45,7 +45,6 @@ set first [expr {($cell_area + $macro_area) / $core_utilization}]
 lassign [build_core $first] width height tap_area
 tapcell_ripup
 foreach blockage [[ord::get_db_block] getBlockages] { odb::dbBlockage_destroy $blockage }
-set tap_area [expr {$tap_area * sqrt(1 + $tap_area / $core_utilization / $first)}]
 lassign [build_core [expr {($cell_area + $macro_area + $tap_area) / $core_utilization}]] width height tap_area
 puts [format "core: cells %.0f um2, taps %.0f um2, macros %.0f um2 in %.2f x %.2f um" \
     $cell_area $tap_area $macro_area $width $height]

@@ -26,14 +26,15 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # SRAM GRIDS
 
 # The SRAMs bring horizontal M4 supply pins. Each queue SRAM (8.36 um wide) gets M5 straps at a 4 um
-# pitch, so at least two VDD and two VSS straps cross it; the staging SRAMs keep the core pitch.
+# pitch, so at least two VDD and two VSS straps cross it. The staging SRAMs keep the core pitch, offset
+# so that no strap ends over the last micron of their supply pins, where no via fits.
 define_pdn_grid -name queue_sram -voltage_domains CORE -macro -cells fakeregfile_128x64 -halo 0.5
 add_pdn_stripe -grid queue_sram -layer M5 -width 0.12 -spacing 1.88 -pitch 4.0 -offset 0.5
 add_pdn_connect -grid queue_sram -layers {M4 M5}
 add_pdn_connect -grid queue_sram -layers {M5 M6}
 
 define_pdn_grid -name staging_sram -voltage_domains CORE -macro -cells fakeram_256x64 -halo 0.5
-add_pdn_stripe -grid staging_sram -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid staging_sram -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid staging_sram -layers {M4 M5}
 add_pdn_connect -grid staging_sram -layers {M5 M6}
 
