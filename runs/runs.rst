@@ -17,6 +17,7 @@ run stage reached           WNS (ps)   TNS (ps)  hold (ps) overflow           DR
 005 global placement        -52.3      -232.2    not given not run            --  11,503 (57%)       105b4a0
 005 detailed placement      +76.6      0         +21.4     not run            --  11,504 (57%)       105b4a0
 006 trial global route      met        0         +21.2     214 tracks         --  11,504 (57%)       f4616d6
+007 detailed placement      +57.5      0         +22.2     not run            --  11,507 (57%)       fc29ddd
 === ======================= ========== ========= ========= ================== === ================== =======
 
 WNS is the worst setup slack of any path group, so a positive figure is the margin left. Run 001's
