@@ -35,7 +35,10 @@ The loop's slack at placement thus spans some 70 ps with changes that have nothi
 at its low end it only just keeps the 70 ps that the plan reserves for the ECO. We keep the corrected
 straps, and ask the RTL for a shallower FIFO pop (see the request below) rather than tune the placer.
 
-Not run here: the clock tree and routing.
+On this placed layout, ``signoff run signoff/rpc.toml -D layout=4_detail --only
+placement,macros,grid,crossings,structure`` passed all five checks (SIGNOFF PARTIAL), so the taps, the
+SRAMs' views and models, the supply connections, the crossing entries and the netlist's structure hold
+before the clock tree. Not run here: the clock tree and routing.
 
 Request to the RTL
 ------------------
