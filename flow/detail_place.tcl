@@ -3,7 +3,10 @@ load_stage 3_global
 
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup
+
+# Repair keeps 75 ps of setup in hand on every path, since the loop must keep 70 ps for the ECO's gates
+# and its placed slack moves by that much with unrelated changes.
+repair_timing -setup -setup_margin 75
 detailed_placement
 check_placement
 
