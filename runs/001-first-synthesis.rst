@@ -9,13 +9,8 @@ Result
 ------
 
 The flat build holds 42,528 cells, of which 8,644 are registers and 10 are SRAMs, in 8,919 um2.
-Synthesis estimated that the core clock is missed by 54 ps:
-
-.. code-block:: text
-
-   Note: [FLOW-040] 42528 cells, 8644 of them registers, area 8919.2; the clock of 1111 ps is
-   missed by 54 ps, by an estimate of the layout (wires, clock tree, buffers at the ports)
-   Note: [FLOW-046] the latest path runs from u_core_reset.second_q$_DFF_PN0_/QN to disp_quad_data[102]
+By its own estimate of the layout (wires, clock tree, port buffers), synthesis missed the 1,111 ps
+clock by 54 ps, on a path from ``u_core_reset.second_q`` to ``disp_quad_data[102]``.
 
 The cells by threshold flavour were LVT 39.4%, RVT 58.2% and SLVT 2.3%. The flops are LVT by
 choice, since only ``DFFHQN`` in LVT may be mapped.
@@ -50,7 +45,7 @@ Findings
   bits of ``disp_quad_data`` with the core reset synchronizer's output, so one flop drives 200 AND
   gates at the east edge. Placement meets it (run 002), but the plan asks this only of ready outputs
   and ``rast_credit``. Gating the four lane valid bits would do the same at the port.
-- The gatesyn warnings SV-276 name eight reads of 54-entry scoreboard arrays whose index can pass the
-  end. They are left to the RTL.
+- Synthesis warned of eight reads of 54-entry scoreboard arrays whose index can pass the end, which
+  simulation reads as x. They are left to the RTL.
 
 Not checked here: the hierarchical build is only for the counts and is not used by the flow.

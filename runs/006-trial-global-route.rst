@@ -10,12 +10,14 @@ Result
 
 .. code-block:: text
 
-   [INFO GRT-9010] 210 gcell edges exceed the adjusted capacity by 214 tracks; all have free tracks.
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Congestion
    M4              458055        220056           48.04%             2 /  0 / 95
    M6              333330        184709           55.41%             1 /  0 / 93
-   [INFO GRT-9011] Tightest area (52.4, 18.2) (54.7, 20.5) um: 106% of what detailed routing can fill;
-   1.1% of the die is above 100%.
    [INFO GRT-0018] Total wirelength: 732771 um
+
+After the router's last pass, 210 gcell edges were 214 tracks over the adjusted capacity, every one
+of them with tracks still free before the adjustment. The tightest spot, at (52.4, 18.2) to
+(54.7, 20.5) um, needs 106% of what detailed routing can fill, and 1.1% of the die is above 100%.
 
 Setup still met on the global routes (no negative slack), and the worst hold slack was +21.2 ps with
 ideal clocks. The overflow is small and lies within the 0.25 adjustment, so detailed routing should
