@@ -141,11 +141,11 @@ package rpc_prim_pkg;
     endfunction
 
     // A primitive with count covered quads in one tile.
-    function prim_t make_count(int count);
+    function prim_t make_count(int count, bit interlock = 0);
       prim_t p;
       int    tx;
       int    ty;
-      p  = make(PK_EMPTY, 0);
+      p  = make(PK_EMPTY, interlock);
       tx = p.empty_x[11:2];
       ty = p.empty_y[11:2];
       for (int q = 0; q < count; q++)

@@ -232,6 +232,9 @@ module rpc_tb;
   int         ras_next_prim;
   int         ras_next_prim_group;
   bit         ras_ack_early;
+  bit         ras_noise;              // idle cycles carry junk behind an invalid lane 0
+  bit         ras_quiet;              // no group in the cycle after the trigger group
+  bit         ras_quiet_next;
 
   // DISPATCH AND RETIRE
   typedef struct {
@@ -857,6 +860,13 @@ module rpc_tb;
     return reset_junk && core_rst_active;
   endfunction
 
+  function automatic bit [199:0] noise_lanes();
+    bit [199:0] lanes;
+    lanes    = {rnd32(), rnd32(), rnd32(), rnd32(), rnd32(), rnd32(), 8'(rnd(256))};
+    lanes[0] = 1'b0;
+    return lanes;
+  endfunction
+
   task automatic rasterizer_step();
     bit [199:0] quads;
     bit [127:0] walk;
@@ -869,6 +879,7 @@ module rpc_tb;
 
     if (cyc_in_reset) begin
       ras_list.delete();
+      ras_quiet_next = 0;
       ras_credits   = 0;
       ras_halted    = 0;
       ras_acked     = 0;
@@ -901,7 +912,9 @@ module rpc_tb;
     quads = '0;
     walk  = rnd128();
     send  = 0;
-    if (man_quads.size() > 0) begin
+    if (ras_quiet_next) begin
+      ras_quiet_next = 0;
+    end else if (man_quads.size() > 0) begin
       if (ras_credits > 0) begin
         quads = man_quads.pop_front();
         walk  = man_walk.pop_front();
@@ -927,6 +940,7 @@ module rpc_tb;
       ras_next_group = 1;
     end else begin
       ras_idle++;
+      if (ras_noise) quads = noise_lanes();
     end
     rast_quad_data <= quads;
     rast_walk_data <= walk;
@@ -1148,6 +1162,9 @@ module rpc_tb;
         endcase
     end
     if (raise && !fe_cmd_valid && fe_req_cmd == CMD_PREEMPT && ras_ack_early) ras_spurious_ack = 1;
+    if (raise && !fe_cmd_valid && ras_quiet && fe_trigger == TRIG_GROUP && ras_next_group &&
+        ras_next_prim == fe_trigger_prim && ras_next_prim_group == fe_trigger_group)
+      ras_quiet_next = 1;
     fe_cmd_valid <= raise;
     fe_cmd       <= raise ? 2'(fe_req_cmd) : 2'(rnd(4));
   endtask
@@ -1738,6 +1755,8 @@ module rpc_tb;
     ras_ack_early      = 0;
     ras_spurious_ack   = 0;
     ras_stray          = 0;
+    ras_noise          = 0;
+    ras_quiet          = 0;
     disp_pool_size     = 16;
     disp_credit_lat    = 1;
     disp_credit_jitter = 0;
@@ -1994,12 +2013,73 @@ module rpc_tb;
     check_registers("after the empty primitives");
   endtask
 
-  function automatic prim_t make_prim_count(int count);
+  function automatic prim_t make_prim_count(int count, bit interlock = 0);
     prim_t p;
-    p = maker.make_count(count);
+    p = maker.make_count(count, interlock);
     prims[p.id] = p;
     return p;
   endfunction
+
+  // Each slot in turn holds the partial primitive of a save, placed there by
+  // a restore. The drain's retire counts for that slot are written while the
+  // scoreboard still holds the lanes of the cycle after the last passed group.
+  // In even rounds that cycle is a held group that ends the partial primitive
+  // on lane 0, with one-quad primitives of the other interlock on lanes 1 to 3.
+  // In odd rounds no group follows, and the last passed group begins with a
+  // finished primitive of the other interlock on lane 0.
+  task automatic slot_sweep();
+    prim_t      p[$];
+    record_q_t  records;
+    slot_q_t    slots;
+    bit [127:0] beats[$];
+    bit         interlock;
+    int         partial_slot;
+
+    ras_multi        = 1;
+    ras_random_lanes = 0;
+    ras_fill         = 1;
+    ras_capacity     = 8;
+    ras_noise        = 1;
+    preempt(TRIG_NOW);
+    for (int r = 0; r < 2 * SB_SLOTS; r++) begin
+      partial_slot = r / 2;
+      interlock    = r % 4 >= 2;
+      p.delete();
+      records.delete();
+      slots.delete();
+      if (r % 2 == 0) begin
+        p.push_back(make_prim_count(5, interlock));
+        for (int k = 0; k < 3; k++) p.push_back(make_prim_count(1, !interlock));
+      end else begin
+        p.push_back(make_prim_count(1, !interlock));
+        p.push_back(make_prim_count(8, interlock));
+      end
+      foreach (p[k]) begin
+        p[k].tracked = 0;
+        records.push_back(p[k].record);
+        slots.push_back(r % 2 == 0 ? (partial_slot + k) % SB_SLOTS : (partial_slot + SB_SLOTS - 1 + k) % SB_SLOTS);
+      end
+      build_packet(beats, records, slots, 0, 0, 0, 0, 0);
+      ras_walk  = 0;
+      ras_quiet = (r % 2 == 1);
+      restore(beats, STATUS_DONE);
+      fe_trigger_prim  = p[0].id;
+      fe_trigger_group = 0;
+      fork
+        preempt(TRIG_GROUP);
+        begin
+          while (ras_list.size() < p.size()) @(negedge core_clk);
+          ras_walk = 1;
+        end
+      join
+      if (!last_save[0][40] || last_save[1 + 4 * last_save[0][31:24]][7:0] != partial_slot)
+        fail($sformatf("slot sweep round %0d did not save slot %0d as the partial entry", r, partial_slot));
+    end
+    ras_noise = 0;
+    ras_quiet = 0;
+    ras_walk  = 1;
+    start_context();
+  endtask
 
   // Groups that start two, three and four primitives at full rate.
   task automatic test_starts();
@@ -2031,6 +2111,8 @@ module rpc_tb;
       fail($sformatf("too few groups with several starts: %0d, %0d, %0d", starts_histogram[2], starts_histogram[3],
                      starts_histogram[4]));
     ring_expect(REG_ERR_WALK, 0, "after groups with several starts");
+    slot_sweep();
+    ring_expect(REG_FREE_SLOTS, SB_SLOTS, "after the slot sweep");
     preempt(TRIG_NOW);
     check_credits("after groups with several starts");
     check_registers("after groups with several starts");
@@ -2938,6 +3020,7 @@ module rpc_tb;
     ras_next_partial = 0;
     ras_next_prim    = 0;
     ras_next_prim_group = 0;
+    ras_quiet_next   = 0;
     foreach (group_id[i, j]) begin
       group_id[i][j]    = 0;
       group_index[i][j] = 0;
