@@ -557,19 +557,46 @@ module save_restore
   end
 
   // WRITES
+  // A beat is written in the cycle after its check, from the registered
+  // outcome, while rx_data_q still holds it. This keeps the slot check out of
+  // the scoreboard's free list.
   logic                     good_beat;
   logic [QADDR_W+1:0]       queue_beat;
+  logic                     write_queue_q;
+  logic                     write_entry_q;
+  logic                     write_snapshot_q;
+  logic                     write_partial_q;
+  logic [1:0]               write_part_q;
+  logic [QADDR_W-1:0]       write_addr_q;
 
   assign good_beat  = beat & ~failed;
   assign queue_beat = rx_index_q[QADDR_W+1:0] - 1'b1;
 
-  assign restore_write   = good_beat & is_queue;
-  assign restore_part    = queue_beat[1:0];
-  assign restore_addr    = queue_beat[QADDR_W+1:2];
-  assign restore_entry   = good_beat & is_entry;
-  assign restore_partial = entry_first & rx_partial_q;
+  always_ff @(posedge seq_clk) begin
+    if (!rst_n || clear || restore_start) begin
+      write_queue_q    <= 1'b0;
+      write_entry_q    <= 1'b0;
+      write_snapshot_q <= 1'b0;
+    end else begin
+      write_queue_q    <= good_beat & is_queue;
+      write_entry_q    <= good_beat & is_entry;
+      write_snapshot_q <= good_beat & is_last;
+    end
+  end
+
+  always_ff @(posedge seq_clk) begin
+    write_partial_q <= entry_first & rx_partial_q;
+    write_part_q    <= queue_beat[1:0];
+    write_addr_q    <= queue_beat[QADDR_W+1:2];
+  end
+
+  assign restore_write   = write_queue_q;
+  assign restore_part    = write_part_q;
+  assign restore_addr    = write_addr_q;
+  assign restore_entry   = write_entry_q;
+  assign restore_partial = write_partial_q;
   assign restore_data    = rx_data_q;
-  assign snapshot_load   = good_beat & is_last;
+  assign snapshot_load   = write_snapshot_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

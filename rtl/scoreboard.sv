@@ -292,39 +292,50 @@ module scoreboard
   end
 
   logic [SB_SLOTS-1:0] allocated_q;
+  logic [SB_SLOTS-1:0] allocated_kept;
+  logic [SB_SLOTS-1:0] allocated_taken;
   logic [SB_SLOTS-1:0] allocated_next;
   logic [SB_SLOTS-1:0] freed_q;
   logic [SB_SLOTS-1:0] freed_next;
-  logic [SB_SLOTS-1:0] take_hit;
+  logic [SB_SLOTS-1:0] offer_hit;
   logic [SB_SLOTS-1:0] restore_hit;
   logic [SB_SLOTS-1:0] release_hit;
   logic                alloc_valid_q;
   logic [TAG_W-1:0]    alloc_tag_q;
 
+  // Both outcomes of the take are prepared without it and the take only
+  // selects one, so the ready input stays out of the search for a free slot.
   always_comb begin
     for (int s = 0; s < SB_SLOTS; s++) begin
-      take_hit[s]    = alloc_take & (alloc_tag_q == TAG_W'(s));
+      offer_hit[s]   = alloc_tag_q == TAG_W'(s);
       restore_hit[s] = restore_slot_ok & (restore_slot == TAG_W'(s));
       release_hit[s] = release_valid_q & (release_tag_q == TAG_W'(s));
     end
-    allocated_next = (allocated_q & ~freed_q & ~release_hit) | take_hit | restore_hit;
+    allocated_kept  = (allocated_q & ~freed_q & ~release_hit) | restore_hit;
+    allocated_taken = allocated_kept | offer_hit;
+    allocated_next  = alloc_take ? allocated_taken : allocated_kept;
   end
+
+  function automatic logic [TAG_W:0] first_free(input logic [SB_SLOTS-1:0] used);
+    first_free = '0;
+    for (int s = SB_SLOTS - 1; s >= 0; s--) begin
+      if (!used[s]) begin
+        first_free = {1'b1, TAG_W'(s)};
+      end
+    end
+  endfunction
 
   // The candidate is taken from the next free vector, so a slot freed by the
   // retire compare can be offered again two cycles after its last blend count.
+  logic [TAG_W:0]      kept_pick;
+  logic [TAG_W:0]      taken_pick;
   logic                alloc_next_valid;
   logic [TAG_W-1:0]    alloc_next_tag;
 
-  always_comb begin
-    alloc_next_valid = 1'b0;
-    alloc_next_tag   = '0;
-    for (int s = SB_SLOTS - 1; s >= 0; s--) begin
-      if (!allocated_next[s]) begin
-        alloc_next_valid = 1'b1;
-        alloc_next_tag   = TAG_W'(s);
-      end
-    end
-  end
+  assign kept_pick  = first_free(allocated_kept);
+  assign taken_pick = first_free(allocated_taken);
+
+  assign {alloc_next_valid, alloc_next_tag} = alloc_take ? taken_pick : kept_pick;
 
   logic free_list_clk;
 
@@ -599,17 +610,36 @@ module scoreboard
   assign drained = drained_q;
 
   // FREE SLOT COUNT
+  // The count follows the registered free list one cycle late, which keeps
+  // the ready input and the restore checks out of its adder tree.
+  logic       count_stale_q;
+  logic       count_clk;
   logic [7:0] free_sum;
   logic [7:0] free_count_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      count_stale_q <= 1'b0;
+    end else begin
+      count_stale_q <= alloc_take | release_valid_q | restore_slot_ok | (|freed_q);
+    end
+  end
+
+  clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (~rst_n | clear | count_stale_q),
+    .test_enable (test_enable),
+    .gated_clk   (count_clk)
+  );
 
   always_comb begin
     free_sum = '0;
     for (int s = 0; s < SB_SLOTS; s++) begin
-      free_sum = free_sum + {7'd0, ~allocated_next[s]};
+      free_sum = free_sum + {7'd0, ~allocated_q[s]};
     end
   end
 
-  always_ff @(posedge free_list_clk) begin
+  always_ff @(posedge count_clk) begin
     if (!rst_n || clear) begin
       free_count_q <= 8'(SB_SLOTS);
     end else begin
