@@ -361,8 +361,10 @@ snapshot, sends the preempt's response with status 0, counts it in
 Restore
 ~~~~~~~
 
-In RESTORE ``hub_rx_tready`` is high while the block can store a beat, and
-low in every other state. The packet must have the save format. The block
+In RESTORE ``hub_rx_tready`` is high in cycles in which the block can store
+a beat, and low in every other state. The restore stream runs at up to one
+beat every two cycles, through the staging SRAMs. No beat is taken after a
+beat with ``hub_rx_tlast``. The packet must have the save format. The block
 checks, as the beats come in:
 
 - the header's bits 23:0, ``Q`` of 128 or less, ``S`` of ``Q`` or less and of
@@ -371,6 +373,8 @@ checks, as the beats come in:
   the first entry exactly when header bit 40 is set, and clear on all others;
 - ``hub_rx_tlast`` on the last beat that the header announces, and on no beat
   before it.
+
+Header bits 55:48 and the fields given as zero are not checked.
 
 On a failed check the block takes and drops the beats up to and including
 the next ``hub_rx_tlast`` (if it has not seen it), clears everything, counts
@@ -458,7 +462,8 @@ address  name             acc   reset   content
 =======  ===============  ====  ======  =========================================
 
 WC means that a write of any value clears the register. ``QUEUE_COUNT`` and
-``FREE_SLOTS`` are sampled when the access reaches the core domain.
+``FREE_SLOTS`` are sampled when the access reaches the core domain, and
+``FREE_SLOTS`` then shows the free list of up to two cycles before.
 
 Reset
 -----
