@@ -29,6 +29,7 @@ module prim_queue
   input  logic                  alloc_valid,
   input  logic [TAG_W-1:0]      alloc_tag,
   output logic                  alloc_take,
+  output logic                  alloc_may_take,
   input  logic [TAG_W-1:0]      replay_tag,
   output logic                  replay_take,
   output logic                  issue_push,
@@ -132,6 +133,7 @@ module prim_queue
   logic                 offer_free;
   logic                 replaying;
   logic                 tag_ready;
+  logic                 may_move;
   logic                 move;
   logic                 skid_free;
   logic                 read_to_offer;
@@ -142,7 +144,8 @@ module prim_queue
   assign offer_free    = ~offer_valid_q | fire;
   assign replaying     = replay_move_left_q != 8'd0;
   assign tag_ready     = replaying | alloc_valid;
-  assign move          = issue_enable & offer_free & tag_ready & (skid_valid_q | read_valid_q);
+  assign may_move      = issue_enable & tag_ready & (skid_valid_q | read_valid_q);
+  assign move          = may_move & offer_free;
   assign skid_free     = ~skid_valid_q | move;
   assign read_to_offer = move & ~skid_valid_q;
   assign read_to_skid  = read_valid_q & ~read_to_offer & skid_free;
@@ -151,8 +154,9 @@ module prim_queue
   // stranded, which is decided without the ready input.
   assign issue_read = issue_enable & (issue_ptr_q != write_ptr_q) & ~(read_valid_q & skid_valid_q);
 
-  assign alloc_take  = move & ~replaying;
-  assign replay_take = move & replaying;
+  assign alloc_take     = move & ~replaying;
+  assign alloc_may_take = may_move & ~replaying;
+  assign replay_take    = move & replaying;
 
   logic [RECORD_W-1:0] ram_data;
 
@@ -166,17 +170,23 @@ module prim_queue
     end
   end
 
+  // The skid and offer gates open on every cycle in which a move could
+  // happen, from registered state only. The ready input reaches the
+  // registers as a hold select instead, because through the gate enable it
+  // would have to arrive a clock-tree insertion earlier.
   logic skid_clk;
 
   clock_gate u_skid_gate (
     .clk         (clk),
-    .enable      (read_to_skid),
+    .enable      (read_valid_q & (~skid_valid_q | (issue_enable & tag_ready))),
     .test_enable (test_enable),
     .gated_clk   (skid_clk)
   );
 
   always_ff @(posedge skid_clk) begin
-    skid_data_q <= ram_data;
+    if (read_to_skid) begin
+      skid_data_q <= ram_data;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -193,7 +203,7 @@ module prim_queue
 
   clock_gate u_offer_gate (
     .clk         (clk),
-    .enable      (~rst_n | clear | move),
+    .enable      (~rst_n | clear | may_move),
     .test_enable (test_enable),
     .gated_clk   (offer_clk)
   );
@@ -205,7 +215,7 @@ module prim_queue
       offer_resume_q      <= 1'b0;
       offer_resume_data_q <= '0;
       offer_replay_q      <= 1'b0;
-    end else begin
+    end else if (move) begin
       offer_data_q        <= skid_valid_q ? skid_data_q : ram_data;
       offer_tag_q         <= replaying ? replay_tag : alloc_tag;
       offer_resume_q      <= resume_pending_q;

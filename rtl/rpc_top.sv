@@ -278,6 +278,7 @@ module rpc_top
   logic                      alloc_valid;
   logic [TAG_W-1:0]          alloc_tag;
   logic                      alloc_take;
+  logic                      alloc_may_take;
   logic                      release_valid;
   logic [TAG_W-1:0]          release_tag;
   logic [TAG_W-1:0]          replay_tag;
@@ -324,6 +325,7 @@ module rpc_top
     .alloc_valid          (alloc_valid),
     .alloc_tag            (alloc_tag),
     .alloc_take           (alloc_take),
+    .alloc_may_take       (alloc_may_take),
     .release_valid        (release_valid),
     .release_tag          (release_tag),
     .replay_tag           (replay_tag),
@@ -380,6 +382,7 @@ module rpc_top
     .alloc_valid      (alloc_valid),
     .alloc_tag        (alloc_tag),
     .alloc_take       (alloc_take),
+    .alloc_may_take   (alloc_may_take),
     .replay_tag       (replay_tag),
     .replay_take      (replay_take),
     .issue_push       (issue_push),

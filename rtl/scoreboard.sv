@@ -42,6 +42,7 @@ module scoreboard
   output logic                      alloc_valid,
   output logic [TAG_W-1:0]          alloc_tag,
   input  logic                      alloc_take,
+  input  logic                      alloc_may_take,
   input  logic                      release_valid,
   input  logic [TAG_W-1:0]          release_tag,
   output logic [TAG_W-1:0]          replay_tag,
@@ -337,11 +338,14 @@ module scoreboard
 
   assign {alloc_next_valid, alloc_next_tag} = alloc_take ? taken_pick : kept_pick;
 
+  // The gate opens for every possible take, without the ready input. With
+  // no change the registers load what they hold, because the candidate is
+  // always the first free slot of allocated_q.
   logic free_list_clk;
 
   clock_gate u_free_list_gate (
     .clk         (clk),
-    .enable      (~rst_n | clear | alloc_take | release_valid_q | restore_slot_ok | (|freed_q)),
+    .enable      (~rst_n | clear | alloc_may_take | release_valid_q | restore_slot_ok | (|freed_q)),
     .test_enable (test_enable),
     .gated_clk   (free_list_clk)
   );
