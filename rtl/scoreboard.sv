@@ -18,7 +18,7 @@ module scoreboard
   output logic                      front_partial,
   output logic                      front_interlock,
   output logic [LANES*TAG_W-1:0]    head_tags,
-  output logic [2:0]                head_count,
+  output logic [LANES-1:0]          head_valid,
 
   // DECISION
   input  logic                      front_load,
@@ -154,6 +154,7 @@ module scoreboard
   logic [TAG_W-1:0]   order_q [SB_SLOTS];
   logic [TAG_W-1:0]   head_q [LANES];
   logic [SLOT_W:0]    total_q;
+  logic [LANES-1:0]   head_valid_q;     // bit k: more than k tags queued
   logic [SLOT_W-1:0]  head_ptr_q;
   logic [SLOT_W-1:0]  write_ptr_q;
 
@@ -202,17 +203,35 @@ module scoreboard
     end
   end
 
+  // The head flags for the next cycle are prepared from the count after the
+  // push, so the late pop count only shifts them. A pop never exceeds LANES,
+  // which keeps every flag inside the prepared range.
+  logic [SLOT_W:0]    total_pushed;
+  logic [2*LANES-1:0] pushed_above;
+  logic [LANES-1:0]   head_valid_next;
+
+  assign total_pushed = total_q + (SLOT_W+1)'(push_valid_q);
+
+  always_comb begin
+    for (int j = 0; j < 2*LANES; j++) begin
+      pushed_above[j] = total_pushed > (SLOT_W+1)'(j);
+    end
+    head_valid_next = LANES'(pushed_above >> pop_count);
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
-      total_q     <= '0;
-      head_ptr_q  <= '0;
-      write_ptr_q <= '0;
+      total_q      <= '0;
+      head_valid_q <= '0;
+      head_ptr_q   <= '0;
+      write_ptr_q  <= '0;
       for (int i = 0; i < LANES; i++) begin
         head_q[i] <= '0;
       end
     end else begin
-      total_q    <= total_q + (SLOT_W+1)'(push_valid_q) - (SLOT_W+1)'(pop_count);
-      head_ptr_q <= slot_wrap({1'b0, head_ptr_q} + (SLOT_W+1)'(pop_count));
+      total_q      <= total_pushed - (SLOT_W+1)'(pop_count);
+      head_valid_q <= head_valid_next;
+      head_ptr_q   <= slot_wrap({1'b0, head_ptr_q} + (SLOT_W+1)'(pop_count));
       if (push_valid_q) begin
         write_ptr_q <= slot_next(write_ptr_q);
       end
@@ -226,12 +245,9 @@ module scoreboard
     for (int i = 0; i < LANES; i++) begin
       head_tags[i*TAG_W +: TAG_W] = head_q[i];
     end
-    if (total_q > (SLOT_W+1)'(LANES)) begin
-      head_count = 3'(LANES);
-    end else begin
-      head_count = 3'(total_q);
-    end
   end
+
+  assign head_valid = head_valid_q;
 
   // DELTA REGISTER
   logic [LANES-1:0]   delta_valid_q;
