@@ -1,9 +1,15 @@
 source flow/settings.tcl
 set_thread_count $threads
 
-proc read_libraries {} {
+proc read_libraries {{corners slow}} {
     foreach file $::lef_files { read_lef $file }
-    foreach file $::lib_files { read_liberty $file }
+    if {$corners eq "slow"} {
+        foreach file $::lib_files { read_liberty $file }
+        return
+    }
+    define_corners slow fast
+    foreach file $::lib_files { read_liberty -corner slow $file }
+    foreach file $::fast_lib_files { read_liberty -corner fast $file }
 }
 
 proc read_constraints {} {
@@ -17,8 +23,8 @@ proc read_constraints {} {
     set_dont_use $::dont_use
 }
 
-proc load_stage {name} {
-    read_libraries
+proc load_stage {name {corners slow}} {
+    read_libraries $corners
     read_db $::flow_dir/$name.odb
     read_constraints
 }

@@ -45,11 +45,18 @@ $(FLOW_DIR)/3_global.odb: $(FLOW_DIR)/2_scan.odb flow/global_place.tcl
 $(FLOW_DIR)/4_detail.odb: $(FLOW_DIR)/3_global.odb flow/detail_place.tcl flow/report_timing.tcl
 	$(call layout,flow/detail_place.tcl,$(FLOW_DIR)/4_detail.log)
 
+# CLOCK TREE AND ROUTING
+
+# Each stage starts from the saved database before it; make -o FILE keeps an older stage as it stands.
+$(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/4_detail.odb flow/clock_tree.tcl flow/report_clocks.tcl flow/report_timing.tcl
+	$(call layout,flow/clock_tree.tcl,$(FLOW_DIR)/5_cts.log)
+
 # Each stage writes its DEF beside its database.
 $(FLOW_DIR)/%.def: $(FLOW_DIR)/%.odb ;
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 place: $(FLOW_DIR)/4_detail.odb
+cts: $(FLOW_DIR)/5_cts.odb
 
 # CHECKS
 
@@ -78,4 +85,4 @@ picture: $(FLOW_DIR)/$(PICTURE_STAGE).odb
 early: $(EARLY_DEF)
 	signoff run signoff/rpc.toml --early $(EARLY_DEF)
 
-.PHONY: synth floorplan place ci-flow check-floorplan eqcheck early picture
+.PHONY: synth floorplan place cts ci-flow check-floorplan eqcheck early picture

@@ -24,6 +24,16 @@ foreach vt {LVT RVT SLVT} {
 }
 lappend lib_files $lib_dir/fakeregfile_128x64.lib $lib_dir/fakeram_256x64.lib
 
+# From the clock tree on, hold is repaired at FF with both corners loaded. The SRAMs have one typical view.
+set fast_lib_files {}
+foreach vt {LVT RVT SLVT} {
+    lappend fast_lib_files $lib_dir/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib
+    foreach group {AO INVBUF OA SIMPLE} {
+        lappend fast_lib_files [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_FF_nldm_2*.lib.gz]] 0]
+    }
+}
+lappend fast_lib_files $lib_dir/fakeregfile_128x64.lib $lib_dir/fakeram_256x64.lib
+
 set lef_files [list $platform/lef/asap7_tech_1x_201209.lef]
 foreach vt {L R SL} { lappend lef_files $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
 lappend lef_files $platform/lef/fakeregfile_128x64.lef $platform/lef/fakeram_256x64.lef
@@ -65,3 +75,15 @@ set ring_chain 15                    ;# scan_in[15] and scan_out[15] run in the 
 
 # Register leaf names inside the synchronizer and reset-synchronizer wrappers; they stay out of the chains.
 set chain_excluded {*.first_q$* *.second_q$*}
+
+# CLOCK TREE
+
+# LVT buffers, the flavour of the flops.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_max_skew 30
+set clock_wire_layer M5
+set port_skew_limit 30.0             ;# ps from the mean arrival, sign-off's bar at 900 MHz
+set setup_margin_cts 50
+set hold_margin 15
+

@@ -1,0 +1,115 @@
+source flow/common.tcl
+source flow/report_clocks.tcl
+load_stage 4_detail {slow fast}
+set block [ord::get_db_block]
+
+# SRAM CLOCK PINS
+
+# The tree builder would give the SRAMs a macro tree of their own, clocked far ahead of the registers.
+# Their clock pins are taken off the gated nets here and put back once the register tree stands.
+set sram_pins {}
+foreach inst [insts_of fake*] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "CLOCK"} continue
+        lappend sram_pins [list $iterm [$iterm getNet]]
+        $iterm disconnect
+    }
+}
+
+# The platform prices clock wires at 51 ohm/um; they are routed on M5 and above, at 19.
+set_wire_rc -clock -layer $clock_wire_layer
+
+# CORE_CLK
+
+# Clock gates keep their places next to their register groups and are never copied, so every gated
+# group hangs below one gate at the head of its own branch.
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
+    -no_gate_clones
+
+# RING_CLK
+
+# The first tree also covers ring_clk; its 98 registers get a shallow tree of their own in its place.
+clock_tree_synthesis -clk_nets ring_clk -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
+    -root_buf BUFx8_ASAP7_75t_L -max_skew $clock_max_skew
+
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+set mean [mean_clock_arrival core_clk slow]
+puts [format "core_clk mean register arrival at SS: %.1f ps" $mean]
+
+# SRAMS ON THE REGISTER TREE
+
+# Each SRAM gate gets a small tree of its own. Its clock pin then moves up the core tree, one buffer at
+# a time, until the SRAMs are clocked with the registers around them.
+proc sram_arrival {pins} {
+    set total 0.0
+    foreach pin $pins { set total [expr {$total + [clock_arrival $pin core_clk slow]}] }
+    expr {$total / [llength $pins]}
+}
+
+proc raise_clock_pin {iterm} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} { return 0 }
+    set upper [[[$driver getInst] findITerm A] getNet]
+    $iterm disconnect
+    $iterm connect $upper
+    return 1
+}
+
+set sram_nets {}
+foreach pair $sram_pins {
+    lassign $pair iterm net
+    $iterm connect $net
+    dict lappend sram_nets [$net getName] "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+clock_tree_synthesis -clk_nets [dict keys $sram_nets] -buf_list $clock_buffers -max_skew $clock_max_skew \
+    -no_gate_clones
+
+dict for {name pins} $sram_nets {
+    set gate [[[$block findNet $name] getFirstOutput] getInst]
+    set gate_clock [$gate findITerm CLK]
+    estimate_parasitics -placement
+    set arrival [sram_arrival $pins]
+    while {$arrival - $mean > 15.0} {
+        set previous [[$gate_clock getNet] getName]
+        if {![raise_clock_pin $gate_clock]} break
+        estimate_parasitics -placement
+        set raised [sram_arrival $pins]
+        if {$mean - $raised > $arrival - $mean} {
+            $gate_clock disconnect
+            $gate_clock connect [$block findNet $previous]
+            break
+        }
+        set arrival $raised
+    }
+    puts [format "SRAM clock %s (%s): %.1f ps against a mean of %.1f" [$gate getName] $name $arrival $mean]
+}
+
+# TIMING REPAIR
+
+# The port budgets count from the register nearest the mean arrival, which the SRAM moves may have
+# shifted, so the constraints are read once more.
+read_constraints
+estimate_parasitics -placement
+report_wns
+report_worst_slack -min
+
+repair_timing -setup -setup_margin $setup_margin_cts
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+# REPORTS
+
+estimate_parasitics -placement
+set report_stage 5_cts
+source flow/report_timing.tcl
+report_worst_slack -min
+report_clock_skew
+report_loop_branch
+report_port_skew core_clk
+report_port_skew ring_clk
+report_design_area
+puts "scan_en tree: [llength [get_fanout -from [get_ports scan_en] -only_cells -trace_arcs all -levels 4]] cells within four levels"
+save_stage 5_cts
