@@ -210,7 +210,8 @@ Credits
 ``rast_credit`` in cycle t+2 is the sum of ``disp_credit`` in cycle t and one
 if a group in cycle t had no lane reaching dispatch (every lane held, or every
 passed lane with zero coverage). It is therefore 0, 1 or 2, and holds in
-every state outside reset. The block holds no quad buffer and keeps no credit
+every state outside reset. Lanes on ``disp_quad_data`` are not packed, so
+dispatch must count every cycle with any valid lane as one group. The block holds no quad buffer and keeps no credit
 count of its own.
 
 Retire tags
@@ -285,8 +286,10 @@ Let cycle p carry a preempt's transfer. Then:
   belong to the saved context;
 - no new record moves towards the rasterizer port after cycle p+1, but an
   offer already at the port stays until ``rast_halt`` rises. A primitive is
-  issued when the rasterizer takes it. A withdrawn offer is not issued, so
-  its slot is freed and its record is saved as an unissued record;
+  issued when the rasterizer takes it. A withdrawn offer of a fresh record is
+  not issued, so its slot is freed and its record is saved as an unissued
+  record. A withdrawn re-offer of a restored record keeps its slot and its
+  saved entry;
 - groups from cycle p+1 on are held and credited back;
 - ``rast_halt`` rises in cycle p+3, and ``rast_prim_valid`` is low from then.
 
@@ -302,20 +305,26 @@ primitive.
 After the ack the block enters DRAIN. It leaves DRAIN when no group and no
 retire tag is left in its pipelines and every allocated slot has shaded and
 blended counts equal to its emitted count. The allocated slots are then
-exactly the issued primitives whose walk is not done.
+exactly the issued primitives whose walk is not done and the restored
+primitives not yet offered again.
 
 ECO revision
 ~~~~~~~~~~~~
 
 The ECO revision changes only the halt decision. While the halt is in effect,
 a lane still passes if it continues a partial primitive whose ``interlock``
-bit is set, lies in the same tile as the quad before it, and every lane to
-its left in the group passes. Every other lane is held. A group can therefore
+bit is set, lies in the same tile as the quad before it, every lane to its
+left in the group passes, and no lane has been held since the halt took
+effect. Every other lane is held. The held state is kept in one flop until
+the block is EMPTY, so a lane that follows a held primitive can never pass
+as its continuation. A group can therefore
 pass in part, and its passed lanes then end with a ``last`` lane, so the
 snapshot holds no partial primitive.
 
 ``rast_halt`` rises in cycle p+3 if the walk front holds no partial
-interlocked primitive in cycle p+2. Otherwise it rises two cycles after the
+interlocked primitive in cycle p+2. In RESUME a restored partial primitive
+counts as such only once the rasterizer has taken its re-offer, because the
+rasterizer cannot continue a walk that it does not hold. Otherwise it rises two cycles after the
 first group with a held lane, or in the cycle after the walk front stops
 holding a partial interlocked primitive, whichever comes first. An interlocked halt is
 therefore bounded by one tile (four groups) and the link latency. The base
