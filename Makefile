@@ -1,0 +1,39 @@
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+
+CONFIG := signoff/rpc.toml
+SIGNOFF_JOBS ?= 8
+
+all: place
+
+include tools/tools.mk
+include flow/flow.mk
+include model/model.mk
+
+# FUNCTION
+
+# Testbench, mutants and the lock, as CI runs them.
+bench:
+	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/bench
+
+bench-only:
+	signoff run $(CONFIG) --only design,bench -j $(SIGNOFF_JOBS) --out build/signoff/bench-only
+
+# PORT TRACES
+
+TRACE_DIR := build/traces
+
+$(TRACE_DIR)/sim: $(shell cat rtl/files.f tb/files.f) macros/fakeregfile_128x64.v macros/fakeram_256x64.v tests/trace_top.sv
+	bash tests/trace_build.sh $(TRACE_DIR)
+
+traces: $(TRACE_DIR)/sim
+	bash tests/trace_runs.sh compare $(TRACE_DIR)
+
+traces-record: $(TRACE_DIR)/sim
+	bash tests/trace_runs.sh record $(TRACE_DIR)
+
+# CI
+
+ci: bench ci-flow check-floorplan eqcheck early traces
+
+.PHONY: all bench bench-only traces traces-record ci
