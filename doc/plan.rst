@@ -524,40 +524,46 @@ that a state does not expect as an error. The pipeline model follows D and
 the scoreboard cycle by cycle with the stalls and bypasses stated here. Both
 check that no passed quad is missing from the saved state, that no quad is
 lost or repeated across a resume, that credits are conserved and that every
-preemption ends. ``make model`` runs them outside CI. Their sizes, what they
-leave out and what they found will be recorded here, and each counterexample
-becomes a testbench case. The models have not run yet.
+preemption ends. ``make model`` runs them outside CI, in about six and a
+half minutes for five runs. ``doc/models.rst`` gives their sizes, state
+counts, what they leave out and the four faults they found in the rules as
+first written, each now settled in ``interface.rst`` and each a testbench case.
 
 The testbench is self-checking, is written from the specification by an
-author other than the RTL's, and has eleven runs:
+author other than the RTL's, and has twelve runs, which take about 10 s
+together in the simulator:
 
-=======================  ====================================================
-run                      what it drives
-=======================  ====================================================
-``+test=workload``       full groups with exactly ``SB_ENTRIES`` primitives
-                         between accept and last blend tag, printing the
-                         quads and primitives per cycle (4.0 and 1.0), and its
-                         activity gives the power figures
-``+test=preempt``        preemptions at random points, including an offer
-                         pending at the preempt, then save, restore and resume
-``+test=interlock``      interlocked primitives, preempted at each group of a
-                         tile, in the base and the ECO revision
-``+test=empty_prims``    more groups of empty primitives than dispatch has
-                         credits, then a preemption
-``+test=multistart``     groups with two, three and four primitive starts at
-                         full rate
-``+test=commands``       every command in every state, a restore against
-                         setup traffic, a double preempt, an offer pending at
-                         the preempt
-``+test=core_reset``     core reset alone in mid-traffic, in mid-access and in
-                         mid-save, an access in the first cycle after, then a
-                         clean save
-``+test=ring_reset``     ring reset alone in mid-access, an access in the first
-                         cycle after, ring requests during a core reset
-``+test=cycles``         2 x ``SB_ENTRIES`` save and restore cycles
-``+test=stream``         restore packets that fail each check
-``+test=credits``        credit latency, recycled credits and conservation
-=======================  ====================================================
+============================  ===============================================
+run                           what it drives
+============================  ===============================================
+``+test=workload``            full groups with exactly ``SB_ENTRIES``
+                              primitives between accept and last blend tag,
+                              printing the quads and primitives per cycle
+                              (4.0 and 1.0), and its activity gives power
+``+test=preempt +seed=1``,    preemptions at points placed by randomized event
+``+test=preempt +seed=2``     ordering, with stalls, backpressure and ring
+                              traffic, then save, restore and resume
+``+test=interlock``           interlocked primitives, preempted at each group
+                              of a tile
+``+test=empty``               three times the credit pool of empty
+                              primitives, then a preemption
+``+test=starts``              groups with two, three and four primitive
+                              starts at full rate
+``+test=commands``            every command in every state, a double preempt,
+                              a restore against setup traffic, an offer
+                              pending at the preempt
+``+test=reset``               each reset alone in mid-traffic, mid-save,
+                              mid-restore and mid-access, with an access in
+                              the first cycle after release
+``+test=cycles``              save and restore cycles that put the partial
+                              entry on every slot and lane
+``+test=stream``              long backpressure and a restore packet failing
+                              each check
+``+test=errors``              credit latency, recycled credits, ``ERR_TAG``
+                              and ``ERR_WALK``
+``+test=ring``                every register, read-only writes, unknown
+                              addresses, busy and hop forwarding
+============================  ===============================================
 
 Preemption points follow the randomized event ordering of "Design of CISC
 Micro Controller and Study on Verification Step", section IV.3. Each seed
