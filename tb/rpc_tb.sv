@@ -2026,7 +2026,9 @@ module rpc_tb;
   // In even rounds that cycle is a held group that ends the partial primitive
   // on lane 0, with one-quad primitives of the other interlock on lanes 1 to 3.
   // In odd rounds no group follows, and the last passed group begins with a
-  // finished primitive of the other interlock on lane 0.
+  // finished primitive of the other interlock on lane 0. The saved context of
+  // an odd round is then restored and saved again before any group passes,
+  // so the second packet repeats every field of the restored partial entry.
   task automatic slot_sweep();
     prim_t      p[$];
     record_q_t  records;
@@ -2043,7 +2045,7 @@ module rpc_tb;
     preempt(TRIG_NOW);
     for (int r = 0; r < 2 * SB_SLOTS; r++) begin
       partial_slot = r / 2;
-      interlock    = r % 4 >= 2;
+      interlock    = r % 2;
       p.delete();
       records.delete();
       slots.delete();
@@ -2074,6 +2076,11 @@ module rpc_tb;
       join
       if (!last_save[0][40] || last_save[1 + 4 * last_save[0][31:24]][7:0] != partial_slot)
         fail($sformatf("slot sweep round %0d did not save slot %0d as the partial entry", r, partial_slot));
+      if (r % 2 == 1) begin
+        ras_walk = 0;
+        packet_restore_last();
+        preempt(TRIG_NOW);
+      end
     end
     ras_noise = 0;
     ras_quiet = 0;
