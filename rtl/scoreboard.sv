@@ -181,13 +181,30 @@ module scoreboard
     order_q[write_ptr_q] <= push_tag_q;
   end
 
+  // Arrays are read through a copy that spans every index value, with zero
+  // past the last slot, and the queue view has zero entries past its end.
+  // An index out of range then reads zero rather than x. It is never used.
+  logic [TAG_W-1:0] order_span [2**SLOT_W];
+
+  always_comb begin
+    for (int s = 0; s < SB_SLOTS; s++) begin
+      order_span[s] = order_q[s];
+    end
+    for (int s = SB_SLOTS; s < 2**SLOT_W; s++) begin
+      order_span[s] = '0;
+    end
+  end
+
   logic [TAG_W-1:0] window [LANES];
-  logic [TAG_W-1:0] queue_view [2*LANES];
+  logic [TAG_W-1:0] queue_view [3*LANES];
   logic [TAG_W-1:0] head_next [LANES];
 
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
-      window[k] = order_q[slot_wrap({1'b0, head_ptr_q} + (SLOT_W+1)'(LANES + k))];
+      window[k] = order_span[slot_wrap({1'b0, head_ptr_q} + (SLOT_W+1)'(LANES + k))];
+    end
+    for (int j = 2*LANES; j < 3*LANES; j++) begin
+      queue_view[j] = '0;
     end
     for (int j = 0; j < 2*LANES; j++) begin
       if (push_valid_q && total_q == (SLOT_W+1)'(j)) begin
@@ -541,7 +558,7 @@ module scoreboard
     end
   end
 
-  assign replay_tag = replay_first_q ? resume_tag_q : order_q[replay_ptr_q];
+  assign replay_tag = replay_first_q ? resume_tag_q : order_span[replay_ptr_q];
 
   // SAVE CURSOR
   logic               save_first_q;
@@ -575,24 +592,30 @@ module scoreboard
   end
 
   always_ff @(posedge save_clk) begin
-    save_tag_q     <= save_first_q ? front_tag_q : order_q[save_ptr_q];
+    save_tag_q     <= save_first_q ? front_tag_q : order_span[save_ptr_q];
     save_started_q <= save_first_q;
   end
 
+  // Entry fields in stream order, zero past the last slot
+  logic [81:9]       slot_fields [2**SLOT_W];
   logic [SLOT_W-1:0] save_slot;
+
+  always_comb begin
+    for (int s = 0; s < SB_SLOTS; s++) begin
+      slot_fields[s] = {blended[s], shaded[s], emitted[s], slot_y[s], slot_x[s], slot_interlock[s]};
+    end
+    for (int s = SB_SLOTS; s < 2**SLOT_W; s++) begin
+      slot_fields[s] = '0;
+    end
+  end
 
   assign save_slot = SLOT_W'(save_tag_q);
 
   always_comb begin
-    save_entry         = '0;
-    save_entry[7:0]    = save_tag_q;
-    save_entry[8]      = save_started_q;
-    save_entry[9]      = slot_interlock[save_slot];
-    save_entry[21:10]  = slot_x[save_slot];
-    save_entry[33:22]  = slot_y[save_slot];
-    save_entry[49:34]  = emitted[save_slot];
-    save_entry[65:50]  = shaded[save_slot];
-    save_entry[81:66]  = blended[save_slot];
+    save_entry       = '0;
+    save_entry[7:0]  = save_tag_q;
+    save_entry[8]    = save_started_q;
+    save_entry[81:9] = slot_fields[save_slot];
   end
 
   assign entry_count  = 8'(total_q) + {7'd0, front_holds_partial};
