@@ -16,7 +16,8 @@ synthesize = gatesyn tools/synth.tcl $(1) $(2) $(3) $(4) $(SYNTH_THREADS) > $(4)
 LAYOUT_EXE := laypnr
 
 # $(call layout,SCRIPT,LOG), run from the project's root with the flow's variables in the environment.
-layout = FLOW_THREADS=$(LAYOUT_THREADS) $(LAYOUT_EXE) -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
+# layout_hooks.tcl gives the options of laypnr's own that the flow's scripts ask for.
+layout = FLOW_THREADS=$(LAYOUT_THREADS) LAYOUT_HOOKS=tools/layout_hooks.tcl $(LAYOUT_EXE) -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
 
 # EQUIVALENCE
 

@@ -1,0 +1,11 @@
+# Options of laypnr's own, for the flow's OpenROAD commands.
+
+# The tree builder spends skew on timing unless it is bounded, and may copy clock gates.
+proc clock_tree_options {max_skew} {
+    list -max_skew $max_skew -no_gate_clones
+}
+
+# Detailed routing stops at the limit with its violations left, so that a stuck route still saves.
+proc detailed_route_options {seconds} {
+    list -droute_time_limit $seconds
+}
