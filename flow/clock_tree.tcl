@@ -21,16 +21,16 @@ set_wire_rc -clock -layer $clock_wire_layer
 
 # CORE_CLK
 
-# Clock gates keep their places next to their register groups and are never copied, so every gated
-# group hangs below one gate at the head of its own branch.
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
-    -no_gate_clones
+# Clock gates keep their places next to their register groups and are not copied, so every gated group
+# hangs below one gate at the head of its own branch.
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    {*}[clock_tree_options $clock_max_skew]
 
 # RING_CLK
 
 # The first tree also covers ring_clk; its 98 registers get a shallow tree of their own in its place.
 clock_tree_synthesis -clk_nets ring_clk -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
-    -root_buf BUFx8_ASAP7_75t_L -max_skew $clock_max_skew
+    -root_buf BUFx8_ASAP7_75t_L {*}[clock_tree_options $clock_max_skew]
 
 set ::clock_tree_built 1
 read_constraints
@@ -63,8 +63,8 @@ foreach pair $sram_pins {
     $iterm connect $net
     dict lappend sram_nets [$net getName] "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
-clock_tree_synthesis -clk_nets [dict keys $sram_nets] -buf_list $clock_buffers -max_skew $clock_max_skew \
-    -no_gate_clones
+clock_tree_synthesis -clk_nets [dict keys $sram_nets] -buf_list $clock_buffers \
+    {*}[clock_tree_options $clock_max_skew]
 
 dict for {name pins} $sram_nets {
     set gate [[[$block findNet $name] getFirstOutput] getInst]

@@ -1,6 +1,11 @@
 source flow/settings.tcl
 set_thread_count $threads
 
+# Options that only the layout tool in use takes come from its hooks; without them none are given.
+proc clock_tree_options {max_skew} { return {} }
+proc detailed_route_options {seconds} { return {} }
+if {[info exists ::env(LAYOUT_HOOKS)]} { source $::env(LAYOUT_HOOKS) }
+
 proc read_libraries {{corners slow}} {
     foreach file $::lef_files { read_lef $file }
     if {$corners eq "slow"} {

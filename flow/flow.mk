@@ -51,12 +51,16 @@ $(FLOW_DIR)/4_detail.odb: $(FLOW_DIR)/3_global.odb flow/detail_place.tcl flow/re
 $(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/4_detail.odb flow/clock_tree.tcl flow/report_clocks.tcl flow/report_timing.tcl
 	$(call layout,flow/clock_tree.tcl,$(FLOW_DIR)/5_cts.log)
 
+$(FLOW_DIR)/6_groute.odb: $(FLOW_DIR)/5_cts.odb flow/global_route.tcl
+	$(call layout,flow/global_route.tcl,$(FLOW_DIR)/6_groute.log)
+
 # Each stage writes its DEF beside its database.
 $(FLOW_DIR)/%.def: $(FLOW_DIR)/%.odb ;
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 place: $(FLOW_DIR)/4_detail.odb
 cts: $(FLOW_DIR)/5_cts.odb
+groute: $(FLOW_DIR)/6_groute.odb
 
 # CHECKS
 
@@ -85,4 +89,4 @@ picture: $(FLOW_DIR)/$(PICTURE_STAGE).odb
 early: $(EARLY_DEF)
 	signoff run signoff/rpc.toml --early $(EARLY_DEF)
 
-.PHONY: synth floorplan place cts ci-flow check-floorplan eqcheck early picture
+.PHONY: synth floorplan place cts groute ci-flow check-floorplan eqcheck early picture

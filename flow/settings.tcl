@@ -87,3 +87,8 @@ set port_skew_limit 30.0             ;# ps from the mean arrival, sign-off's bar
 set setup_margin_cts 50
 set hold_margin 15
 
+# GLOBAL ROUTE
+
+set setup_margin_route 30
+set layer_adjustments {M2 0.25 M3 0.2 M4 0.1 M5 0.1 M6 0.05 M7 0.1}
+
