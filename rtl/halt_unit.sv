@@ -26,7 +26,7 @@ module halt_unit
   input  logic                      front_interlock,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [LANES*TAG_W-1:0]    head_tags,
-  input  logic [LANES-1:0]          head_valid,
+  input  logic [LANES-1:0]          head_queued,
 
   // SNAPSHOT FROM A RESTORE
   input  logic                      snapshot_load,
@@ -139,7 +139,7 @@ module halt_unit
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
       if (starting[i]) begin
-        expect_valid[i] = head_valid[start_rank[i][1:0]];
+        expect_valid[i] = head_queued[start_rank[i][1:0]];
         expect_tag[i]   = head[start_rank[i][1:0]];
       end else if (i == 0) begin
         expect_valid[i] = front_valid;

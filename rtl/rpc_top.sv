@@ -175,7 +175,7 @@ module rpc_top
   logic                      front_partial;
   logic                      front_interlock;
   logic [LANES*TAG_W-1:0]    head_tags;
-  logic [LANES-1:0]          head_valid;
+  logic [LANES-1:0]          head_queued;
   logic [2:0]                pop_count;
   logic                      front_load;
   logic                      front_next_valid;
@@ -210,7 +210,7 @@ module rpc_top
     .front_partial        (front_partial),
     .front_interlock      (front_interlock),
     .head_tags            (head_tags),
-    .head_valid           (head_valid),
+    .head_queued          (head_queued),
     .snapshot_load        (snapshot_load),
     .snapshot_data        (restore_data),
     .group_valid          (group_valid),
@@ -305,7 +305,7 @@ module rpc_top
     .front_partial        (front_partial),
     .front_interlock      (front_interlock),
     .head_tags            (head_tags),
-    .head_valid           (head_valid),
+    .head_queued          (head_queued),
     .front_load           (front_load),
     .front_next_valid     (front_next_valid),
     .front_next_tag       (front_next_tag),

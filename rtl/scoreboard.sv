@@ -18,7 +18,7 @@ module scoreboard
   output logic                      front_partial,
   output logic                      front_interlock,
   output logic [LANES*TAG_W-1:0]    head_tags,
-  output logic [LANES-1:0]          head_valid,
+  output logic [LANES-1:0]          head_queued,
 
   // DECISION
   input  logic                      front_load,
@@ -154,7 +154,7 @@ module scoreboard
   logic [TAG_W-1:0]   order_q [SB_SLOTS];
   logic [TAG_W-1:0]   head_q [LANES];
   logic [SLOT_W:0]    total_q;
-  logic [LANES-1:0]   head_valid_q;     // bit k: more than k tags queued
+  logic [LANES-1:0]   head_queued_q;    // bit k: more than k tags queued
   logic [SLOT_W-1:0]  head_ptr_q;
   logic [SLOT_W-1:0]  write_ptr_q;
 
@@ -225,7 +225,7 @@ module scoreboard
   // which keeps every flag inside the prepared range.
   logic [SLOT_W:0]    total_pushed;
   logic [2*LANES-1:0] pushed_above;
-  logic [LANES-1:0]   head_valid_next;
+  logic [LANES-1:0]   head_queued_next;
 
   assign total_pushed = total_q + (SLOT_W+1)'(push_valid_q);
 
@@ -233,22 +233,22 @@ module scoreboard
     for (int j = 0; j < 2*LANES; j++) begin
       pushed_above[j] = total_pushed > (SLOT_W+1)'(j);
     end
-    head_valid_next = LANES'(pushed_above >> pop_count);
+    head_queued_next = LANES'(pushed_above >> pop_count);
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
-      total_q      <= '0;
-      head_valid_q <= '0;
-      head_ptr_q   <= '0;
-      write_ptr_q  <= '0;
+      total_q       <= '0;
+      head_queued_q <= '0;
+      head_ptr_q    <= '0;
+      write_ptr_q   <= '0;
       for (int i = 0; i < LANES; i++) begin
         head_q[i] <= '0;
       end
     end else begin
-      total_q      <= total_pushed - (SLOT_W+1)'(pop_count);
-      head_valid_q <= head_valid_next;
-      head_ptr_q   <= slot_wrap({1'b0, head_ptr_q} + (SLOT_W+1)'(pop_count));
+      total_q       <= total_pushed - (SLOT_W+1)'(pop_count);
+      head_queued_q <= head_queued_next;
+      head_ptr_q    <= slot_wrap({1'b0, head_ptr_q} + (SLOT_W+1)'(pop_count));
       if (push_valid_q) begin
         write_ptr_q <= slot_next(write_ptr_q);
       end
@@ -264,7 +264,7 @@ module scoreboard
     end
   end
 
-  assign head_valid = head_valid_q;
+  assign head_queued = head_queued_q;
 
   // DELTA REGISTER
   logic [LANES-1:0]   delta_valid_q;
