@@ -19,6 +19,12 @@ LAYOUT_EXE := laypnr
 # layout_hooks.tcl gives the options of laypnr's own that the flow's scripts ask for.
 layout = FLOW_THREADS=$(LAYOUT_THREADS) LAYOUT_HOOKS=tools/layout_hooks.tcl $(LAYOUT_EXE) -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
 
+# SIMULATION
+
+# $(call simulate,TOP,FILES,LOG): a four-state run, compiled and run at once. The simulator exits 1 on
+# $error, $fatal or a failed assertion.
+simulate = poppy sim --top $(1) --seed 1 --timescale 1ns/1ps $(2) > $(3) 2>&1 || { tail -30 $(3); exit 1; }
+
 # EQUIVALENCE
 
 # $(call equivalence,TOP,FILE_LIST,NETLIST,STAGES,WORK_DIR). The netlist is proved against the RTL in
