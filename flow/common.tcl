@@ -41,6 +41,13 @@ proc save_stage {name} {
     puts "saved $::flow_dir/$name.odb"
 }
 
+# Routed parasitics for both corners' timing, by way of a SPEF beside the stage's database.
+proc extract_stage {name} {
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    write_spef $::flow_dir/$name.spef
+    foreach corner {slow fast} { read_spef -corner $corner $::flow_dir/$name.spef }
+}
+
 proc microns {dbu} {
     expr {double($dbu) / [[ord::get_db_tech] getDbUnitsPerMicron]}
 }

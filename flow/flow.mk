@@ -54,6 +54,25 @@ $(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/4_detail.odb flow/clock_tree.tcl flow/report_
 $(FLOW_DIR)/6_groute.odb: $(FLOW_DIR)/5_cts.odb flow/global_route.tcl
 	$(call layout,flow/global_route.tcl,$(FLOW_DIR)/6_groute.log)
 
+$(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/6_groute.odb flow/detail_route.tcl
+	$(call layout,flow/detail_route.tcl,$(FLOW_DIR)/7_route.log)
+
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/7_route.odb flow/final.tcl
+	$(call layout,flow/final.tcl,$(FLOW_DIR)/final.log)
+
+# GDS
+
+# The kit's cell layouts are merged into the routed DEF. The SRAMs have no layout and stay empty.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+GDS_CELLS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/gds.py
+	klayout -zz -r flow/gds.py -rd def_file=$(FLOW_DIR)/final.def -rd out=$@ -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+		-rd lefs="$(GDS_LEFS)" -rd gds="$(GDS_CELLS)" -rd allow_empty='fake.*' > $(FLOW_DIR)/gds.log 2>&1 \
+		|| { tail -20 $(FLOW_DIR)/gds.log; exit 1; }
+
 # Each stage writes its DEF beside its database.
 $(FLOW_DIR)/%.def: $(FLOW_DIR)/%.odb ;
 
@@ -61,6 +80,8 @@ floorplan: $(FLOW_DIR)/1_floorplan.odb
 place: $(FLOW_DIR)/4_detail.odb
 cts: $(FLOW_DIR)/5_cts.odb
 groute: $(FLOW_DIR)/6_groute.odb
+route: $(FLOW_DIR)/7_route.odb
+gds: $(FLOW_DIR)/final.gds
 
 # CHECKS
 
@@ -89,4 +110,4 @@ picture: $(FLOW_DIR)/$(PICTURE_STAGE).odb
 early: $(EARLY_DEF)
 	signoff run signoff/rpc.toml --early $(EARLY_DEF)
 
-.PHONY: synth floorplan place cts groute ci-flow check-floorplan eqcheck early picture
+.PHONY: synth floorplan place cts groute route gds ci-flow check-floorplan eqcheck early picture

@@ -92,3 +92,7 @@ set hold_margin 15
 set setup_margin_route 30
 set layer_adjustments {M2 0.25 M3 0.2 M4 0.1 M5 0.1 M6 0.05 M7 0.1}
 
+# DETAILED ROUTE AND FILL
+
+set route_time_limit 3600
+set fill_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}
