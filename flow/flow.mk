@@ -107,7 +107,18 @@ picture: $(FLOW_DIR)/$(PICTURE_STAGE).odb
 		openroad -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
 	convert $(FLOW_DIR)/picture.png -colors 32 doc/rpc_placed.png
 
+# SIGN-OFF
+
+# The whole sign-off run on the routed design, then the project's own checks. Each runs even if the one
+# before it failed, and the target fails if any did.
+signoff: $(FLOW_DIR)/final.gds
+	status=0; \
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full || status=1; \
+	$(MAKE) --no-print-directory traces || status=1; \
+	$(MAKE) --no-print-directory -o $(FLOW_DIR)/3_global.odb check-floorplan || status=1; \
+	exit $$status
+
 early: $(EARLY_DEF)
 	signoff run signoff/rpc.toml --early $(EARLY_DEF)
 
-.PHONY: synth floorplan place cts groute route gds ci-flow check-floorplan eqcheck early picture
+.PHONY: synth floorplan place cts groute route gds signoff ci-flow check-floorplan eqcheck early picture
