@@ -576,3 +576,33 @@ The port traces of the first passing RTL are kept reproducibly (its commit
 and the runs' seeds) and every later RTL and netlist is compared with them
 cycle by cycle. Mutants are run from the first landing whose testbench
 passes, and coverage from RTL freeze on.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+The mutant draws leave these survivors, none of which can change an output
+as far as we could reason from the RTL. They stand as listed weaknesses of
+the testbench.
+
+=====  ====  ==============================================================
+draw   no.   why no test reaches it
+=====  ====  ==============================================================
+1      18,   a slot's ``update`` stuck at 1 (slots 58, 5, 17): the slot
+       22,   reloads the values it holds, and an early free needs a slot
+       108   that is walk-done and balanced with no update, which the
+             free logic never leaves
+1      95    slot 29's clock gate held open: the slot reloads its values
+2      0     the queue write clock held open: the write enables are
+             unchanged
+2      15    a staging SRAM read in idle cycles: only ``hub_tx_tdata``
+             changes, while ``hub_tx_tvalid`` is low, where the interface
+             note leaves it undefined
+2      16    queue SRAM 7 written on restore beats 0 to 2 of a record:
+             beat 3 writes the same address before any read
+2      98    ``push_tag_q`` without reset: it is reloaded in every cycle
+             and read only while ``push_valid_q`` is set
+=====  ====  ==============================================================
+
+Draw 1 is the sign-off command's default draw and draw 2 its ``--seed 2``.
+Both meet the bars (28 and 27 of 30 caught, 18 and 19 of 20 in control
+logic) on the testbench of commit ``fcbedd9``.
