@@ -112,6 +112,7 @@ package rpc_model_pkg;
     bit [15:0]  shaded[SB_SLOTS];
     bit [15:0]  blended[SB_SLOTS];
     int         unstarted[$]; // issued primitives not started, oldest first
+    int         offer_slot;   // slot of a fresh record at the port, else -1
 
     bit         front_partial;
     int         front_tag;
@@ -150,6 +151,7 @@ package rpc_model_pkg;
       unstarted.delete();
       issued      = 0;
       resume_left = 0;
+      offer_slot  = -1;
       for (int s = 0; s < SB_SLOTS; s++) clear_slot(s);
       front_partial = 0;
       front_tag     = -1;
@@ -172,7 +174,7 @@ package rpc_model_pkg;
     function int free_slots();
       int n;
       n = 0;
-      for (int s = 0; s < SB_SLOTS; s++) if (!allocated[s]) n++;
+      for (int s = 0; s < SB_SLOTS; s++) if (!allocated[s] && s != offer_slot) n++;
       return n;
     endfunction
 
@@ -245,8 +247,22 @@ package rpc_model_pkg;
       return "";
     endfunction
 
+    // A fresh record holds its slot from the move into the offer register.
+    function void offer_seen(bit [7:0] tag);
+      if (issued < queue.size() && queue[issued].tag < 0) offer_slot = tag;
+    endfunction
+
+    // The offer at the port was withdrawn as rast_halt rose. A fresh record
+    // returns its slot and stays unissued, a restored record keeps its slot
+    // and its entry. Returns 1 for a restored record.
+    function bit withdraw();
+      offer_slot = -1;
+      return issued < queue.size() && queue[issued].tag >= 0;
+    endfunction
+
     function void issue(bit [7:0] tag);
       record_t r;
+      offer_slot = -1;
       r = queue[issued];
       if (r.tag < 0) begin
         clear_slot(tag);

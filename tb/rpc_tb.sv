@@ -193,6 +193,10 @@ module rpc_tb;
   int         window_end;
   int         window_quads;
   int         window_prims;
+  int         cmd_state;              // state in which the last command was taken
+  int         withdrawn_fresh;
+  int         withdrawn_restored;
+  int         empty_ahead_groups;     // passed groups with an empty lane 0 and a covered lane 1
 
   // RASTERIZER
   typedef struct {
@@ -235,6 +239,8 @@ module rpc_tb;
   bit         ras_noise;              // idle cycles carry junk behind an invalid lane 0
   bit         ras_quiet;              // no group in the cycle after the trigger group
   bit         ras_quiet_next;
+  int         ras_lanes;              // lanes in a group at most
+  int         ras_starved;            // cycles with a group to send and no credit
 
   // DISPATCH AND RETIRE
   typedef struct {
@@ -250,6 +256,8 @@ module rpc_tb;
   int         disp_credit_lat;
   int         disp_credit_jitter;
   int         disp_grant_pct;
+  int         disp_groups;
+  int         disp_lane0_empty;       // groups counted with lane 0 all zero
   tag_item_t  shade_q[$];
   tag_item_t  blend_q[$];
   int         shade_lat;
@@ -504,6 +512,10 @@ module rpc_tb;
     // primitive offer
     if (rast_prim_resume !== 1'b1 && rast_resume_data !== '0)
       fail($sformatf("rast_resume_data %032h while rast_prim_resume is %b", rast_resume_data, rast_prim_resume));
+    if (prev_offer_valid && !prev_offer_ready && halt_rise) begin
+      if (model.withdraw()) withdrawn_restored++;
+      else withdrawn_fresh++;
+    end
     if (prev_offer_valid && !prev_offer_ready && !halt_rise) begin
       if (rast_prim_valid !== 1'b1 || rast_prim_data !== prev_offer_data || rast_prim_tag !== prev_offer_tag ||
           rast_prim_resume !== prev_offer_resume || rast_resume_data !== prev_offer_resume_data)
@@ -533,6 +545,8 @@ module rpc_tb;
       if (rast_prim_tag < SB_SLOTS) slot_uses[rast_prim_tag]++;
       prims_issued++;
       if (cyc >= window_start && cyc < window_end) window_prims++;
+    end else if (rast_prim_valid === 1'b1) begin
+      model.offer_seen(rast_prim_tag);
     end
 
     // quads
@@ -572,6 +586,7 @@ module rpc_tb;
           end
         end
         if (starts <= 4) starts_histogram[starts]++;
+        if (lanes >= 2 && lane_coverage(quads[49:0]) == 0 && lane_coverage(quads[99:50]) != 0) empty_ahead_groups++;
       end else begin
         exp_credit[(cyc + 2) % 4] += 1;
         groups_held++;
@@ -647,6 +662,7 @@ module rpc_tb;
       cmd_pending = 1;
       cmd_kind    = fe_cmd;
       cmd_cycle   = cyc;
+      cmd_state   = model.state;
       status      = model.command(fe_cmd);
       cmd_expect  = status;
       if (status < 0) begin
@@ -806,7 +822,7 @@ module rpc_tb;
     quads  = '0;
     walk   = '0;
     lanes  = 0;
-    limit  = ras_random_lanes ? 1 + rnd(4) : 4;
+    limit  = ras_random_lanes ? 1 + rnd(ras_lanes) : ras_lanes;
     k      = 0;
     last_id = -1;
     last_tile = 0;
@@ -909,6 +925,10 @@ module rpc_tb;
     end
     ras_prev_halt = (rast_halt === 1'b1);
 
+    if (ras_walk && ras_credits == 0 && ras_list.size() > 0 && !ras_halted && !ras_quiet_next && man_quads.size() == 0 &&
+        ras_stray == 0)
+      ras_starved++;
+
     quads = '0;
     walk  = rnd128();
     send  = 0;
@@ -929,7 +949,7 @@ module rpc_tb;
       end
     end else if (ras_walk && ras_credits > 0 && ras_list.size() > 0 && (!ras_halted || ras_extra > 0) &&
                  rnd(100) < ras_group_pct &&
-                 (!ras_fill || ras_quads_ready() >= 4 || ras_idle > 6)) begin
+                 (!ras_fill || ras_quads_ready() >= ras_lanes || ras_idle > 6)) begin
       ras_build(quads, walk);
       send = 1;
       if (ras_halted) ras_extra--;
@@ -1037,7 +1057,11 @@ module rpc_tb;
         tag_seq++;
       end
     end
-    if (any) disp_returns.push_back(cyc + disp_credit_lat + rnd(disp_credit_jitter + 1));
+    if (any) begin
+      disp_groups++;
+      if (!disp_quad_data[0]) disp_lane0_empty++;
+      disp_returns.push_back(cyc + disp_credit_lat + rnd(disp_credit_jitter + 1));
+    end
     while (disp_returns.size() > 0 && disp_returns[0] <= cyc) begin
       disp_pool++;
       void'(disp_returns.pop_front());
@@ -1757,6 +1781,7 @@ module rpc_tb;
     ras_stray          = 0;
     ras_noise          = 0;
     ras_quiet          = 0;
+    ras_lanes          = 4;
     disp_pool_size     = 16;
     disp_credit_lat    = 1;
     disp_credit_jitter = 0;
@@ -3028,12 +3053,19 @@ module rpc_tb;
     ras_next_prim    = 0;
     ras_next_prim_group = 0;
     ras_quiet_next   = 0;
+    ras_starved      = 0;
+    cmd_state        = ST_EMPTY;
+    withdrawn_fresh  = 0;
+    withdrawn_restored = 0;
+    empty_ahead_groups = 0;
     foreach (group_id[i, j]) begin
       group_id[i][j]    = 0;
       group_index[i][j] = 0;
     end
     disp_pool        = 0;
     disp_total       = 0;
+    disp_groups      = 0;
+    disp_lane0_empty = 0;
     last_tag_cycle   = 0;
     tag_seq          = 0;
     shade_done       = 0;
@@ -3120,6 +3152,8 @@ module rpc_tb;
              cyc, model.save_count, model.restore_count, groups_passed, groups_held, save_back_to_back);
     $display("offers timed through an empty queue %0d, starts timed %0d, ring words forwarded %0d, ignored acks %0d",
              latency_checks, start_checks, ring_forwarded, ignored_acks);
+    $display("offers withdrawn %0d fresh and %0d restored, groups with an empty lane 0 ahead of a quad %0d",
+             withdrawn_fresh, withdrawn_restored, empty_ahead_groups);
     if (verbose)
       foreach (slot_uses[i]) $display("slot %0d issued %0d times, partial in %0d saves", i, slot_uses[i], partial_slots[i]);
     if (!failed) $display("BENCH PASS");
