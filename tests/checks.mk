@@ -1,0 +1,41 @@
+CHECK_DIR := build/checks
+
+# The latest layout stage that has written its DEF. The flow's own folder is only read: each check copies
+# the DEF into its folder first, since a layout run may be writing there.
+CHECK_STAGES := final 7_route 6_groute 5_cts 4_detail 3_global 2_scan
+CHECK_DEF ?= $(firstword $(wildcard $(foreach stage,$(CHECK_STAGES),$(FLOW_DIR)/$(stage).def)))
+
+# $(call take_layout,DIR)
+define take_layout
+@test -n "$(CHECK_DEF)" -a -f "$(CHECK_DEF)" || { echo "no layout DEF to check in $(FLOW_DIR)"; exit 1; }
+rm -rf $(1) && mkdir -p $(1)
+cp $(CHECK_DEF) $(1)/layout.def
+@tail -1 $(1)/layout.def | grep -q '^END DESIGN' || { echo "$(CHECK_DEF) is not complete"; exit 1; }
+@echo "layout: $(CHECK_DEF)"
+endef
+
+# SCAN SHIFT
+
+SCAN_DIR := $(CHECK_DIR)/scan
+CELL_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+CELL_LIBERTY := $(foreach group,SEQ AO INVBUF OA SIMPLE,$(foreach vt,LVT RVT SLVT,\
+	$(wildcard $(CELL_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))
+SCAN_MODELS := tests/icg_model.sv macros/fakeram_256x64.v macros/fakeregfile_128x64.v
+
+# The data-flow optimization and the C++ optimizer are turned off. The netlist then builds in under two
+# minutes instead of four and a half, and the shift still runs in two seconds.
+SCAN_VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique \
+	--timescale 1ns/1ps -fno-dfg -j 3 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
+
+scan-check:
+	$(call take_layout,$(SCAN_DIR))
+	SCAN_DEF=$(SCAN_DIR)/layout.def SCAN_NETLIST=$(SCAN_DIR)/rpc_top.v \
+		$(call layout,tests/scan_netlist.tcl,$(SCAN_DIR)/netlist.log)
+	python3 tests/scan_chains.py --netlist $(SCAN_DIR)/rpc_top.v --lib $(CELL_LIBERTY) --model $(SCAN_MODELS) \
+		--out $(SCAN_DIR)
+	verilator $(SCAN_VERILATOR_FLAGS) --Mdir $(SCAN_DIR)/obj --top-module scan_tb -o sim -I$(SCAN_DIR) \
+		$(SCAN_MODELS) $(SCAN_DIR)/flat.v tests/scan_tb.sv > $(SCAN_DIR)/build.log 2>&1 \
+		|| { tail -20 $(SCAN_DIR)/build.log; exit 1; }
+	$(SCAN_DIR)/obj/sim +verilator+rand+reset+2 +verilator+seed+1 | grep -v '^- '; exit $${PIPESTATUS[0]}
+
+.PHONY: scan-check
