@@ -38,4 +38,15 @@ scan-check:
 		|| { tail -20 $(SCAN_DIR)/build.log; exit 1; }
 	$(SCAN_DIR)/obj/sim +verilator+rand+reset+2 +verilator+seed+1 | grep -v '^- '; exit $${PIPESTATUS[0]}
 
-.PHONY: scan-check
+# UNKNOWN CONTROL OUTPUTS
+
+XPROP_DIR := $(CHECK_DIR)/xprop
+XPROP_RTL ?= $(shell cat rtl/files.f)
+
+xprop-check:
+	rm -rf $(XPROP_DIR) && mkdir -p $(XPROP_DIR)
+	$(call simulate,xprop_tb,tests/icg_model.sv $(XPROP_RTL) macros/fakeram_256x64.v macros/fakeregfile_128x64.v \
+		tests/xprop_tb.sv,$(XPROP_DIR)/sim.log)
+	grep '^xprop' $(XPROP_DIR)/sim.log
+
+.PHONY: scan-check xprop-check

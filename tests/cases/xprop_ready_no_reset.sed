@@ -1,0 +1,1 @@
+/cmd_ready_q *<= 1.b0;/d
