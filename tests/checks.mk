@@ -49,4 +49,23 @@ xprop-check:
 		tests/xprop_tb.sv,$(XPROP_DIR)/sim.log)
 	grep '^xprop' $(XPROP_DIR)/sim.log
 
-.PHONY: scan-check xprop-check
+# SLVT SHARE
+
+SLVT_DIR := $(CHECK_DIR)/slvt
+
+# Percent of the standard cells, with taps, fill and SRAMs aside, for the leakage budget.
+SLVT_LIMIT := 35
+
+slvt-check:
+	$(call take_layout,$(SLVT_DIR))
+	python3 tests/slvt_share.py $(SLVT_DIR)/layout.def --limit $(SLVT_LIMIT)
+
+# Each check runs even if one before it failed, and the target fails if any did.
+own-checks:
+	status=0; \
+	$(MAKE) --no-print-directory scan-check || status=1; \
+	$(MAKE) --no-print-directory xprop-check || status=1; \
+	$(MAKE) --no-print-directory slvt-check || status=1; \
+	exit $$status
+
+.PHONY: scan-check xprop-check slvt-check own-checks
