@@ -10,8 +10,8 @@ module xprop_tb;
   // CLOCKS AND RESETS
   logic core_clk   = 1'b0;
   logic ring_clk   = 1'b0;
-  logic core_rst_n = 1'b0;
-  logic ring_rst_n = 1'b0;
+  logic core_rst_n;
+  logic ring_rst_n;
 
   always #0.5555 core_clk = ~core_clk;
   always #2.0 ring_clk = ~ring_clk;
@@ -108,9 +108,13 @@ module xprop_tb;
   end
 
   // RESET AND RUN
-  // Both resets are asserted from time zero. A register clocked before its reset arrives can take a
-  // known value through the simulator's optimistic if, which would hide a missing reset.
+  // Both resets start unknown and fall before the first clock edge, so that the synchronizers clear at
+  // once. A register clocked while its reset is still unknown takes the functional branch of an if, and
+  // could become known without ever being reset.
   initial begin
+    #0.1;
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
     repeat (ACTED_RING_EDGES) @(posedge ring_clk);
     checking = 1'b1;
     repeat (RESET_RING_CYCLES - ACTED_RING_EDGES) @(posedge ring_clk);

@@ -1,0 +1,1 @@
+/done_status_q <= STATUS_DONE;/d
