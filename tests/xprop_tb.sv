@@ -13,8 +13,11 @@ module xprop_tb;
   logic core_rst_n;
   logic ring_rst_n;
 
-  always #0.5555 core_clk = ~core_clk;
-  always #2.0 ring_clk = ~ring_clk;
+  localparam realtime CORE_PERIOD = 1.111;
+  localparam realtime RING_PERIOD = 4.0;
+
+  always #(CORE_PERIOD / 2) core_clk = ~core_clk;
+  always #(RING_PERIOD / 2) ring_clk = ~ring_clk;
 
   // INPUTS
   // Valids, readies, commands and scan are driven, the data buses stay unknown. The lane valid bits
@@ -115,10 +118,7 @@ module xprop_tb;
     #0.1;
     core_rst_n = 1'b0;
     ring_rst_n = 1'b0;
-    repeat (ACTED_RING_EDGES) @(posedge ring_clk);
-    checking = 1'b1;
-    repeat (RESET_RING_CYCLES - ACTED_RING_EDGES) @(posedge ring_clk);
-    #0.3;
+    #(RESET_RING_CYCLES * RING_PERIOD);
     core_rst_n = 1'b1;
     ring_rst_n = 1'b1;
     repeat (RUN_CORE_CYCLES) @(posedge core_clk);
@@ -128,6 +128,12 @@ module xprop_tb;
     $display("xprop: %0d samples of %0d control outputs, %0d unknown", samples, CONTROL_COUNT, unknown);
     if (unknown != 0) $error("xprop: %0d unknown control outputs after reset", unknown);
     $finish;
+  end
+
+  initial begin
+    #0.1;
+    repeat (ACTED_RING_EDGES) @(posedge ring_clk);
+    checking = 1'b1;
   end
 
 endmodule
