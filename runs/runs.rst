@@ -19,6 +19,9 @@ run stage reached           WNS (ps)   TNS (ps)  hold (ps) overflow           DR
 006 trial global route      met        0         +21.2     214 tracks         --  11,504 (57%)       f4616d6
 007 detailed placement      +57.5      0         +22.2     not run            --  11,507 (57%)       fc29ddd
 008 detailed placement      +112.9     0         +22.2     not run            --  11,496 (57%)       8a6c5d9
+009 scan shift check, pass  --         --        --        --                 --  --                 932c7be
+009 xprop check, pass       --         --        --        --                 --  --                 7462d58
+009 SLVT share 9.2%, pass   --         --        --        --                 --  --                 932c7be
 === ======================= ========== ========= ========= ================== === ================== =======
 
 WNS is the worst setup slack of any path group, so a positive figure is the margin left. Run 001's
