@@ -181,9 +181,10 @@ module scoreboard
     order_q[write_ptr_q] <= push_tag_q;
   end
 
-  // Arrays are read through a copy that spans every index value, with zero
-  // past the last slot, and the queue view has zero entries past its end.
-  // An index out of range then reads zero rather than x. It is never used.
+  // The order array is read through a copy that spans every index value,
+  // with zero past the last slot, and the queue view has zero entries past
+  // its end. An index out of range then reads zero rather than x. Such an
+  // index is never used.
   logic [TAG_W-1:0] order_span [2**SLOT_W];
 
   always_comb begin
@@ -596,26 +597,27 @@ module scoreboard
     save_started_q <= save_first_q;
   end
 
-  // Entry fields in stream order, zero past the last slot
-  logic [81:9]       slot_fields [2**SLOT_W];
+  // The entry fields are picked by a slot decode that all their bits share,
+  // so a tag past the last slot reads zero. This takes far fewer cells than
+  // a multiplexer over a zero-padded copy.
   logic [SLOT_W-1:0] save_slot;
-
-  always_comb begin
-    for (int s = 0; s < SB_SLOTS; s++) begin
-      slot_fields[s] = {blended[s], shaded[s], emitted[s], slot_y[s], slot_x[s], slot_interlock[s]};
-    end
-    for (int s = SB_SLOTS; s < 2**SLOT_W; s++) begin
-      slot_fields[s] = '0;
-    end
-  end
+  logic [81:9]       save_fields;
 
   assign save_slot = SLOT_W'(save_tag_q);
+
+  always_comb begin
+    save_fields = '0;
+    for (int s = 0; s < SB_SLOTS; s++) begin
+      save_fields = save_fields | ({blended[s], shaded[s], emitted[s], slot_y[s], slot_x[s], slot_interlock[s]}
+                                   & {$bits(save_fields){save_slot == SLOT_W'(s)}});
+    end
+  end
 
   always_comb begin
     save_entry       = '0;
     save_entry[7:0]  = save_tag_q;
     save_entry[8]    = save_started_q;
-    save_entry[81:9] = slot_fields[save_slot];
+    save_entry[81:9] = save_fields;
   end
 
   assign entry_count  = 8'(total_q) + {7'd0, front_holds_partial};
