@@ -2009,8 +2009,14 @@ module rpc_tb;
     check_registers("after the interlocked primitives");
   endtask
 
-  // More empty primitives than the credit pool, then a preemption.
+  // More empty primitives than the credit pool, alone and on lane 0 ahead of
+  // a covered quad, then a preemption.
   task automatic test_empty();
+    prim_t p;
+    int    groups;
+    int    zeros;
+    int    starved;
+
     partners_default();
     disp_pool_size = 8;
     ras_multi      = 0;
@@ -2022,6 +2028,41 @@ module rpc_tb;
     check_complete();
     check_credits("after the empty primitives");
     ring_expect(REG_FREE_SLOTS, SB_SLOTS, "after the empty primitives");
+
+    // empty lane 0, covered lane 1
+    ras_multi = 1;
+    ras_lanes = 2;
+    ras_fill  = 1;
+    ras_walk  = 0;
+    groups    = empty_ahead_groups;
+    zeros     = disp_lane0_empty;
+    starved   = ras_starved;
+    for (int k = 0; k < 3 * disp_pool_size; k++) begin
+      p = make_prim(PK_EMPTY, 0);
+      setup_fifo.push_back(p.record);
+      p = make_prim_count(1);
+      setup_fifo.push_back(p.record);
+    end
+    // The walk waits for a full rasterizer. An empty primitive sent alone
+    // after an idle link would pair every later quad with the next empty one.
+    while (ras_list.size() < ras_capacity) @(negedge core_clk);
+    ras_walk = 1;
+    wait_idle(4000);
+    check_complete();
+    ras_multi = 0;
+    ras_lanes = 4;
+    ras_fill  = 0;
+    if (empty_ahead_groups - groups < 3 * disp_pool_size)
+      fail($sformatf("%0d groups carried an empty lane 0 ahead of a covered quad, expected %0d",
+                     empty_ahead_groups - groups, 3 * disp_pool_size));
+    if (disp_lane0_empty - zeros != empty_ahead_groups - groups)
+      fail($sformatf("dispatch counted %0d groups with lane 0 zero, expected %0d", disp_lane0_empty - zeros,
+                     empty_ahead_groups - groups));
+    if (ras_starved != starved)
+      fail($sformatf("the rasterizer waited %0d cycles for a credit behind groups with an empty lane 0",
+                     ras_starved - starved));
+    check_credits("after empty primitives ahead of covered quads");
+    ring_expect(REG_FREE_SLOTS, SB_SLOTS, "after empty primitives ahead of covered quads");
     feed(2 * disp_pool_size, PK_EMPTY, 0);
     feed(4, PK_RANDOM, 0);
     feed(2 * disp_pool_size, PK_EMPTY, 0);
