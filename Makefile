@@ -9,6 +9,7 @@ all: place
 include tools/tools.mk
 include flow/flow.mk
 include model/model.mk
+include tests/checks.mk
 
 # FUNCTION
 
