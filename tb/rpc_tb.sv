@@ -1697,6 +1697,43 @@ module rpc_tb;
     run_op(OP_COMPLETE, 0, "");
   endtask
 
+  task automatic expect_packet(input bit [127:0] seen[$], input bit [127:0] expected[$], input string what);
+    if (seen.size() != expected.size())
+      fail($sformatf("%s: %0d beats saved, expected %0d", what, seen.size(), expected.size()));
+    foreach (expected[i])
+      if (seen[i] !== expected[i])
+        fail($sformatf("%s: save beat %0d is %032h, expected %032h", what, i, seen[i], expected[i]));
+  endtask
+
+  task automatic wait_offer(input bit [511:0] data, input string what);
+    int waited;
+    waited = 0;
+    while (!(rast_prim_valid === 1'b1 && rast_prim_data === data)) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > 400) fail({"no offer of the ", what});
+    end
+  endtask
+
+  // Saves the first primitive as the partial entry after the given group,
+  // with every other one issued and unstarted behind it.
+  task automatic save_partial(input prim_t p[$], input int group);
+    ras_walk = 0;
+    foreach (p[k]) setup_fifo.push_back(p[k].record);
+    fe_trigger_prim  = p[0].id;
+    fe_trigger_group = group;
+    fork
+      preempt(TRIG_GROUP);
+      begin
+        while (ras_list.size() < p.size()) @(negedge core_clk);
+        ras_walk = 1;
+      end
+    join
+    if (!last_save[0][40] || last_save[0][31:24] != p.size() || last_save[0][39:32] != p.size())
+      fail($sformatf("save with header %032h, expected %0d records and entries and a partial primitive", last_save[0],
+                     p.size()));
+  endtask
+
   task automatic check_credits(input string what);
     run_op(OP_CREDITS, 0, what);
   endtask
@@ -2208,6 +2245,80 @@ module rpc_tb;
     end
   endtask
 
+  // Preempts with an offer waiting at the port and the ack held back, so
+  // that FREE_SLOTS can be read in HALT after the withdrawal.
+  task automatic withdraw_offer(input bit restored, input int free, input string what);
+    int count;
+    count = restored ? withdrawn_restored : withdrawn_fresh;
+    ras_ack_hold = 300;
+    fork
+      preempt(TRIG_STALL);
+      begin
+        while (model.state != ST_HALT || cyc < preempt_cycle + 4) @(negedge core_clk);
+        ring_expect(REG_STATE, ST_HALT, {"HALT after the withdrawn ", what});
+        ring_expect(REG_FREE_SLOTS, free, {"FREE_SLOTS after the withdrawn ", what});
+      end
+    join
+    ras_ack_hold = 0;
+    if ((restored ? withdrawn_restored : withdrawn_fresh) != count + 1)
+      fail({"the preempt withdrew no ", what});
+  endtask
+
+  // A withdrawn restored offer keeps its slot and entry, first as the resume
+  // offer and then further back. A fresh offer withdrawn in RUN returns its
+  // slot and is saved as an unissued record.
+  task automatic withdrawn_offers();
+    prim_t      p[$];
+    prim_t      fresh;
+    bit [127:0] restored[$];
+    bit [127:0] expected[$];
+    int         records;
+
+    p.push_back(make_prim(PK_TILE, 0));
+    p.push_back(make_prim_count(2));
+    p.push_back(make_prim_count(1));
+    save_partial(p, 1);
+    restored = last_save;
+    records  = p.size();
+
+    // the resume offer
+    ras_ready_pct = 0;
+    restore(restored, STATUS_DONE);
+    wait_offer(p[0].record, "resumed primitive");
+    if (rast_prim_resume !== 1'b1) fail("the first restored offer does not carry rast_prim_resume");
+    ring_expect(REG_FREE_SLOTS, SB_SLOTS - records, "FREE_SLOTS with the resume offer waiting");
+    withdraw_offer(1, SB_SLOTS - records, "resume offer");
+    expect_packet(last_save, restored, "save after a withdrawn resume offer");
+
+    // the second restored offer, behind a taken resume offer
+    ras_ready_pct = 100;
+    ras_walk      = 0;
+    ras_capacity  = 1;
+    restore(restored, STATUS_DONE);
+    wait_offer(p[1].record, "second restored primitive");
+    withdraw_offer(1, SB_SLOTS - records, "second restored offer");
+    expect_packet(last_save, restored, "save after a withdrawn second restored offer");
+
+    // a fresh offer in RUN, behind the taken restored primitives
+    ras_capacity = records;
+    restore(restored, STATUS_DONE);
+    fresh = make_prim_count(3);
+    setup_fifo.push_back(fresh.record);
+    wait_offer(fresh.record, "fresh primitive");
+    if (model.state != ST_RUN) fail("the fresh offer waits outside RUN");
+    ring_expect(REG_FREE_SLOTS, SB_SLOTS - records - 1, "FREE_SLOTS with a fresh offer waiting");
+    withdraw_offer(0, SB_SLOTS - records, "fresh offer");
+    expected = restored;
+    expected[0][31:24] = records + 1;
+    for (int b = 3; b >= 0; b--) expected.insert(1 + 4 * records, fresh.record[128*b +: 128]);
+    expect_packet(last_save, expected, "save after a withdrawn fresh offer");
+
+    ras_walk     = 1;
+    ras_capacity = 4;
+    packet_restore_last();
+    wait_idle(8000);
+  endtask
+
   // Every command in every state that can take one, stray groups and acks.
   task automatic test_commands();
     packet_t packet;
@@ -2305,6 +2416,8 @@ module rpc_tb;
     end
     ras_ready_pct = 100;
     wait_idle(8000);
+    check_complete();
+    withdrawn_offers();
     check_complete();
     preempt(TRIG_NOW);
     check_registers("after every command");
