@@ -197,6 +197,7 @@ module rpc_tb;
   int         withdrawn_fresh;
   int         withdrawn_restored;
   int         empty_ahead_groups;     // passed groups with an empty lane 0 and a covered lane 1
+  int         resume_checks;          // resumed primitives whose walk state was checked
 
   // RASTERIZER
   typedef struct {
@@ -787,6 +788,7 @@ module rpc_tb;
       end
       if (index != p.passed)
         fail($sformatf("primitive %0d resumes at quad %0d, but %0d quads have passed", id, index, p.passed));
+      resume_checks++;
     end
     e.id     = id;
     e.tag    = rast_prim_tag;
@@ -2014,6 +2016,66 @@ module rpc_tb;
              groups_held, ignored_acks);
   endtask
 
+  // A preempt in RESUME before the partial primitive is taken again, sent in
+  // the first cycle that fe_cmd_ready allows after the restore. The save
+  // repeats the restored packet, again once the re-offers are taken but no
+  // group has passed, and a last restore resumes the walk at the saved quad.
+  task automatic preempt_before_reoffer();
+    prim_t      p[$];
+    prim_t      a;
+    bit [127:0] restored[$];
+    bit [127:0] entry;
+    bit         lasts[$];
+    int         issued;
+    int         resumes;
+    int         base;
+
+    a = make_prim(PK_LARGE, 1);
+    while (a.n < 5 || walk_tile(a.x[0], a.y[0]) == walk_tile(a.x[a.n - 1], a.y[a.n - 1])) begin
+      a.tracked = 0;
+      a = make_prim(PK_LARGE, 1);
+    end
+    p.push_back(a);
+    p.push_back(make_prim_count(2, 1));
+    ras_lanes = 1;
+    save_partial(p, 0);
+    ras_lanes = 4;
+    entry = last_save[1 + 4 * p.size()];
+    if (!entry[8] || entry[21:10] != a.x[0] || entry[33:22] != a.y[0] || entry[49:34] != 1)
+      fail($sformatf("partial entry %032h is not at the first quad of primitive %0d", entry, a.id));
+    restored = last_save;
+
+    // restore with the preempt already waiting
+    ras_ready_pct = 0;
+    issued        = prims_issued;
+    base          = resp_count;
+    lasts_for(lasts, restored.size());
+    load_packet(restored, lasts);
+    send_command(CMD_RESTORE, TRIG_NOW);
+    while (fe_req) @(negedge core_clk);
+    send_command(CMD_PREEMPT, TRIG_NOW);
+    wait_responses(base + 2);
+    if (cmd_state != ST_RESUME) fail($sformatf("the preempt after the restore was taken in state %0d", cmd_state));
+    if (last_status != STATUS_DONE) fail($sformatf("preempt in RESUME answered %0d", last_status));
+    if (prims_issued != issued) fail("the rasterizer took an offer with rast_prim_ready low");
+    expect_packet(last_save, restored, "save of a preempt in RESUME before the re-offer");
+
+    // re-offers taken, no group
+    ras_ready_pct = 100;
+    ras_walk      = 0;
+    restore(restored, STATUS_DONE);
+    while (model.state != ST_RUN || ras_list.size() < p.size()) @(negedge core_clk);
+    cycles(4);
+    preempt(TRIG_NOW);
+    expect_packet(last_save, restored, "save after the re-offers were taken, before any group");
+
+    ras_walk = 1;
+    resumes  = resume_checks;
+    packet_restore_last();
+    wait_idle(8000);
+    if (resume_checks != resumes + 1) fail("the last restore did not resume the partial primitive");
+  endtask
+
   // Interlocked primitives halt like any other in the base revision.
   task automatic test_interlock();
     prim_t p;
@@ -2040,6 +2102,8 @@ module rpc_tb;
       packet_restore_last();
     end
     wait_idle(20000);
+    check_complete();
+    preempt_before_reoffer();
     check_complete();
     preempt(TRIG_NOW);
     check_credits("after the interlocked primitives");
@@ -3212,6 +3276,7 @@ module rpc_tb;
     withdrawn_fresh  = 0;
     withdrawn_restored = 0;
     empty_ahead_groups = 0;
+    resume_checks    = 0;
     foreach (group_id[i, j]) begin
       group_id[i][j]    = 0;
       group_index[i][j] = 0;
