@@ -257,7 +257,6 @@ module rpc_tb;
   int         disp_credit_lat;
   int         disp_credit_jitter;
   int         disp_grant_pct;
-  int         disp_groups;
   int         disp_lane0_empty;       // groups counted with lane 0 all zero
   tag_item_t  shade_q[$];
   tag_item_t  blend_q[$];
@@ -1060,7 +1059,6 @@ module rpc_tb;
       end
     end
     if (any) begin
-      disp_groups++;
       if (!disp_quad_data[0]) disp_lane0_empty++;
       disp_returns.push_back(cyc + disp_credit_lat + rnd(disp_credit_jitter + 1));
     end
@@ -3283,7 +3281,6 @@ module rpc_tb;
     end
     disp_pool        = 0;
     disp_total       = 0;
-    disp_groups      = 0;
     disp_lane0_empty = 0;
     last_tag_cycle   = 0;
     tag_seq          = 0;
