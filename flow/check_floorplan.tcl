@@ -257,7 +257,7 @@ if {$placed} {
                 lappend flops $inst
                 dict set clocks [clock_root [$inst findITerm CLK]] 1
                 set net [[$inst findITerm SI] getNet]
-            } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+            } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
                 set net [[lindex [lmap iterm [$inst getITerms] { if {![$iterm isInputSignal]} continue; set iterm }] 0] getNet]
             } else {
                 break
