@@ -544,14 +544,16 @@ run                           what it drives
 ``+test=preempt +seed=2``     ordering, with stalls, backpressure and ring
                               traffic, then save, restore and resume
 ``+test=interlock``           interlocked primitives, preempted at each group
-                              of a tile
+                              of a tile, and a preempt in RESUME before the
+                              re-offer is taken
 ``+test=empty``               three times the credit pool of empty
-                              primitives, then a preemption
+                              primitives, alone and on lane 0 ahead of a
+                              covered quad, then a preemption
 ``+test=starts``              groups with two, three and four primitive
                               starts at full rate
 ``+test=commands``            every command in every state, a double preempt,
-                              a restore against setup traffic, an offer
-                              pending at the preempt
+                              a restore against setup traffic, fresh and
+                              restored offers withdrawn by a preempt
 ``+test=reset``               each reset alone in mid-traffic, mid-save,
                               mid-restore and mid-access, with an access in
                               the first cycle after release
