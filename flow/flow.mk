@@ -109,13 +109,16 @@ picture: $(FLOW_DIR)/$(PICTURE_STAGE).odb
 
 # SIGN-OFF
 
-# The whole sign-off run on the routed design, then the project's own checks. Each runs even if the one
-# before it failed, and the target fails if any did.
+# The whole sign-off run on the routed design, then the project's own checks: port traces, floorplan,
+# scan shift, unknown outputs and SLVT share. Each runs even if the one before it failed, and the target
+# fails if any did. The run's figures are written to runs/signoff.csv, which is committed with the run's
+# record.
 signoff: $(FLOW_DIR)/final.gds
 	status=0; \
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full || status=1; \
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full --record || status=1; \
 	$(MAKE) --no-print-directory traces || status=1; \
 	$(MAKE) --no-print-directory -o $(FLOW_DIR)/3_global.odb check-floorplan || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
 early: $(EARLY_DEF)
