@@ -3,8 +3,8 @@ Runs
 
 Each run that decided something has a record beside this table. Timing is setup and hold at SS
 (0.63 V, 100 C) with the functional constraints; before the clock tree the clocks are ideal. Area is
-the cell area with taps and SRAMs; utilization is over the core. Overflow is from a global route (run
-006 only) and DRC counts need detailed routing, which no run has reached yet.
+the cell area with taps and SRAMs; utilization is over the core. Overflow is from a global route and
+the DRC count from detailed routing. From run 010 on, hold is the worst of SS and FF.
 
 === ======================= ========== ========= ========= ================== === ================== =======
 run stage reached           WNS (ps)   TNS (ps)  hold (ps) overflow           DRC area (um2)         commit
@@ -22,8 +22,13 @@ run stage reached           WNS (ps)   TNS (ps)  hold (ps) overflow           DR
 009 scan shift check, pass  --         --        --        --                 --  --                 932c7be
 009 xprop check, pass       --         --        --        --                 --  --                 7462d58
 009 SLVT share 9.2%, pass   --         --        --        --                 --  --                 932c7be
+010 clock tree              +76.2      0         +15.0     not run            --  11,991 (60%)       7462d58
+010 global route            +52.0      0         +15.0     62 tracks          --  12,100 (60%)       7462d58
+010 detailed route, fill    +94.9      0         +11.3     62 tracks          0   12,100 (60%)       7462d58
+010 sign-off (FAIL)         +150.6     0         +10.5     62 tracks          0   12,100 (60.2%)     7462d58
 === ======================= ========== ========= ========= ================== === ================== =======
 
-WNS is the worst setup slack of any path group, so a positive figure is the margin left. Run 001's
-slack is synthesis's estimate of the layout. The overflow of run 002 is the placer's
-routing estimate (demand over capacity in the most crowded 5% of the die), not a global route.
+WNS is the worst setup slack of any path group, so a positive figure is the margin left. Run 010's
+sign-off row is sign-off's own extraction and timing at SS and FF. Run 001's slack is synthesis's
+estimate of the layout. The overflow of run 002 is the placer's routing estimate (demand over
+capacity in the most crowded 5% of the die), not a global route.
