@@ -579,6 +579,15 @@ and the runs' seeds) and every later RTL and netlist is compared with them
 cycle by cycle. Mutants are run from the first landing whose testbench
 passes, and coverage from RTL freeze on.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit ``bddbc89``. All twelve runs reach 99.8% of the
+RTL's lines and 99.3% of its branches on it (``signoff run --only coverage``
+at ``af8aae3``), and CI holds coverage from here on.
+After the freeze an RTL change needs a reason from a report, a review finding
+or a failing test, and must keep the port traces identical.
+
 Known weaknesses
 ~~~~~~~~~~~~~~~~
 
