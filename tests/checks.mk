@@ -60,12 +60,40 @@ slvt-check:
 	$(call take_layout,$(SLVT_DIR))
 	python3 tests/slvt_share.py $(SLVT_DIR)/layout.def --limit $(SLVT_LIMIT)
 
+# IDLE POWER
+
+POWER_DIR := build/power
+POWER_IDLE_TB ?= tests/idle_tb.sv
+POWER_CELLS := $(SCAN_MODELS) $(POWER_DIR)/cells.v $(POWER_DIR)/netlist.v
+
+# Idle standard-cell power over full load, in percent, and the instances on the chip.
+POWER_LIMIT ?= 15
+POWER_INSTANCES := 12
+
+power-check:
+	$(call take_layout,$(POWER_DIR))
+	POWER_DEF=$(POWER_DIR)/layout.def POWER_NETLIST=$(POWER_DIR)/rpc_top.v POWER_SPEF=$(POWER_DIR)/rpc_top.spef \
+		$(call layout,tests/power_extract.tcl,$(POWER_DIR)/extract.log)
+	python3 tests/power_cells.py --netlist $(POWER_DIR)/rpc_top.v --lib $(CELL_LIBERTY) --model $(SCAN_MODELS) \
+		--out $(POWER_DIR)
+	$(call simulate,workload_dump,$(POWER_CELLS) $(shell cat tb/files.f) tests/workload_dump.sv \
+		+test=workload +vcd=$(POWER_DIR)/full.vcd,$(POWER_DIR)/full_sim.log)
+	$(call simulate,idle_tb,$(POWER_CELLS) $(POWER_IDLE_TB) +vcd=$(POWER_DIR)/idle.vcd,$(POWER_DIR)/idle_sim.log)
+	@grep -h '^workload:\|^idle:' $(POWER_DIR)/full_sim.log $(POWER_DIR)/idle_sim.log
+	POWER_DEF=$(POWER_DIR)/layout.def POWER_SPEF=$(POWER_DIR)/rpc_top.spef POWER_VCD=$(POWER_DIR)/full.vcd \
+		POWER_SCOPE=workload_dump/bench/dut $(call layout,tests/power_report.tcl,$(POWER_DIR)/full_power.log)
+	POWER_DEF=$(POWER_DIR)/layout.def POWER_SPEF=$(POWER_DIR)/rpc_top.spef POWER_VCD=$(POWER_DIR)/idle.vcd \
+		POWER_SCOPE=idle_tb/dut $(call layout,tests/power_report.tcl,$(POWER_DIR)/idle_power.log)
+	python3 tests/power_ratio.py --full $(POWER_DIR)/full_power.log --idle $(POWER_DIR)/idle_power.log \
+		--limit $(POWER_LIMIT) --instances $(POWER_INSTANCES)
+
 # Each check runs even if one before it failed, and the target fails if any did.
 own-checks:
 	status=0; \
 	$(MAKE) --no-print-directory scan-check || status=1; \
 	$(MAKE) --no-print-directory xprop-check || status=1; \
 	$(MAKE) --no-print-directory slvt-check || status=1; \
+	$(MAKE) --no-print-directory power-check || status=1; \
 	exit $$status
 
-.PHONY: scan-check xprop-check slvt-check own-checks
+.PHONY: scan-check xprop-check slvt-check power-check own-checks
