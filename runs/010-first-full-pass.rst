@@ -114,10 +114,31 @@ DRC markers judged              0          0
 utilization (%)                 60.2
 =============================== ========== =========================
 
+Rebuild on the current RTL
+--------------------------
+
+After the sign-off run we synthesized the RTL of ``bddbc89`` (51,082 cells) and ran the whole flow
+again into ``build/flow/next``, with the same settings, in about ten minutes. Sign-off was not run on it.
+
+=========================== =============== =============== ===============
+figure                      clock tree      global route    routed and filled
+=========================== =============== =============== ===============
+worst setup slack (ps)      +79.9           +58.1           +87.6
+loop slack (ps)             +88.0           +71.2           +87.7
+worst hold slack (ps)       +14.2           +15.0           +13.1
+overflow (tracks)           not run         0               0
+router violations           not run         not run         0
+cell area (um2)             12,235 (60%)    12,326 (60%)    12,326 (60%)
+=========================== =============== =============== ===============
+
+This placement routed globally with no overflow, so the wall at staging SRAM 0 rests on the placement
+as much as on the floorplan. The loop registers now share only the root's first level, and the loop
+keeps 87.7 ps of the 70 ps that the ECO needs. Port registers stay within 13.6 ps of the mean.
+
 Next
 ----
 
-- Synthesize and lay out the current RTL, then run ``make signoff`` again to close rtl and record.
+- Run ``make signoff`` on the current RTL, as the rebuild above, to close rtl and record.
 - Clear the overflow at its cause: raise the staging pair off the south edge, or give the dispatch lane
   registers a region at the east edge so that their wires cross above the staging SRAMs.
 - Give the loop registers one branch of the tree: a buffer of their own at the region's centre, built

@@ -26,6 +26,7 @@ run stage reached           WNS (ps)   TNS (ps)  hold (ps) overflow           DR
 010 global route            +52.0      0         +15.0     62 tracks          --  12,100 (60%)       7462d58
 010 detailed route, fill    +94.9      0         +11.3     62 tracks          0   12,100 (60%)       7462d58
 010 sign-off (FAIL)         +150.6     0         +10.5     62 tracks          0   12,100 (60.2%)     7462d58
+010 routed, RTL bddbc89     +87.6      0         +13.1     0                  0   12,326 (60%)       854fc4a
 011 idle power 12.2%, pass  --         --        --        --                 --  --                 7462d58
 === ======================= ========== ========= ========= ================== === ================== =======
 
