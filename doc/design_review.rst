@@ -77,7 +77,9 @@ design,bench,mutants``). A cover marked planned has not run yet.
      - The budget now takes 85 ps clock-to-Q, 25 ps clock-path derate with
        the loop on one clock branch, 35 ps a level and a 120 ps ECO reserve.
        It leaves 763 ps, or 21 levels.
-     - placed timing of the loop, slack of at least 120 ps at SS (planned)
+     - placed timing of the loop: +132.1 ps at detailed placement (run 008);
+       routed, +87.7 ps at SS (run 012), above the review's 70 ps but short of
+       the 120 ps now kept for the ECO, so this stays open in the pending list
    * - R7
      - high
      - A loop cluster that held every entry's position and emitted count came
@@ -86,8 +88,9 @@ design,bench,mutants``). A cover marked planned has not run yet.
      - The loop closes on the walk-front entry and the FIFO heads, about 650
        flops in about 30 x 35 um. Per-entry fields are written one cycle later
        from a registered delta, and DRAIN waits for that cycle.
-     - placement picture of the loop cluster, placed timing of the loop
-       (planned)
+     - placement of the loop registers in a region at the lower west edge:
+       90% of the 546 within 24.6 x 31.1 um on the routed design (runs 005
+       and 012), and the loop's timing as for R6
    * - R8
      - medium
      - A slot is held 5 to 7 cycles inside the block outside the window that
@@ -116,8 +119,9 @@ design,bench,mutants``). A cover marked planned has not run yet.
        SRAM. At least two VDD and two VSS M5 straps cross every queue SRAM,
        and M7 straps join M6 to M8. The staging clock is gated outside SAVE
        and RESTORE.
-     - sign-off IR check at 3% per rail, with the drop map around the queue
-       SRAMs (planned)
+     - sign-off IR check at 3% per rail: 2.59% (18.1 mW) on the routed
+       design (run 012); the drop map is in the sign-off run's ``ir`` folder
+       and not committed
    * - R11
      - low
      - Credits were said to be forwarded one cycle later, but registers at
@@ -143,7 +147,9 @@ design,bench,mutants``). A cover marked planned has not run yet.
        gate levels at 35 ps.
      - Four lane pass bits mask FIFO pops, walk-front selection, deltas and
        output valids, and are kept through synthesis. The reserve is 120 ps.
-     - placed timing of the loop, ``+test=interlock`` on the ECO revision
+     - per-lane pass bits kept through synthesis (``lane_pass`` in
+       ``halt_unit``); routed loop slack +87.7 ps against the 120 ps
+       reserve (run 012, open); ``+test=interlock`` on the ECO revision
        (planned)
    * - S3
      - high
