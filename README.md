@@ -10,28 +10,46 @@ AXI4-Stream; a restore streams it back and the walk resumes at the next quad.
 The block is flat, in ASAP7 at 900 MHz, with eight queue SRAMs and two staging
 SRAMs. The chip carries twelve instances.
 
-![placed layout](doc/rpc_placed.png)
+![routed layout](doc/rpc_placed.png)
 
-The design is **not signed off**. It has been synthesized and placed; the
-clock tree, routing, GDS and the full sign-off run are still open.
+The routed layout of run 012: the eight queue SRAMs in the north-west corner,
+the staging pair at the south, the decision loop's registers in the region at
+the lower west edge, clock wiring drawn.
+
+The design is **not signed off**. The RTL is frozen at `bddbc89`. The whole
+sign-off run on its routed layout (run 012) failed only on two stale rows of
+the pending list, which are now removed; a repeat run without them is
+SIGNOFF_STATUS. Three of the project's own items stay open in
+`signoff/pending`: the decision loop keeps +87.7 ps against the 120 ps reserved
+for the ECO, the global route leaves about 57 tracks of overflow at staging
+SRAM 0 that detailed routing absorbs, and the loop registers do not have a
+clock branch of their own. The functional ECO revision is not built yet.
+
+Die 179.28 x 120.96 um, core 174.96 x 116.64 um (20,407 um2), 54% utilization
+at the start and 60.4% after routing.
 
 ## Targets and measured results
 
 | target | limit | measured | from |
 | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C | 1.111 ns, WNS >= 0 | +112.9 ps after detailed placement, ideal clocks | run 008, `8a6c5d9` |
-| decision loop slack kept for the ECO | >= 120 ps | +132.1 ps after detailed placement | run 008, `8a6c5d9` |
-| hold at FF | >= 0 | not run | |
-| ring clock | 4.0 ns | not timed yet | |
-| throughput, sustained workload | 4.0 quads and 1.0 primitive a cycle | 4.000 and 1.000 | `signoff --only design,bench,mutants` at `a56dbbd` |
-| cells | about 50,000 (ceiling 100,000) | 50,606 after synthesis, 9,992 registers | run 005, `105b4a0` |
-| starting utilization | 54% | 54% (57% after placement), core 173.66 x 115.83 um | run 008, `8a6c5d9` |
-| SLVT share of cells | <= 35% | 7.1% after placement | run 008, `8a6c5d9` |
-| static IR drop per rail | <= 3% | not run | |
-| idle standard-cell power | <= 15% of full load | not run | |
-| routing layers | M1 to M7 | not routed | |
+| core clock, setup at SS, 0.63 V, 100 C | 1.111 ns | +105.2 ps (func), +337 ps (shift) | sign-off, run 012, `854fc4a` |
+| hold at FF (and SS, TT) | >= 0 | +11.1 ps | sign-off, run 012 |
+| decision loop slack kept for the ECO | >= 120 ps | +87.7 ps routed (open) | flow report, run 012 |
+| ring clock | 4.0 ns | met (sign-off slack check) | sign-off, run 012 |
+| port register skew | <= 30 ps | 14.8 ps | sign-off, run 012 |
+| throughput, sustained workload | 4.0 quads, 1.0 primitive a cycle | 4.000 and 1.000 | sign-off bench, run 012 |
+| cells | about 50,000 (ceiling 100,000) | 51,072 after synthesis, SB_ENTRIES = 61 | sign-off size, run 012 |
+| starting utilization | 54% | 54.0% | floorplan, run 012 |
+| routing layers | M1 to M7 | M2 to M7, 0 router violations, 0 DRC | sign-off, run 012 |
+| static IR drop per rail | <= 3% | 2.59% (18.1 mV) | sign-off ir, run 012 |
+| SLVT share of cells | <= 35% | 4.5% | `make slvt-check`, run 012 |
+| idle standard-cell power | <= 15% of full load | 11.9% (1.753 of 14.791 mW); 21.0 mW for twelve | `make power-check`, run 012 |
+| port traces against the first passing RTL | identical | 12 of 12 equal | `make traces`, run 012 |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | sign-off, run 012 |
+| coverage | 90% lines and branches | 99.8% and 99.3% | sign-off, run 012 |
 
-Each figure names the commit and run record under `runs/` that produced it.
+Power and SRAM timing rest on the SRAMs' typical-only Liberty and are
+estimates. Run records are under `runs/`, with the table in `runs/runs.rst`.
 
 ## Layout of the repository
 
@@ -42,10 +60,10 @@ Each figure names the commit and run record under `runs/` that produced it.
 | `tb/` | self-checking testbench and transaction-level reference model |
 | `model/` | Murphi models of the message protocol and of the decision stage |
 | `constraints/` | SDC by mode (`func`, `shift`) |
-| `flow/` | floorplan, macro and pin placement, power grid, scan, placement scripts |
+| `flow/` | floorplan, macro and pin placement, power grid, scan, placement, clock tree, routing and GDS scripts |
 | `tools/` | everything that names a particular tool: make calls, synthesis script, versions |
 | `signoff/` | sign-off configuration, locked limits, pending items |
-| `tests/` | port-trace harness and recorded traces |
+| `tests/` | port-trace harness and recorded traces, own checks (scan shift, unknown outputs, SLVT share, idle power) and their bad inputs |
 | `runs/` | run table and run records |
 
 ## Building and testing
@@ -55,12 +73,14 @@ The test command, which CI runs, is
     make ci
 
 It runs the project's sign-off command (`signoff`, installed on the machine)
-on the lock, design description, testbench and mutants; synthesis through
+on the lock, design description, testbench, coverage and mutants; synthesis through
 global placement with the flow's checks; the equivalence check of that netlist
 against the RTL; the early sign-off check of the placed design; the floorplan
 and scan check; and the port-trace comparison against the first passing RTL.
 
-Other targets: `make synth`, `make place`, `make model` (Murphi, outside CI),
-`make traces-record`. The tools that run each step and their versions are
+`make signoff` rebuilds the layout from a clean checkout to GDS and runs the
+whole sign-off, the port traces, the floorplan checks and the own checks
+(`make own-checks`); it takes about an hour. Other targets: `make synth`,
+`make place`, `make model` (Murphi, outside CI), `make traces-record`. The tools that run each step and their versions are
 listed in `tools/README.rst`. Only a SIGNOFF PASS of `signoff run
 signoff/rpc.toml` counts as signed off; open items stand in `signoff/pending`.
