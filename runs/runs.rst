@@ -29,6 +29,7 @@ run stage reached           WNS (ps)   TNS (ps)  hold (ps) overflow           DR
 010 routed, RTL bddbc89     +87.6      0         +13.1     0                  0   12,326 (60%)       854fc4a
 011 idle power 12.2%, pass  --         --        --        --                 --  --                 7462d58
 012 sign-off (FAIL, stale) +105.2      0         +11.1     57 tracks          0   12,326 (60.4%)     854fc4a
+013 sign-off (PASS)        +105.2      0         +11.1     57 tracks          0   12,326 (60.4%)     854fc4a
 === ======================= ========== ========= ========= ================== === ================== =======
 
 WNS is the worst setup slack of any path group, so a positive figure is the margin left. Run 010's

@@ -16,14 +16,14 @@ The routed layout of run 012: the eight queue SRAMs in the north-west corner,
 the staging pair at the south, the decision loop's registers in the region at
 the lower west edge, clock wiring drawn.
 
-The design is **not signed off**. The RTL is frozen at `bddbc89`. The whole
-sign-off run on its routed layout (run 012) failed only on two stale rows of
-the pending list, which are now removed; a repeat run without them is
-SIGNOFF_STATUS. Three of the project's own items stay open in
-`signoff/pending`: the decision loop keeps +87.7 ps against the 120 ps reserved
-for the ECO, the global route leaves about 57 tracks of overflow at staging
-SRAM 0 that detailed routing absorbs, and the loop registers do not have a
-clock branch of their own. The functional ECO revision is not built yet.
+The base revision's layout gives **SIGNOFF PASS** at level `rpc` (run 013,
+on the routed layout of the RTL frozen at `bddbc89`), and the project's own
+checks pass. The deliverable is **not complete**: the functional ECO revision
+is not built yet, and three of the project's own items stay open in
+`signoff/pending`: the decision loop keeps +87.7 ps against the 120 ps
+reserved for the ECO, the global route leaves about 57 tracks of overflow at
+staging SRAM 0 that detailed routing absorbs with no violation, and the loop
+registers have no clock branch of their own.
 
 Die 179.28 x 120.96 um, core 174.96 x 116.64 um (20,407 um2), 54% utilization
 at the start and 60.4% after routing.
@@ -32,7 +32,7 @@ at the start and 60.4% after routing.
 
 | target | limit | measured | from |
 | --- | --- | --- | --- |
-| core clock, setup at SS, 0.63 V, 100 C | 1.111 ns | +105.2 ps (func), +337 ps (shift) | sign-off, run 012, `854fc4a` |
+| core clock, setup at SS, 0.63 V, 100 C | 1.111 ns | +105.2 ps (func), +337 ps (shift) | sign-off, runs 012 and 013, `854fc4a` |
 | hold at FF (and SS, TT) | >= 0 | +11.1 ps | sign-off, run 012 |
 | decision loop slack kept for the ECO | >= 120 ps | +87.7 ps routed (open) | flow report, run 012 |
 | ring clock | 4.0 ns | met (sign-off slack check) | sign-off, run 012 |
