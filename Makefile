@@ -35,6 +35,6 @@ traces-record: $(TRACE_DIR)/sim
 
 # CI
 
-ci: bench ci-flow check-floorplan eqcheck early traces
+ci: bench ci-flow check-floorplan equivalence-check early traces
 
 .PHONY: all bench bench-only traces traces-record ci

@@ -97,8 +97,8 @@ check-floorplan: $(FLOW_DIR)/3_global.odb
 	grep -E '^(ok|MISS|check)' $(FLOW_DIR)/check_3_global.log
 
 # The last netlist of the CI flow against the RTL.
-eqcheck: $(FLOW_DIR)/3_global.odb
-	$(call equivalence,$(FLOW_TOP),$(SYNTH_DIR)/files.f,$(FLOW_DIR)/3_global.v,$(SYNTH_DIR)/stages,$(FLOW_DIR)/eqcheck)
+equivalence-check: $(FLOW_DIR)/3_global.odb
+	$(call equivalence,$(FLOW_TOP),$(SYNTH_DIR)/files.f,$(FLOW_DIR)/3_global.v,$(SYNTH_DIR)/stages,$(FLOW_DIR)/equivalence)
 
 # A small picture of the placed design for the documents.
 PICTURE_STAGE ?= 4_detail
@@ -124,4 +124,4 @@ signoff: $(FLOW_DIR)/final.gds
 early: $(EARLY_DEF)
 	signoff run signoff/rpc.toml --early $(EARLY_DEF)
 
-.PHONY: synth floorplan place cts groute route gds signoff ci-flow check-floorplan eqcheck early picture
+.PHONY: synth floorplan place cts groute route gds signoff ci-flow check-floorplan equivalence-check early picture

@@ -55,7 +55,7 @@ cell area with taps and SRAMs   11,490 um2 (57%)   11,504 um2 (57%)
 The loop's worst path now ends at ``u_scoreboard.head_q[3][0]``. The block's worst path is a
 register-to-register path into ``u_scoreboard.freed_q[61]``. The density around ``halt_unit`` is
 30.8% at global placement, well under the 60% kept for the ECO. ``make check-floorplan`` passes on
-both stages, ``make ci-flow`` passes, ``make eqcheck`` proves the CI netlist equal to the RTL, and
+both stages, ``make ci-flow`` passes, ``make equivalence-check`` proves the CI netlist equal to the RTL, and
 ``make early`` gives SIGNOFF PARTIAL with lock, placement (taps), exceptions, constrained and sdc
 passed.
 
