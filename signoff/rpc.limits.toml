@@ -111,3 +111,9 @@ min = 4.0
 [[goal]]
 figure = "bench_prims_per_cycle"
 min = 1.0
+
+# OUTLINE, FROM RTL FREEZE
+
+[[goal]]
+figure = "die_area_um2"
+max = 21686                        # 179.28 x 120.96 um, 3:2, 54% starting utilization of the frozen RTL
