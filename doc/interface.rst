@@ -311,24 +311,157 @@ primitives not yet offered again.
 ECO revision
 ~~~~~~~~~~~~
 
-The ECO revision changes only the halt decision. While the halt is in effect,
-a lane still passes if it continues a partial primitive whose ``interlock``
-bit is set, lies in the same tile as the quad before it, every lane to its
-left in the group passes, and no lane has been held since the halt took
-effect. Every other lane is held. The held state is kept in one flop until
-the block is EMPTY, so a lane that follows a held primitive can never pass
-as its continuation. A group can therefore
-pass in part, and its passed lanes then end with a ``last`` lane, so the
-snapshot holds no partial primitive.
+In the ECO revision a primitive whose lanes carry ``interlock`` halts only at
+an 8x8 tile boundary, and every other primitive still halts at the next quad
+boundary. Only the pass decision in HALT and the rise of ``rast_halt``
+change. Ports, formats, the save stream, the restore and all other rules of
+this note stay as they are, and a link on which no lane carries
+``interlock`` sees exactly the base revision.
 
-``rast_halt`` rises in cycle p+3 if the walk front holds no partial
-interlocked primitive in cycle p+2. In RESUME a restored partial primitive
-counts as such only once the rasterizer has taken its re-offer, because the
-rasterizer cannot continue a walk that it does not hold. Otherwise it rises two cycles after the
-first group with a held lane, or in the cycle after the walk front stops
-holding a partial interlocked primitive, whichever comes first. An interlocked halt is
-therefore bounded by one tile (four groups) and the link latency. The base
-revision's rules above are the case in which no lane carries ``interlock``.
+Let cycle p carry a preempt's transfer. Groups up to cycle p are decided as
+in RUN. A group on ``rast_quad_data`` in cycle t, with t from p+1 on, is
+decided in cycle t+1 against the walk front that the groups before it left.
+Its lane i passes if all of the following hold, and is held otherwise:
+
+- ``rast_halt`` is low in cycle t+1.
+- The walk front holds a partial primitive whose ``interlock`` bit is set,
+  and the held latch is clear in cycle t+1.
+- Each of lanes 0 to i lies in the same tile as the quad before it. For lane
+  0 that is the walk front's last passed quad, and for lane k it is the quad
+  of lane k-1.
+- None of lanes 0 to i-1 is ``last``.
+
+The passed lanes of a group are therefore a prefix of it. They all continue
+the walk front's primitive inside its current tile, up to and including its
+``last`` lane. The primitive's ``interlock`` bit is the one that its last
+passed lane carried, or the saved entry's bit after a restore. The
+``interlock`` bits of the lanes being decided are not looked at. Passed and
+held lanes are then treated as in the base revision: passed lanes are
+checked, counted and sent on, held lanes appear as zero on
+``disp_quad_data``, and a group with no lane reaching dispatch returns its
+own credit.
+
+The held latch is one flag in the block. It changes at the end of the cycle
+of its event, so a decision sees it from the next cycle on.
+
+====================================================  =========
+event                                                 latch
+====================================================  =========
+a lane is held while ``rast_halt`` is low             set
+a good restore, before the block enters RESUME        set
+the rasterizer takes an offer, with no set event      cleared
+in the same cycle
+the block enters EMPTY, or the core is reset          cleared
+====================================================  =========
+
+A lane can be held with ``rast_halt`` low only in HALT. Once a lane has been
+held, no later lane passes in that halt, so a lane that follows a held lane
+never passes as its continuation, even where its tag and position would
+make it one. An offer taken after the held lane can clear the latch again,
+but ``rast_halt`` is high by then and keeps every lane held. After a restore
+the latch stays set until the rasterizer takes the first offer, which is
+the resume offer when the snapshot holds a partial primitive. Until then
+the rasterizer holds no walk that it could continue.
+
+``rast_halt`` rises in cycle c+1, where c is the first cycle from p+2 on in
+which the walk front holds no partial interlocked primitive or the latch is
+set. At the ports this gives:
+
+- cycle p+3 if, after the groups up to cycle p, the walk front holds no
+  partial interlocked primitive, or holds a restored one whose resume offer
+  the rasterizer had not taken by cycle p+1;
+- otherwise cycle t+3, where t is the first cycle from p+1 on whose group
+  has a held lane or passes the primitive's ``last`` lane.
+
+An interlocked halt is bounded by one tile. After the preempt at most the 15
+quads left in the walk front's tile can pass, and they fill at most four
+groups. When the rasterizer sends a group in every cycle from p+1 and fills
+each one as far as the tile allows, the group with the held or the ``last``
+lane arrives by cycle p+5 and ``rast_halt`` rises by cycle p+8. A
+rasterizer that sends later lengthens the halt by the same delay, and the
+block has no time-out of its own. Everything else in the halt follows the
+base rules. The offer at the port stays until ``rast_halt`` rises and can
+be taken until then, and a primitive taken in that window is issued and is
+saved as an issued primitive that has not started. The ack is taken only
+after ``rast_halt`` has risen.
+
+The snapshot rule is unchanged. A group that passes in part ends its passed
+lanes with a ``last`` lane, because the lanes of one primitive in a group
+never span two tiles, so it leaves no partial primitive and does not load
+the snapshot. When an interlocked primitive is left partial, its last
+passed group ends with its last covered quad in the tile, and that group's
+walk state names the primitive's first quad in the next tile. The save
+holds the primitive as the partial entry at its last passed quad, with this
+walk state as the snapshot. After a restore the rasterizer takes the resume
+offer and continues at the first quad of the next tile, so with a
+rasterizer that keeps the walk order an interlocked primitive never resumes
+inside a tile that it had begun.
+
+A core reset in a halt acts as in the base revision. The latch clears with
+the rest of the block, ``rast_halt`` is high from the assertion, and the
+block leaves reset in EMPTY with nothing saved. A group whose passed lanes
+fail the consistency check is counted in ``ERR_WALK`` and passed as it is.
+A lane in the walk front's tile therefore passes by its position, whatever
+its tag, and the scoreboard takes the expected tag. An ack before
+``rast_halt`` rises and a second preempt are handled as in the base
+revision (ignored, and refused).
+
+Worked cases, with A an interlocked primitive, P a primitive without
+interlock and t the cycle of the group named:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 36 34
+
+   * - case
+     - lanes and ``rast_halt``
+     - save
+   * - A partial at the preempt, group A, A (``last``), B, B for any B
+     - lanes 0 and 1 pass, 2 and 3 held, ``rast_halt`` in t+3
+     - no partial primitive, B an unstarted entry
+   * - A partial, group A (``last``), P, P, P
+     - lane 0 passes, lanes 1 to 3 held, ``rast_halt`` in t+3
+     - no partial primitive, P an unstarted entry
+   * - P partial, group P, P (``last``), A, A
+     - all held, ``rast_halt`` in p+3
+     - P partial at its last passed quad
+   * - A partial with its ``last`` quad in the current tile and nothing
+       behind it
+     - A's quads pass, ``rast_halt`` in t+3 for the group with A's ``last``
+     - no partial primitive
+   * - A partial, the preempt falls on a tile boundary (A's next quad is the
+       first of the next tile)
+     - A's next group is held, ``rast_halt`` in t+3, which is p+4 when that
+       group comes in p+1
+     - A partial, snapshot from the last group before the preempt
+   * - A ends with a group in cycle t, P starts in cycle t+1
+     - P's lanes held, ``rast_halt`` in t+3
+     - no partial primitive, P an unstarted entry
+   * - P partial at the preempt, then P's remaining quads and an
+       interlocked B whose first quad lies in P's tile, on lane 0 of a later
+       group
+     - all held, B included, ``rast_halt`` in p+3, ``ERR_WALK`` stays 0
+     - P partial at its last passed quad, B an unstarted entry
+   * - A's next quad in the next tile is held, then B on lane 0 of a later
+       group in A's old tile
+     - both held by the latch
+     - A partial
+   * - preempt in RESUME, restored A partial, resume offer not taken by
+       cycle p+1
+     - ``rast_halt`` in p+3, offer withdrawn, ``FREE_SLOTS`` unchanged
+     - equal to the restored packet when setup sent nothing in RESUME
+   * - preempt in RESUME, resume offer of A (saved at a tile boundary) taken
+       in cycle p+1 or earlier
+     - A's first group after the resume starts the next tile and is held,
+       ``rast_halt`` in t+3
+     - A partial again, with the restored entry and snapshot
+   * - restore of a save that left A partial at a tile boundary
+     - resume offer carries the snapshot, the first group continues A at
+       the next tile's first quad and passes the check
+     - every quad of A reaches dispatch once over the two contexts
+   * - core reset while A runs on in HALT
+     - outputs forced at the assertion, EMPTY after the release, latch clear
+     - none
 
 Save stream
 ~~~~~~~~~~~

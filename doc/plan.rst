@@ -510,6 +510,82 @@ in ``eco/`` that make applies to a copy, and it has its own sign-off
 configuration with the same limits and a frozen table for the clock tree,
 SRAMs and pins.
 
+ECO revision
+~~~~~~~~~~~~
+
+The rule at the ports is in the interface note. In ``halt_unit`` it comes
+down to the following logic, written as ``eco/rtl.patch`` against the frozen
+RTL:
+
+- ``tile_open`` is the AND of the walk front's valid, partial and interlock
+  bits with the inverses of ``held_q`` and ``rast_halt_q``. It is made from
+  registers only.
+- Lane i passes in a halt when ``tile_open`` holds, ``new_tile`` is clear on
+  lanes 0 to i, and ``last`` is clear on lanes 0 to i-1. This AND chain is
+  ORed with ``pass_enable_q`` into ``lane_pass[i]``, so in RUN and RESUME
+  the bits are as before.
+- ``halt_next`` takes ``halt_pending_q & ~front_continues`` in place of
+  ``halt_pending_q``, where ``front_continues`` is ``tile_open`` without the
+  ``rast_halt_q`` term. It reads registers only, so ``rast_halt`` and the
+  offer withdraw get no new path from the lanes, and the held latch delays
+  the rise by one cycle after a held lane.
+- ``held_q`` is the held latch. It is set by a lane that is valid and not
+  passed while ``rast_halt_q`` is low, and by ``snapshot_load`` in RESTORE.
+  It is cleared by an offer transfer (``offer_taken``, from
+  ``rast_prim_valid`` and ``rast_prim_ready`` in ``rpc_top``) when no set
+  comes in the same cycle, and by ``clear`` and reset.
+
+The ``new_tile`` compare moves into a block of its own, so that the
+simulator does not see a loop through the consistency check. Its function
+is unchanged. The pass bits already mask the FIFO pops and the start rank
+(``pop_count``, ``start_rank``), the walk-front load, the deltas
+(``delta_valid``), the lanes sent to dispatch (``lane_send``) and with them
+the recycled credit, so none of these changes.
+
+The patch touches ``halt_unit.sv`` and one port connection in
+``rpc_top.sv``. The connection is needed because ``halt_unit`` cannot see
+the resume offer being taken. It adds a load to ``rast_prim_ready``, whose
+651 ps path then also ends at the D input of ``held_q`` in the loop cluster.
+
+Cost
+~~~~
+
+We synthesized the patched RTL once, with the base settings and four
+threads. The new flop is ``u_halt_unit.held_q``. The netlist also keeps
+``u_scoreboard.front_interlock_q``, which the base netlist dropped because
+nothing read it. The walk front's interlock bit is therefore missing from
+the routed base, and the layout ECO must add it back with its input select,
+which makes two flops rather than the one provided for. The four pass bits
+did not survive as four nets either. The base netlist has one net,
+``u_halt_unit.lane_pass[3]``, driven from ``pass_enable_q`` for all four
+lanes, and the routed DEF of the current build has no net of that name at
+all. The layout ECO must therefore split the pass-bit sinks by lane
+itself, while the ``new_tile`` nets are there by name.
+
+==========================================  ==========  ==========  =======
+figure                                      base        ECO         change
+==========================================  ==========  ==========  =======
+cells, whole block                          51,072      52,303      +1,231
+registers, whole block                      9,996       9,998       +2
+cells, ``halt_unit`` synthesized alone      1,139       1,157       +18
+registers, ``halt_unit`` alone              132         133         +1
+==========================================  ==========  ==========  =======
+
+The whole-block figures compare two separate syntheses, whose results vary
+by a few percent, so the +1,231 cells are mostly a different mapping of
+unchanged logic. The change itself is the +18 cells of ``halt_unit`` alone
+plus the walk-front interlock flop and its select of about ten cells, well
+inside the 300 cells that the layout ECO may add or move.
+
+The AND chain and the OR add three gate levels between the ``new_tile``
+bits and the pass bits, about 105 ps at SS, or 110 ps with the derate,
+against the 120 ps reserve. The ``new_tile`` compare runs from the Q
+registers in parallel with the start flags and was already in the base
+netlist, so it is not counted again. The routed base keeps +87.7 ps on the
+loop, so unless the new gates are placed off its worst path, the ECO is
+expected to leave the loop about 20 ps short at SS. This has not been
+timed on a layout.
+
 Verification
 ------------
 
