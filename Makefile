@@ -10,6 +10,7 @@ include tools/tools.mk
 include flow/flow.mk
 include model/model.mk
 include tests/checks.mk
+include eco/eco.mk
 
 # FUNCTION
 
