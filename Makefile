@@ -8,6 +8,7 @@ all: place
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/handoff.mk
 include model/model.mk
 include tests/checks.mk
 include eco/eco.mk
