@@ -222,6 +222,7 @@ proc table_value {axes rows first second} {
 }
 
 # Setup: data delay from the port less the capture clock's latency plus the register's setup time.
+# Hold: the capture clock's latency less the data delay plus the hold time.
 # Clock to output: the arrival at the port, with the net's load at the last driver.
 proc routed_paths {path} {
     set found {}
@@ -229,9 +230,11 @@ proc routed_paths {path} {
         set lines [split $block \n]
         set latencies {}
         set kind ""
+        set session_corner ""
         foreach line $lines {
             set numbers [leading_numbers $line]
             if {[regexp {^\s*(\S+) \(input port clocked by (\S+)\)} $line -> port clock]} { set kind setup }
+            if {$kind eq "setup" && [string match "Path Type: min*" $line]} { set kind hold }
             if {[regexp {^Endpoint: (\S+) \(output port clocked by (\S+)\)} $line -> port clock]} { set kind output }
             if {[string match "*clock network delay*" $line]} { lappend latencies [lindex $numbers end-1] }
             if {[string match "*input external delay*" $line]} { set launch [lindex $numbers end] }
@@ -242,24 +245,31 @@ proc routed_paths {path} {
                 set load [lindex $numbers end-3]
             }
             if {[string match "*library setup time*" $line]} { set setup [expr {-[lindex $numbers end-1]}] }
+            if {[string match "*library hold time*" $line]} { set hold [lindex $numbers end-1] }
+            regexp {^Corner: (\S+)} $line -> session_corner
             if {[string match "*data arrival time*" $line] && ![info exists arrival]} { set arrival [lindex $numbers end] }
         }
         if {$kind eq "setup" && ![dict exists $found setup]
             && [info exists launch] && [info exists setup] && [llength $latencies] == 2} {
-            dict set found setup [dict create port $port clock $clock edge $port_edge \
+            dict set found setup [dict create port $port clock $clock edge $port_edge corner $session_corner \
                 value [expr {$arrival - $launch - [lindex $latencies end] + $setup}]]
+        } elseif {$kind eq "hold" && ![dict exists $found hold]
+                  && [info exists launch] && [info exists hold] && [llength $latencies] == 2} {
+            dict set found hold [dict create port $port clock $clock edge $port_edge corner $session_corner \
+                value [expr {[lindex $latencies end] - ($arrival - $launch) + $hold}]]
         } elseif {$kind eq "output" && ![dict exists $found output] && [info exists arrival] && [info exists load]} {
-            dict set found output [dict create port $port clock $clock edge $port_edge value $arrival load $load]
+            dict set found output [dict create port $port clock $clock edge $port_edge corner $session_corner \
+                value $arrival load $load]
         }
-        unset -nocomplain arrival launch setup load port_edge
+        unset -nocomplain arrival launch setup hold load port_edge
     }
     return $found
 }
 
 proc model_arc {text kind path} {
     dict with path {}
-    if {$kind eq "setup"} {
-        lassign [late_table $text $port $clock setup_rising ${edge}_constraint] template rows
+    if {$kind in {setup hold}} {
+        lassign [late_table $text $port $clock ${kind}_rising ${edge}_constraint] template rows
         set at [list 0 0]
     } else {
         lassign [late_table $text $port $clock rising_edge cell_$edge] template rows
@@ -282,7 +292,7 @@ set func_paths [routed_paths $work/paths_func.txt]
 foreach corner [dict keys $corners] {
     set text [slurp $views/${top}_$corner.lib]
     set undriven [routed_paths $work/paths_$corner.txt]
-    foreach kind {setup output} {
+    foreach kind {setup hold output} {
         if {![dict exists $undriven $kind]} {
             check 0 "$corner: no $kind path in $work/paths_$corner.txt"
             continue
@@ -293,14 +303,14 @@ foreach corner [dict keys $corners] {
             check 0 "$corner: no $kind arc of [dict get $path port] in the Liberty"
             continue
         }
-        set label [expr {$kind eq "setup" ? "setup" : "clock to output"}]
-        set timed [expr {$kind eq "setup" ? $model : $model * $late_derate}]
-        set sources [list "this session, no driving cells" $undriven]
-        if {$corner eq "ss"} {
-            lappend sources "functional SDC, SS and FF loaded" $func_paths "flow report final_max.txt" $flow_paths
-        }
+        set label [expr {$kind eq "output" ? "clock to output" : $kind}]
+        set timed [expr {$kind eq "output" ? $model * $late_derate : $model}]
+        set sources [list "this session, no driving cells" $undriven \
+                         "functional SDC, SS and FF loaded" $func_paths "flow report final_max.txt" $flow_paths]
         foreach {source paths} $sources {
             if {![dict exists $paths $kind] || [dict get $paths $kind port] ne [dict get $path port]} continue
+            set timed_corner [dict get $paths $kind corner]
+            if {$timed_corner ne "" && [dict get {slow ss fast ff} $timed_corner] ne $corner} continue
             set routed [dict get $paths $kind value]
             puts [format "%-22s %-20s %-6s %8.2f %7.2f  %8.2f  %+9.2f   %s" "$label ([dict get $paths $kind edge])" \
                       [dict get $path port] $corner $routed $model $timed [expr {$timed - $routed}] $source]

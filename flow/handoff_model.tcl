@@ -46,4 +46,5 @@ if {![regexp {Startpoint: (\S+) \(input port} $text -> input]
 
 set report $::env(HANDOFF_REPORT)
 report_checks -from [get_ports $input] -path_delay max -fields {slew cap} -digits 2 > $report
+report_checks -from [get_ports $input] -path_delay min -fields {slew cap} -digits 2 >> $report
 report_checks -to [get_ports $output] -path_delay max -fields {slew cap} -digits 2 >> $report

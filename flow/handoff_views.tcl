@@ -44,5 +44,6 @@ set input [get_full_name [get_property $path startpoint]]
 
 set paths $::env(HANDOFF_PATHS)
 report_checks -from [get_ports $input] -path_delay max -fields {slew cap} -digits 2 > $paths
+report_checks -from [get_ports $input] -path_delay min -fields {slew cap} -digits 2 >> $paths
 report_checks -to [get_ports $output] -path_delay max -fields {slew cap} -digits 2 >> $paths
 puts "arc check paths: setup from $input, clock to output at $output"
