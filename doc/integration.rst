@@ -209,22 +209,57 @@ SRAM about 6.4 mW, including the flat 4 mW per SRAM that sign-off adds.
 Hand-off views
 --------------
 
-=============  ==========================================================
-view           content
-=============  ==========================================================
-GDS            the routed block. The kit has no layout for the two SRAM
-               macros, so they appear as empty cells under their LEF names
-               and the chip merges its memory layout in their place.
-LEF            abstract with pins on M4 and M6 (west, east) and M5 and M7
-               (north, south), obstructions on M1 to M7, and the supply
-               pins on the M8 and M9 mesh
-Liberty        timing model at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and
-               FF (0.77 V, 0 C). Every port is registered, so the arcs
-               are setup, hold and clock-to-output at the port registers.
-netlist        Verilog after scan insertion, with the SRAM instances
-SPEF           extracted parasitics for each corner
-SDC            one file for each mode, functional and scan shift
-=============  ==========================================================
+Each revision of the block is handed off as one folder of views, written
+from that revision's routed database. ``make handoff-base`` builds the base
+revision's views from ``build/flow`` and ``make handoff-eco`` the ECO
+revision's from ``build/eco/flow`` (the make variables ``HANDOFF_DB_base``
+and ``HANDOFF_DB_eco``). ``make handoff`` builds both. The target takes the
+database as it stands and never reruns the layout. The views are written to
+``build/handoff/base`` and ``build/handoff/eco`` and are not kept in the
+repository.
 
-The Makefile builds every view from the routed database of the revision in
-use, the base or the ECO.
+=====================  ====================================================
+file                   content
+=====================  ====================================================
+``rpc_top.gds``        the routed block, the flow's ``final.gds``. The kit
+                       has no layout for the two SRAM macros, so they
+                       appear as empty cells under their LEF names and the
+                       chip merges its memory layout in their place.
+``rpc_top.lef``        abstract with the signal pins on M4 and M6 (west,
+                       east) and M5 and M7 (north, south), the supply pins
+                       on the M9 straps, and an obstruction over the whole
+                       die on M1 to M9
+``rpc_top_ss.lib``     timing model at SS (0.63 V, 100 C)
+``rpc_top_tt.lib``     timing model at TT (0.7 V, 25 C)
+``rpc_top_ff.lib``     timing model at FF (0.77 V, 0 C)
+``rpc_top.v``          Verilog of the routed design after scan insertion,
+                       with the SRAM instances, taps and fillers
+``rpc_top_ss.spef``    extracted parasitics for SS
+``rpc_top_tt.spef``    extracted parasitics for TT
+``rpc_top_ff.spef``    extracted parasitics for FF
+``rpc_top_func.sdc``   functional constraints
+``rpc_top_shift.sdc``  scan shift constraints
+=====================  ====================================================
+
+Every port is registered, so the models hold setup and hold arcs at the
+inputs and clock-to-output arcs at the outputs, and each clock pin gives the
+tree's insertion delay. Each model is written in a session of its own, with
+that corner's libraries only, from the functional constraints without their
+driving cells, so that the chip's own clock tree and logic drive the pins.
+The setup and hold arcs already carry the constraints' derates. The delay
+arcs do not, and the chip must apply its own ``set_timing_derate`` to the
+block (late 1.05, early 0.95) as it does to any cell. The SRAMs' timing is
+typical at every corner.
+
+The platform has a single set of extraction rules, so the three SPEF files
+are the same extraction and the corners differ only in the cell libraries.
+The SDC files are the modes' constraints written out flat. Their port delays
+are tied to one register's clock pin (``-reference_pin``), and they need no
+script of the sign-off's.
+
+The target ends with a check of the views against the routed design: the
+LEF's size and pins against the DEF, the netlist's ports, both modes'
+clocks and ``scan_en``, each Liberty file read back by OpenSTA, and a
+setup, a hold and a clock-to-output arc at each corner against the routed
+path, within 2 ps. Its report is ``build/handoff-work/<revision>/check.log``.
+For the base revision the whole target takes under two minutes.
