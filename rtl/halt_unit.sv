@@ -95,17 +95,24 @@ module halt_unit
   assign group_valid = lane_valid[0];
 
   // PASS DECISION
-  logic pass_enable_q;
+  // The pass bits have one flop per lane, so that each stays a net of its own
+  // through synthesis for the ECO revision. Starts are counted from a flop of
+  // their own, because a lane passed only in a halt never starts a primitive
+  // and the ECO must not lengthen the FIFO pop path.
+  logic [LANES-1:0] pass_enable_q;
+  logic pop_enable_q;
   logic halt_pending_q;
   logic rast_halt_q;
 
   (* keep *) logic [LANES-1:0] lane_pass;
 
-  assign lane_pass = {LANES{pass_enable_q}};
+  assign lane_pass = pass_enable_q;
 
   logic [LANES-1:0] passed;
+  logic [LANES-1:0] popped;
 
   assign passed = lane_pass & lane_valid;
+  assign popped = {LANES{pop_enable_q}} & lane_valid;
 
   // CONSISTENCY CHECK
   logic [LANES-1:0]   continuing;
@@ -132,7 +139,7 @@ module halt_unit
   always_comb begin
     start_rank[0] = 3'd0;
     for (int i = 1; i < LANES; i++) begin
-      start_rank[i] = start_rank[i-1] + {2'b00, passed[i-1] & starting[i-1]};
+      start_rank[i] = start_rank[i-1] + {2'b00, popped[i-1] & starting[i-1]};
     end
   end
 
@@ -174,7 +181,7 @@ module halt_unit
   always_comb begin
     pop_count = 3'd0;
     for (int i = 0; i < LANES; i++) begin
-      pop_count = pop_count + {2'b00, passed[i] & starting[i] & expect_valid[i]};
+      pop_count = pop_count + {2'b00, popped[i] & starting[i] & expect_valid[i]};
     end
   end
 
@@ -214,9 +221,11 @@ module halt_unit
   // HALT CONTROL
   always_ff @(posedge clk) begin
     if (!rst_n || clear || halt_request) begin
-      pass_enable_q <= 1'b0;
+      pass_enable_q <= '0;
+      pop_enable_q  <= 1'b0;
     end else if (run_start) begin
-      pass_enable_q <= 1'b1;
+      pass_enable_q <= '1;
+      pop_enable_q  <= 1'b1;
     end
   end
 

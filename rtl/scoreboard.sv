@@ -112,7 +112,7 @@ module scoreboard
   logic [TAG_W-1:0]   front_tag_q;
   logic [KEY_W-1:0]   front_key_q;
   logic               front_partial_q;
-  logic               front_interlock_q;
+  (* keep *) logic    front_interlock_q;  // read only by the ECO revision
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
