@@ -326,20 +326,33 @@ Its lane i passes if all of the following hold, and is held otherwise:
 - ``rast_halt`` is low in cycle t+1.
 - The walk front holds a partial primitive whose ``interlock`` bit is set,
   and the held latch is clear in cycle t+1.
-- Each of lanes 0 to i lies in the same tile as the quad before it. For lane
-  0 that is the walk front's last passed quad, and for lane k it is the quad
-  of lane k-1.
-- None of lanes 0 to i-1 is ``last``.
+- Lane 0 lies in the same tile as the walk front's last passed quad.
+- Lanes 0 to i are valid, and none of lanes 0 to i-1 is ``last``.
 
 The passed lanes of a group are therefore a prefix of it. They all continue
 the walk front's primitive inside its current tile, up to and including its
-``last`` lane. The primitive's ``interlock`` bit is the one that its last
-passed lane carried, or the saved entry's bit after a restore. The
-``interlock`` bits of the lanes being decided are not looked at. Passed and
-held lanes are then treated as in the base revision: passed lanes are
-checked, counted and sent on, held lanes appear as zero on
-``disp_quad_data``, and a group with no lane reaching dispatch returns its
-own credit.
+``last`` lane, so no primitive starts in HALT. The primitive's ``interlock``
+bit is the one that its last passed lane carried, or the saved entry's bit
+after a restore. The ``interlock`` bits of the lanes being decided are not
+looked at. A lane above an invalid lane is ignored as in the base revision.
+It is neither passed nor held and never sets the latch.
+
+Passed and held lanes are then treated as in the base revision. The
+consistency check runs on exactly the passed lanes. Passed lanes update the
+scoreboard and the walk front and are sent on, and they take part in the
+snapshot rule below. Held lanes appear as zero on ``disp_quad_data``, and a
+group with no lane reaching dispatch returns its own credit.
+
+The rasterizer must keep the group rule of the walk order for interlocked
+primitives: the lanes of one primitive in a group never span two tiles. The
+decision compares only lane 0 with the walk front's tile, because the later
+lanes that it passes belong to the same primitive and therefore lie in lane
+0's tile. This keeps one tile compare in the decision, which is its slowest
+term. If a rasterizer breaks the rule, the quads of the next tile that share
+a group with quads of the current one pass too, and the primitive can be
+saved inside a tile that it has begun. The block does not detect this. The
+save and the restore stay consistent, but the interlock no longer halts at a
+tile boundary.
 
 The held latch is one flag in the block. It changes at the end of the cycle
 of its event, so a decision sees it from the next cycle on.
@@ -347,55 +360,63 @@ of its event, so a decision sees it from the next cycle on.
 ====================================================  =========
 event                                                 latch
 ====================================================  =========
-a lane is held while ``rast_halt`` is low             set
+a valid lane is held while ``rast_halt`` is low       set
 a good restore, before the block enters RESUME        set
-the rasterizer takes an offer, with no set event      cleared
-in the same cycle
+a group passes in RUN or RESUME (up to cycle p in a   cleared
+halt)
 the block enters EMPTY, or the core is reset          cleared
 ====================================================  =========
 
-A lane can be held with ``rast_halt`` low only in HALT. Once a lane has been
-held, no later lane passes in that halt, so a lane that follows a held lane
-never passes as its continuation, even where its tag and position would
-make it one. An offer taken after the held lane can clear the latch again,
-but ``rast_halt`` is high by then and keeps every lane held. After a restore
-the latch stays set until the rasterizer takes the first offer, which is
-the resume offer when the snapshot holds a partial primitive. Until then
-the rasterizer holds no walk that it could continue.
+A lane can be held with ``rast_halt`` low only in HALT, and the latch is
+never cleared in HALT. Once a lane has been held, no later lane passes in
+that halt, so a lane that follows a held lane never passes as its
+continuation, even where its tag and position would make it one. After a
+restore the latch stays set until the first group passes in RESUME. Until
+the rasterizer has taken the resume offer it holds no walk that it could
+continue, and a partial interlocked primitive saved by this revision
+already sits at a tile boundary. A preempt before that first group
+therefore halts at once and saves the primitive as it was restored.
 
 ``rast_halt`` rises in cycle c+1, where c is the first cycle from p+2 on in
 which the walk front holds no partial interlocked primitive or the latch is
-set. At the ports this gives:
+set. It then stays high until start or a good restore, whatever the latch
+and the walk front do. At the ports this gives:
 
 - cycle p+3 if, after the groups up to cycle p, the walk front holds no
-  partial interlocked primitive, or holds a restored one whose resume offer
-  the rasterizer had not taken by cycle p+1;
+  partial interlocked primitive, or holds a restored one of which no group
+  has passed in RESUME;
 - otherwise cycle t+3, where t is the first cycle from p+1 on whose group
   has a held lane or passes the primitive's ``last`` lane.
 
-An interlocked halt is bounded by one tile. After the preempt at most the 15
-quads left in the walk front's tile can pass, and they fill at most four
-groups. When the rasterizer sends a group in every cycle from p+1 and fills
-each one as far as the tile allows, the group with the held or the ``last``
-lane arrives by cycle p+5 and ``rast_halt`` rises by cycle p+8. A
-rasterizer that sends later lengthens the halt by the same delay, and the
-block has no time-out of its own. Everything else in the halt follows the
-base rules. The offer at the port stays until ``rast_halt`` rises and can
-be taken until then, and a primitive taken in that window is issued and is
-saved as an issued primitive that has not started. The ack is taken only
-after ``rast_halt`` has risen.
+An interlocked halt is bounded in quads, not in time. After the preempt at
+most the 15 quads left in the walk front's tile can pass, and they fill at
+most four groups. When the rasterizer sends a group in every cycle from p+1
+and fills each one as far as the tile allows, the group with the held or
+the ``last`` lane arrives by cycle p+5 and ``rast_halt`` rises by cycle p+8.
+Otherwise ``rast_halt`` rises three cycles after that group, however long
+the rasterizer takes to send it. A thin primitive whose next covered quad
+lies several tiles on can keep the block in HALT for as long as the
+rasterizer walks the empty tiles between. The block has no time-out of its
+own. Everything else in the halt follows the base rules. The offer at the
+port stays until ``rast_halt`` rises and can be taken until then, and a
+primitive taken in that window is issued and is saved as an issued
+primitive that has not started. The ack is taken only after ``rast_halt``
+has risen.
 
-The snapshot rule is unchanged. A group that passes in part ends its passed
-lanes with a ``last`` lane, because the lanes of one primitive in a group
-never span two tiles, so it leaves no partial primitive and does not load
-the snapshot. When an interlocked primitive is left partial, its last
-passed group ends with its last covered quad in the tile, and that group's
-walk state names the primitive's first quad in the next tile. The save
-holds the primitive as the partial entry at its last passed quad, with this
-walk state as the snapshot. After a restore the rasterizer takes the resume
-offer and continues at the first quad of the next tile, so with a
-rasterizer that keeps the walk order an interlocked primitive never resumes
-inside a tile that it had begun.
+The snapshot rule is unchanged, and groups passed in HALT take part in it.
+The snapshot is the walk state of the last group with a passed lane, if
+that group's last passed lane is not ``last``. A group that passes in part
+ends its passed lanes with a ``last`` lane, because the prefix stops only
+after a ``last`` lane or at the end of the valid lanes. It leaves the walk
+front with no partial primitive, and the save header marks none (bit 40
+follows the walk front), whatever the snapshot register still holds. When
+an interlocked primitive is left partial, its last passed group ends with
+its last covered quad in the tile. The save holds the primitive as the
+partial entry at its last passed quad, with that group's walk state as the
+snapshot. After a restore the rasterizer resumes the walk there, and the
+primitive's next covered quad lies in the next tile. With a rasterizer that
+keeps the walk order, an interlocked primitive therefore never sends a quad
+in a tile that it had begun before the preempt.
 
 A core reset in a halt acts as in the base revision. The latch clears with
 the rest of the block, ``rast_halt`` is high from the assertion, and the
@@ -416,10 +437,12 @@ interlock and t the cycle of the group named:
    * - case
      - lanes and ``rast_halt``
      - save
-   * - A partial at the preempt, group A, A (``last``), B, B for any B
+   * - A partial at the preempt, group A, A (``last``), B, B for any B, with
+       A's lanes in the walk front's tile
      - lanes 0 and 1 pass, 2 and 3 held, ``rast_halt`` in t+3
-     - no partial primitive, B an unstarted entry
-   * - A partial, group A (``last``), P, P, P
+     - no partial primitive (header bit 40 clear), B an unstarted entry
+   * - A partial, group A (``last``), P, P, P, with A's lane in the walk
+       front's tile
      - lane 0 passes, lanes 1 to 3 held, ``rast_halt`` in t+3
      - no partial primitive, P an unstarted entry
    * - P partial, group P, P (``last``), A, A
@@ -434,6 +457,10 @@ interlock and t the cycle of the group named:
      - A's next group is held, ``rast_halt`` in t+3, which is p+4 when that
        group comes in p+1
      - A partial, snapshot from the last group before the preempt
+   * - A partial, A's group in p+1 passes, its group in p+2 starts the next
+       tile
+     - p+1 passes and loads the snapshot, p+2 held, ``rast_halt`` in p+5
+     - A partial at its last quad of p+1, snapshot from the group in p+1
    * - A ends with a group in cycle t, P starts in cycle t+1
      - P's lanes held, ``rast_halt`` in t+3
      - no partial primitive, P an unstarted entry
@@ -446,18 +473,20 @@ interlock and t the cycle of the group named:
        group in A's old tile
      - both held by the latch
      - A partial
-   * - preempt in RESUME, restored A partial, resume offer not taken by
-       cycle p+1
+   * - preempt in RESUME, restored A partial, resume offer never taken
      - ``rast_halt`` in p+3, offer withdrawn, ``FREE_SLOTS`` unchanged
      - equal to the restored packet when setup sent nothing in RESUME
-   * - preempt in RESUME, resume offer of A (saved at a tile boundary) taken
-       in cycle p+1 or earlier
-     - A's first group after the resume starts the next tile and is held,
-       ``rast_halt`` in t+3
-     - A partial again, with the restored entry and snapshot
+   * - preempt in RESUME, restored A partial, resume offer taken in cycle
+       p+2 (no group of A passed in RESUME)
+     - ``rast_halt`` in p+3, A's groups held by the latch, nothing withdrawn
+     - equal to the restored packet when setup sent nothing in RESUME
+   * - preempt in RESUME after A's first group passed in RESUME, with A's
+       lanes in the walk front's tile
+     - as in RUN, A runs on to the end of the tile that it began in RESUME
+     - A partial at that tile's boundary, or no partial primitive
    * - restore of a save that left A partial at a tile boundary
-     - resume offer carries the snapshot, the first group continues A at
-       the next tile's first quad and passes the check
+     - resume offer carries the snapshot, the first group continues A in
+       the next tile, passes the check and clears the latch
      - every quad of A reaches dispatch once over the two contexts
    * - core reset while A runs on in HALT
      - outputs forced at the assertion, EMPTY after the release, latch clear

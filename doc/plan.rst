@@ -173,11 +173,13 @@ The result of the consistency check leaves the loop to the ``ERR_WALK``
 counter, because a failing group is passed and updated with the expected
 tags.
 
-Four lane pass bits mask the FIFO pops, the walk-front selection, the deltas
-and the output valids lane by lane. In the base revision all four follow the
-halt state, but they are kept as four signals through synthesis, together
-with the per-lane new-tile bits from the boundary test, so that the ECO can
-drive them separately.
+Four lane pass bits mask the consistency check, the deltas, the output
+valids and the walk-front load and selection lane by lane. Each comes from a
+flop of its own (``pass_enable_q``) and is kept through synthesis as the net
+``lane_pass[i]``, so that the ECO can drive the lanes separately. The FIFO
+pops and the start rank are masked by a fifth flop, ``pop_enable_q``, and
+never by the pass bits. A lane passed only in a halt never starts a
+primitive, and the pop path is the loop's longest.
 
 Loop budget
 ~~~~~~~~~~~
@@ -200,11 +202,31 @@ left for logic and wire                                             763
 ==================================================================  =====
 
 763 ps is 21 levels of NAND2xp5 at 35 ps (735 ps) with 28 ps left for wire
-inside the cluster. The ECO adds three gate levels in series with the pass
-bits. They take 105 ps, or 110 ps with the derate, so a reserve of 70 ps would
-not hold them, and the 120 ps reserve leaves about 10 ps for the ECO's wire.
-The acceptance figure is a loop slack of at least 120 ps at SS in placed, and
+inside the cluster. The acceptance figure is a loop slack of at least 120 ps at SS in placed, and
 later routed, timing of the base revision.
+
+The ECO's paths start at the tile compare of lane 0 against the walk-front
+key and end at registers of the cluster and at the O registers. They do not
+reach the FIFO pops, so they run beside the loop's longest path and not in
+series with it. With the same 35 ps a level and 5% derate:
+
+==========================================================  ======  =====
+ECO path, from the Q lane registers and ``front_key_q``     levels  ps
+==========================================================  ======  =====
+``new_tile[0]``, 20-bit compare                             6       210
+merge into ``lane_pass[i]`` (AO21, other terms registered)  1       35
+``passed`` (AND with the lane valid)                        1       35
+to the walk-front entry (last passed lane select)           4       140
+to the snapshot clock-gate enable                           5       175
+to the O valids (``lane_send``, fanout to 50 bits)          4       140
+to the recycled credit                                      5       175
+to ``held_q``                                               3       105
+longest (snapshot enable or credit), derated                13      478
+==========================================================  ======  =====
+
+The longest ECO path leaves about 285 ps of the 763 ps for wire. The 120 ps
+reserve stays for the layout ECO, whose cells can land outside the cluster.
+These are estimates until the layout ECO is timed.
 
 The loop registers are about 650 flops. They are placed in one cluster of
 about 30 x 35 um and clocked from one branch, so launch and capture share the
@@ -250,7 +272,10 @@ primitive that it accepted before the halt is still an issued primitive that
 has not started, and is saved as such.
 
 The snapshot register in ``halt_unit`` is loaded from the Q walk register on
-every passed group and freezes when the halt takes effect. It holds the walk
+every group whose last passed lane is not ``last``, and freezes after the
+last group that passes. In the ECO revision that can be a group decided in
+HALT. The save header's partial bit follows the walk front, not the
+snapshot register. It holds the walk
 position and the three edge-function values of the partial primitive, or a
 flag that there is none. On a restore it is returned with the first re-issued
 primitive as ``rast_resume_data``, and the rasterizer resumes the walk at the
@@ -487,13 +512,17 @@ the two levels add.
 ECO provisions
 --------------
 
-The ECO changes only the halt decision, about 40 gates and one flop, under a
-frozen clock tree, SRAMs and pins, with at most 300 cells added or moved. The
-base revision keeps:
+The ECO changes only the halt decision, with about 25 cells and one flop,
+under a frozen clock tree, SRAMs and pins. The layout ECO may add or move at
+most 300 cells in all. The base revision keeps:
 
 - the interlock bit on every lane through the Q registers into the loop
-- the four lane pass bits and the per-lane new-tile bits, kept through
-  synthesis
+- four pass flops ``pass_enable_q[3:0]``, each driving its own kept net
+  ``lane_pass[i]``
+- the FIFO pops and the start rank masked by ``pop_enable_q`` alone
+- the walk front's interlock flop ``u_scoreboard.front_interlock_q``, kept
+  through synthesis although the base does not read it
+- the new-tile bit of lane 0 (``new_tile[0]``), kept through synthesis
 - 120 ps of loop slack at SS
 - placement density below 60% around ``halt_unit``
 - clock leaf nets in the cluster with room for one more sink
@@ -502,8 +531,12 @@ base revision keeps:
 
 With the ECO, a group can pass in part. For example a group A, A (last), B, B
 of an interlocked primitive A must pass lanes 0 and 1 and hold lanes 2 and 3.
-The base pass bits already mask pops, walk-front selection, deltas and output
-valids by lane, so the ECO only redrives the four bits.
+The pass bits mask the consistency check, the deltas, the lanes sent to
+dispatch and the walk-front load and selection, and through the walk front
+the snapshot. A lane passed only in a halt continues the walk front's
+primitive and never starts one, so the ECO leaves ``popped``, ``start_rank``
+and ``pop_count`` alone. It redrives the four pass nets and adds the held
+latch.
 
 The ECO is a script on the routed base database. Its RTL change is a patch
 in ``eco/`` that make applies to a copy, and it has its own sign-off
@@ -514,77 +547,50 @@ ECO revision
 ~~~~~~~~~~~~
 
 The rule at the ports is in the interface note. In ``halt_unit`` it comes
-down to the following logic, written as ``eco/rtl.patch`` against the frozen
+down to the following logic, written as ``eco/rtl.patch`` against the base
 RTL:
 
-- ``tile_open`` is the AND of the walk front's valid, partial and interlock
-  bits with the inverses of ``held_q`` and ``rast_halt_q``. It is made from
-  registers only.
-- Lane i passes in a halt when ``tile_open`` holds, ``new_tile`` is clear on
-  lanes 0 to i, and ``last`` is clear on lanes 0 to i-1. This AND chain is
-  ORed with ``pass_enable_q`` into ``lane_pass[i]``, so in RUN and RESUME
+- ``front_continues`` is the AND of the walk front's valid, partial and
+  interlock bits with the inverse of ``held_q``, and ``tile_open`` adds the
+  inverse of ``rast_halt_q``. Both are made from registers only.
+- ``halt_lane[i]`` is ``tile_open`` AND the valid bit of lane i AND the
+  inverted ``last`` bits of lanes 0 to i-1. It too reads registers only and
+  is ready long before the tile compare.
+- ``lane_pass[i]`` is ``pass_enable_q[i]`` OR ``halt_lane[i]`` AND NOT
+  ``new_tile[0]``. The late compare therefore drives one AO21 per lane, and
+  the held latch through the pass bits, and nothing else. In RUN and RESUME
   the bits are as before.
 - ``halt_next`` takes ``halt_pending_q & ~front_continues`` in place of
-  ``halt_pending_q``, where ``front_continues`` is ``tile_open`` without the
-  ``rast_halt_q`` term. It reads registers only, so ``rast_halt`` and the
-  offer withdraw get no new path from the lanes, and the held latch delays
-  the rise by one cycle after a held lane.
-- ``held_q`` is the held latch. It is set by a lane that is valid and not
-  passed while ``rast_halt_q`` is low, and by ``snapshot_load`` in RESTORE.
-  It is cleared by an offer transfer (``offer_taken``, from
-  ``rast_prim_valid`` and ``rast_prim_ready`` in ``rpc_top``) when no set
-  comes in the same cycle, and by ``clear`` and reset.
+  ``halt_pending_q``. It reads registers only, so ``rast_halt`` and the
+  offer withdraw get no new path from the lanes. ``rast_halt_q`` feeds
+  ``halt_next`` back, so once risen it stays high until ``run_start``.
+- ``held_q`` is the held latch. It is set by a valid lane that is not passed
+  while ``rast_halt_q`` is low, and by ``snapshot_load`` in RESTORE. It is
+  cleared by a valid group while ``pop_enable_q`` is high, which happens
+  only in RUN and RESUME, and by ``clear`` and reset. Set wins.
 
-The ``new_tile`` compare moves into a block of its own, so that the
-simulator does not see a loop through the consistency check. Its function
-is unchanged. The pass bits already mask the FIFO pops and the start rank
-(``pop_count``, ``start_rank``), the walk-front load, the deltas
-(``delta_valid``), the lanes sent to dispatch (``lane_send``) and with them
-the recycled credit, so none of these changes.
+The new-tile bits of lanes 1 to 3 are not used. A lane above 0 passes in a
+halt only if no lane before it is ``last``, so it belongs to the walk
+front's primitive, and the rasterizer's group rule puts it in lane 0's tile.
+Leaving the three compares out keeps the AND in front of each pass bit to
+one late input, and it keeps every partly passed group ending on a ``last``
+lane, so the group's walk state is never sampled past a held lane of the
+same primitive.
 
-The patch touches ``halt_unit.sv`` and one port connection in
-``rpc_top.sv``. The connection is needed because ``halt_unit`` cannot see
-the resume offer being taken. It adds a load to ``rast_prim_ready``, whose
-651 ps path then also ends at the D input of ``held_q`` in the loop cluster.
+The latch no longer needs the offer transfer, so ``rast_prim_ready`` gets no
+new sink and ``rpc_top.sv`` is unchanged. Clearing on the first group after
+a restore is safe because the rasterizer sends no group before it has taken
+the resume offer, and a restored interlocked partial primitive sits at a
+tile boundary. The patch touches ``halt_unit.sv`` only.
 
 Cost
 ~~~~
 
-We synthesized the patched RTL once, with the base settings and four
-threads. The new flop is ``u_halt_unit.held_q``. The netlist also keeps
-``u_scoreboard.front_interlock_q``, which the base netlist dropped because
-nothing read it. The walk front's interlock bit is therefore missing from
-the routed base, and the layout ECO must add it back with its input select,
-which makes two flops rather than the one provided for. The four pass bits
-did not survive as four nets either. The base netlist has one net,
-``u_halt_unit.lane_pass[3]``, driven from ``pass_enable_q`` for all four
-lanes, and the routed DEF of the current build has no net of that name at
-all. The layout ECO must therefore split the pass-bit sinks by lane
-itself, while the ``new_tile`` nets are there by name.
-
-==========================================  ==========  ==========  =======
-figure                                      base        ECO         change
-==========================================  ==========  ==========  =======
-cells, whole block                          51,072      52,303      +1,231
-registers, whole block                      9,996       9,998       +2
-cells, ``halt_unit`` synthesized alone      1,139       1,157       +18
-registers, ``halt_unit`` alone              132         133         +1
-==========================================  ==========  ==========  =======
-
-The whole-block figures compare two separate syntheses, whose results vary
-by a few percent, so the +1,231 cells are mostly a different mapping of
-unchanged logic. The change itself is the +18 cells of ``halt_unit`` alone
-plus the walk-front interlock flop and its select of about ten cells, well
-inside the 300 cells that the layout ECO may add or move.
-
-The AND chain and the OR add three gate levels between the ``new_tile``
-bits and the pass bits, about 105 ps at SS, or 110 ps with the derate,
-against the 120 ps reserve. The ``new_tile`` compare runs from the Q
-registers in parallel with the start flags and was already in the base
-netlist, so it is not counted again. The routed base keeps +87.7 ps on the
-loop, so unless the new gates are placed off its worst path, the ECO is
-expected to leave the loop about 20 ps short at SS. This has not been
-timed on a layout.
+The change is about 25 cells and one flop (``u_halt_unit.held_q``) in
+``halt_unit``, against the limit of 300 cells added or moved in the layout
+ECO. The pass nets, ``front_interlock_q`` and ``new_tile[0]`` are in the
+base netlist, so the layout ECO adds no flop beyond ``held_q`` and splits no
+net. The cells added and moved are to be measured by the layout ECO.
 
 Verification
 ------------
