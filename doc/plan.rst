@@ -206,27 +206,31 @@ inside the cluster. The acceptance figure is a loop slack of at least 120 ps at 
 later routed, timing of the base revision.
 
 The ECO's paths start at the tile compare of lane 0 against the walk-front
-key and end at registers of the cluster and at the O registers. They do not
-reach the FIFO pops, so they run beside the loop's longest path and not in
-series with it. With the same 35 ps a level and 5% derate:
+key and end at registers of the cluster, at the O registers and at the
+snapshot clock gate. They do not reach the FIFO pops, so they run beside the
+loop's longest path and not in series with it. The table gives their logic
+delay after clock-to-Q, from static timing of the synthesized patched RTL at
+SS with ideal clocks and wire load by fanout, without the derate.
 
-==========================================================  ======  =====
-ECO path, from the Q lane registers and ``front_key_q``     levels  ps
-==========================================================  ======  =====
-``new_tile[0]``, 20-bit compare                             6       210
-merge into ``lane_pass[i]`` (AO21, other terms registered)  1       35
-``passed`` (AND with the lane valid)                        1       35
-to the walk-front entry (last passed lane select)           4       140
-to the snapshot clock-gate enable                           5       175
-to the O valids (``lane_send``, fanout to 50 bits)          4       140
-to the recycled credit                                      5       175
-to ``held_q``                                               3       105
-longest (snapshot enable or credit), derated                13      478
-==========================================================  ======  =====
+===========================================================  =====
+ECO path, from the Q lane registers and ``front_key_q``      ps
+===========================================================  =====
+``new_tile[0]``, 20-bit compare                              237
+merge into ``lane_pass[i]`` (one OAI31, other terms          34
+registered)
+to the walk-front entry (last passed lane select)            545
+to the recycled credit                                       511
+to the O lanes (``lane_send``)                               495
+to the snapshot clock-gate enable                            443
+to the deltas                                                430
+to ``held_q``                                                363
+longest (walk-front entry) with the 5% derate                572
+loop's own longest (FIFO heads) in the same netlist          674
+===========================================================  =====
 
-The longest ECO path leaves about 285 ps of the 763 ps for wire. The 120 ps
+The longest ECO path leaves about 190 ps of the 763 ps for wire. The 120 ps
 reserve stays for the layout ECO, whose cells can land outside the cluster.
-These are estimates until the layout ECO is timed.
+The layout ECO's timing has not been measured yet.
 
 The loop registers are about 650 flops. They are placed in one cluster of
 about 30 x 35 um and clocked from one branch, so launch and capture share the
@@ -591,6 +595,26 @@ The change is about 25 cells and one flop (``u_halt_unit.held_q``) in
 ECO. The pass nets, ``front_interlock_q`` and ``new_tile[0]`` are in the
 base netlist, so the layout ECO adds no flop beyond ``held_q`` and splits no
 net. The cells added and moved are to be measured by the layout ECO.
+
+We synthesized the base and the patched RTL once each, with the base
+settings and four threads, and ``halt_unit`` alone for both:
+
+==========================================  ==========  ==========  =======
+figure                                      base        ECO         change
+==========================================  ==========  ==========  =======
+cells, ``halt_unit`` synthesized alone      1,184       1,209       +25
+registers, ``halt_unit`` alone              136         137         +1
+cells, whole block                          51,030      50,667      -363
+registers, whole block                      9,994       9,995       +1
+==========================================  ==========  ==========  =======
+
+Both netlists hold ``lane_pass[0]`` to ``lane_pass[3]`` as four nets,
+``new_tile[0]``, and the flops ``pass_enable_q[3:0]``, ``pop_enable_q`` and
+``u_scoreboard.front_interlock_q``. The ECO netlist adds ``held_q`` and
+drives each pass net from one OAI31 gate that takes ``new_tile[0]``. The
+whole-block cell counts come from two separate syntheses, whose mapping
+varies by a few hundred cells, so only the ``halt_unit`` figures measure the
+change.
 
 Verification
 ------------

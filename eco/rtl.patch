@@ -1,6 +1,6 @@
 --- a/rtl/halt_unit.sv
 +++ b/rtl/halt_unit.sv
-@@ -20,17 +20,14 @@
+@@ -20,11 +20,7 @@
    input  logic [TAG_W-1:0]          front_tag,
    input  logic [KEY_W-1:0]          front_key,
    input  logic                      front_partial,
@@ -12,66 +12,42 @@
    input  logic [LANES*TAG_W-1:0]    head_tags,
    input  logic [LANES-1:0]          head_queued,
  
-   // SNAPSHOT FROM A RESTORE
-   input  logic                      snapshot_load,
-   input  logic [WALK_W-1:0]         snapshot_data,
-+  input  logic                      offer_taken,
- 
-   // DECISION
-   output logic                      group_valid,
-@@ -68,6 +65,7 @@
-   logic [TAG_W-1:0]         head [LANES];
- 
-   (* keep *) logic [LANES-1:0] lane_interlock;
-+  (* keep *) logic [LANES-1:0] new_tile;
- 
-   always_comb begin
-     for (int i = 0; i < LANES; i++) begin
-@@ -94,14 +92,42 @@
- 
-   assign group_valid = lane_valid[0];
- 
-+  // TILE BOUNDARY
-+  always_comb begin
-+    new_tile[0] = lane_key[0][KEY_W-1:4] != front_key[KEY_W-1:4];
-+    for (int i = 1; i < LANES; i++) begin
-+      new_tile[i] = lane_key[i][KEY_W-1:4] != lane_key[i-1][KEY_W-1:4];
-+    end
-+  end
-+
-   // PASS DECISION
-   logic pass_enable_q;
+@@ -103,10 +99,33 @@
+   logic pop_enable_q;
    logic halt_pending_q;
    logic rast_halt_q;
 +  logic held_q;
 +  logic front_continues;
 +  logic tile_open;
-+  logic [LANES-1:0] tile_pass;
++  logic [LANES-1:0] halt_lane;
  
    (* keep *) logic [LANES-1:0] lane_pass;
- 
--  assign lane_pass = {LANES{pass_enable_q}};
-+  // Until rast_halt rises, a halt lets the walk front's interlocked primitive
-+  // run on to the end of its tile. The first held lane closes the tile for
-+  // every later lane.
++  /* verilator lint_off UNUSEDSIGNAL */
++  (* keep *) logic [LANES-1:0] new_tile;
++  /* verilator lint_on UNUSEDSIGNAL */
++
++  // In a halt the walk front's interlocked primitive runs on to the end of
++  // its tile. Only lane 0 is compared with the tile, because the rasterizer
++  // never spreads one primitive's lanes in a group over two tiles. Every
++  // other term is registered, so the late compare meets one gate per lane.
 +  assign front_continues = front_valid & front_partial & front_interlock & ~held_q;
 +  assign tile_open       = front_continues & ~rast_halt_q;
 +
 +  always_comb begin
-+    logic in_tile;
-+    in_tile = tile_open;
++    logic run;
++    run = tile_open;
 +    for (int i = 0; i < LANES; i++) begin
-+      in_tile      = in_tile & ~new_tile[i];
-+      tile_pass[i] = in_tile;
-+      in_tile      = in_tile & ~lane_last[i];
++      halt_lane[i] = run & lane_valid[i];
++      run          = run & ~lane_last[i];
 +    end
 +  end
-+
-+  assign lane_pass = {LANES{pass_enable_q}} | tile_pass;
+ 
+-  assign lane_pass = pass_enable_q;
++  assign lane_pass = pass_enable_q | (halt_lane & {LANES{~new_tile[0]}});
  
    logic [LANES-1:0] passed;
- 
-@@ -117,10 +143,6 @@
+   logic [LANES-1:0] popped;
+@@ -124,10 +143,6 @@
    logic [LANES-1:0]   key_rising;
    logic [LANES-1:0]   lane_ok;
  
@@ -82,15 +58,7 @@
    always_comb begin
      continuing[0] = front_partial;
      for (int i = 1; i < LANES; i++) begin
-@@ -158,7 +180,6 @@
-     end
-     for (int i = 0; i < LANES; i++) begin
-       key_rising[i] = lane_key[i] > previous_key[i];
--      new_tile[i]   = lane_key[i][KEY_W-1:4] != previous_key[i][KEY_W-1:4];
-       lane_ok[i]    = expect_valid[i]
-                     & (lane_tag[i] == expect_tag[i])
-                     & (starting[i] | key_rising[i])
-@@ -228,7 +249,7 @@
+@@ -237,7 +252,7 @@
      end
    end
  
@@ -99,12 +67,14 @@
  
    always_ff @(posedge clk) begin
      if (!rst_n) begin
-@@ -240,6 +261,22 @@
+@@ -249,6 +264,24 @@
  
    assign rast_halt = rast_halt_q;
  
-+  // A restore also sets the latch, because the rasterizer holds no walk to
-+  // continue until it has taken the resume offer.
++  // HELD LATCH
++  // A restore sets the latch, and only a group passed in RUN or RESUME
++  // clears it, so it never clears in a halt. The rasterizer sends no group
++  // of a restored primitive before it has taken the resume offer.
 +  logic lane_held;
 +
 +  assign lane_held = ~rast_halt_q & |(lane_valid & ~lane_pass);
@@ -114,7 +84,7 @@
 +      held_q <= 1'b0;
 +    end else if (snapshot_load || lane_held) begin
 +      held_q <= 1'b1;
-+    end else if (offer_taken) begin
++    end else if (pop_enable_q && group_valid) begin
 +      held_q <= 1'b0;
 +    end
 +  end
@@ -122,13 +92,3 @@
    always_ff @(posedge clk) begin
      if (!rst_n) begin
        walk_error <= 1'b0;
---- a/rtl/rpc_top.sv
-+++ b/rtl/rpc_top.sv
-@@ -213,6 +213,7 @@
-     .head_queued          (head_queued),
-     .snapshot_load        (snapshot_load),
-     .snapshot_data        (restore_data),
-+    .offer_taken          (rast_prim_valid_q & rast_prim_ready),
-     .group_valid          (group_valid),
-     .lane_send            (lane_send),
-     .pop_count            (pop_count),
