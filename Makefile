@@ -12,6 +12,7 @@ include flow/handoff.mk
 include model/model.mk
 include tests/checks.mk
 include eco/eco.mk
+include flow/eco.mk
 
 # FUNCTION
 

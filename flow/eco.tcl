@@ -1,0 +1,275 @@
+source flow/common.tcl
+source flow/report_clocks.tcl
+source flow/eco_match.tcl
+set ::clock_tree_built 1
+interp recursionlimit {} 20000
+
+set base $::env(ECO_BASE)
+set inserted_ports {scan_out*}       ;# the scan chains' ends, tied low in the RTL
+
+read_libraries {slow fast}
+read_db $base.odb
+read_constraints
+set block [ord::get_db_block]
+
+# TIMING BEFORE
+
+proc loop_slack {} {
+    set paths [find_timing_paths -path_delay max -path_group loop -group_path_count 1 -corner slow]
+    if {[llength $paths] == 0} { return "" }
+    get_property [lindex $paths 0] slack
+}
+
+foreach corner {slow fast} { read_spef -corner $corner $base.spef }
+set report_stage eco_before
+source flow/report_timing.tcl
+set slack_before [loop_slack]
+puts [format "eco: decision loop slack at SS before the ECO %.1f ps" $slack_before]
+
+# ROUTING STATE
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+# MATCHING
+
+eco::load_cells
+eco::read_netlist $netlist
+eco::read_block
+eco::mark_new_sources
+set kept [eco::find_kept]
+eco::simulate new
+eco::simulate db
+eco::index_db
+eco::simulate new cut
+set differences [eco::differences "" $inserted_ports]
+puts "eco: redriven kept nets: $kept"
+puts "eco: new registers: $eco::missing"
+puts "eco: state inputs that differ: [llength $differences]"
+set loads [eco::redriven_loads $kept]
+set choice [eco::assign_loads $loads $kept]
+dict for {pin option} $choice { puts "eco: load $pin -> $option" }
+
+set placed {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
+    dict set placed [$inst getName] [$inst getLocation]
+}
+
+# NETLIST EDITS
+
+set eco::added {}
+set eco::touched {}
+array unset eco::mapped
+foreach name $eco::missing { eco::add_register $name }
+
+# Kept nets are built from the new netlist; their old loads move to them, inverted where they read the
+# old net's complement.
+set inverted {}
+dict for {pin option} $choice {
+    if {$option eq "keep"} continue
+    lassign $option net polarity
+    set target [eco::need_net $net]
+    if {!$polarity} {
+        if {![dict exists $inverted $net]} {
+            set inverter [eco::new_db_inst [eco::unique_inst_name eco_inv_[string map {. _ [ _ ] ""} $net]] \
+                INVx1_ASAP7_75t_L]
+            set output [eco::new_db_net "eco_not_$net"]
+            eco::connect $inverter A $target
+            eco::connect $inverter Y $output
+            dict set inverted $net $output
+        }
+        set target [dict get $inverted $net]
+    }
+    eco::move_load [file dirname $pin] [file tail $pin] $target
+}
+
+foreach item $differences {
+    lassign $item inst pin net
+    eco::move_load $inst $pin [eco::need_net $net]
+}
+
+foreach name $eco::missing {
+    set master $eco::new_master($name)
+    foreach {pin net} $eco::new_pins($name) {
+        if {$pin in $eco::outputs($master) || [eco::is_clock_pin $master $pin]} continue
+        eco::connect [$block findInst [eco::db_name $name]] $pin [eco::need_net $net]
+    }
+}
+
+# Every state input is compared again on the edited database, in both modes. What still differs gets a
+# copy of its cone.
+for {set round 1} {$round <= 2} {incr round} {
+    eco::read_block
+    eco::simulate db
+    eco::index_db
+    eco::simulate db cut
+    set plain [eco::differences "" $inserted_ports]
+    set cut [eco::differences cut $inserted_ports]
+    set left [lsort -unique [concat $plain $cut]]
+    set left [lmap item $left { expr {[lindex $item 0] in $eco::missing ? [continue] : $item} }]
+    puts "eco: check $round, state inputs that differ: [llength $plain], in cut mode [llength $cut]"
+    if {[llength $left] == 0} break
+    foreach item $left {
+        lassign $item inst pin net
+        puts "eco:   $inst $pin"
+        unset -nocomplain eco::mapped($net)
+        eco::move_load $inst $pin [eco::need_net $net]
+    }
+}
+if {[llength $left]} { error "eco: [llength $left] state inputs still differ from the new netlist" }
+
+set removed [eco::sweep]
+puts "eco: [llength $eco::added] cells added, $removed removed"
+
+# PLACEMENT
+
+set places [eco::targets $eco::added]
+foreach name $eco::missing {
+    set inst [$block findInst [eco::db_name $name]]
+    set neighbour [eco::nearest_flop $name [dict get $places $inst]]
+    if {$neighbour eq ""} { error "eco: no clock leaf or chain found for $name" }
+    eco::join_chain $inst $neighbour
+    foreach pattern $loop_registers {
+        set group [$block findGroup loop_cluster]
+        if {[string match $pattern $name] && $group ne "NULL"} { $group addInst $inst; break }
+    }
+}
+set fillers_removed [eco::legalize $places 1.5]
+check_placement
+
+# TIMING REPAIR
+
+# Wires of the touched nets are taken out and the global route is brought up to date, so that repair
+# sees the new cells on routed estimates. Repair then works only where a path fails: the new cells come
+# in the sizes that synthesis chose on its own estimates.
+proc clear_touched_wires {} {
+    set block [ord::get_db_block]
+    dict for {name value} $eco::touched {
+        set net [$block findNet [eco::db_name $name]]
+        if {$net eq "NULL"} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        dict set ::rerouted $name 1
+    }
+}
+
+set rerouted {}
+clear_touched_wires
+global_route -end_incremental -congestion_report_file $flow_dir/reports/eco_congestion.rpt
+estimate_parasitics -global_routing
+report_wns
+report_worst_slack -min
+puts [format "eco: decision loop slack at SS on the global route before repair %.1f ps" [loop_slack]]
+
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 -corner slow \
+    > $flow_dir/reports/eco_groute_max.txt
+
+# Everything but the new cells and the touched nets is kept from repair, which would otherwise size,
+# swap and buffer across the whole block.
+set masters {}
+foreach inst [$block getInsts] { dict set masters $inst [[$inst getMaster] getName] }
+set kept_cells {}
+foreach inst [$block getInsts] {
+    if {$inst in $eco::added || [[$inst getMaster] getType] eq "CORE_SPACER"} continue
+    $inst setDoNotTouch 1
+    lappend kept_cells $inst
+}
+set kept_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [dict exists $eco::touched [eco::net_name [$net getName]]]} continue
+    $net setDoNotTouch 1
+    lappend kept_nets $net
+}
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin 0
+foreach object [concat $kept_cells $kept_nets] { $object setDoNotTouch 0 }
+set repaired {}
+set resized 0
+foreach inst [$block getInsts] {
+    if {![dict exists $masters $inst]} {
+        lappend repaired $inst
+        lappend eco::added $inst
+    } elseif {[dict get $masters $inst] ne [[$inst getMaster] getName]} {
+        lappend repaired $inst
+        if {$inst ni $eco::added} { incr resized }
+    }
+}
+foreach inst $repaired {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set eco::touched [eco::net_name [$net getName]] 1 }
+    }
+}
+set places {}
+foreach inst $repaired { dict set places $inst [$inst getLocation] }
+incr fillers_removed [eco::legalize $places 1.5]
+check_placement
+clear_touched_wires
+global_route -end_incremental -congestion_report_file $flow_dir/reports/eco_congestion.rpt
+estimate_parasitics -global_routing
+report_wns
+report_worst_slack -min
+puts [format "eco: decision loop slack at SS on the global route after repair %.1f ps" [loop_slack]]
+
+set moved 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed $name] && [dict get $placed $name] ne [$inst getLocation]} { incr moved }
+}
+puts "eco: [llength $eco::added] cells added, $moved moved, $resized resized, $removed removed, $fillers_removed fillers taken out"
+
+# The router can stop on a pin it cannot reach (DRT-1231) on a net the ECO did not touch, since the new
+# cells change what is around it. The wires of the nets it names are taken out and it runs again.
+set bottom [lindex [split $signal_layers -] 0]
+set top_layer [lindex [split $signal_layers -] 1]
+for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $flow_dir/reports/eco_route_drc.rpt \
+            {*}[detailed_route_options $route_time_limit] -bottom_routing_layer $bottom -top_routing_layer $top_layer} message]} break
+    if {$attempt == 3 || ![string match *1231* $message]} { error $message }
+    set found 0
+    foreach word [regexp -all -inline {[^\s,;()]+} $message] {
+        set net [$block findNet $word]
+        if {$net eq "NULL"} {
+            set inst [$block findInst [file dirname $word]]
+            if {$inst eq "NULL"} continue
+            set iterm [$inst findITerm [file tail $word]]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+            set net [$iterm getNet]
+        }
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        dict set rerouted [eco::net_name [$net getName]] 1
+        incr found
+    }
+    puts "eco: detailed route stopped on DRT-1231, $found nets cleared, attempt [expr {$attempt + 1}]"
+    if {!$found} { error $message }
+}
+
+# FILL
+
+filler_placement $fill_cells
+global_connect
+check_placement
+save_stage final
+
+# REPORTS
+
+extract_stage final
+set report_stage final
+source flow/report_timing.tcl
+set slack_after [loop_slack]
+puts [format "eco: decision loop slack at SS %.1f ps before, %.1f ps after" $slack_before $slack_after]
+puts "eco: [llength $eco::added] cells added, $moved moved, $resized resized, $removed removed, [dict size $rerouted] nets rerouted"
+set eco_pins [get_pins -quiet [lmap inst $eco::added { expr {"[$inst getName]/*"} }]]
+report_checks -path_delay max -through $eco_pins -group_path_count 5 -digits 1 -corner slow \
+    > $flow_dir/reports/eco_paths_max.txt
+report_checks -path_delay min -through $eco_pins -group_path_count 5 -digits 1 -corner fast \
+    > $flow_dir/reports/eco_paths_min.txt
+report_checks -path_delay max -through $eco_pins -format end -group_path_count 5 -digits 1 -corner slow
+report_clock_skew
+report_design_area
