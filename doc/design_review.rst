@@ -3,9 +3,10 @@ Utrecht-RPC design review
 
 The plan was reviewed against the requirements before design work began, by
 working concrete cases through it and recomputing its budgets. The
-specification was reviewed again once the interface note was written. Rows R1
-to R11 come from the first review and S1 to S4 from the second. Every fix is
-now in the plan or the interface note. A cover marked as passing passed in
+specification was reviewed again once the interface note was written, and the
+ECO revision once its rule and patch were written. Rows R1 to R11 come from
+the first review, S1 to S4 from the second and E1 to E9 from the third. Every
+fix is now in the plan, the interface note or ``eco/rtl.patch``. A cover marked as passing passed in
 the twelve testbench runs at commit ``90adb8a`` (``signoff run --only
 design,bench,mutants``). A cover marked planned has not run yet.
 
@@ -46,10 +47,11 @@ design,bench,mutants``). A cover marked planned has not run yet.
        its tile boundary, and the block either waited for ever or saved
        mid-tile.
      - ``rast_halt`` is driven by the halt decision. It rises after the first
-       held lane, or when no partial interlocked primitive may continue, so an
-       interlocked halt is bounded by one tile plus the link latency.
-     - ``+test=interlock`` on the base revision (passes), on the ECO
-       revision (planned), Murphi message model
+       held lane, or when no partial interlocked primitive may continue, so at
+       most the 15 quads left in the tile pass after the preempt (see E6).
+     - ``+test=interlock`` on the base revision (passes), Murphi message
+       model. ECO bench (planned): an interlocked primitive preempted at each
+       group of a tile, with ``rast_halt`` by p+8 at full rate
    * - R4
      - high
      - After a save the block serves the next context. A restore taken in
@@ -145,12 +147,15 @@ design,bench,mutants``). A cover marked planned has not run yet.
        interlocked A, the group A, A (last), B, B must pass lanes 0 and 1 and
        hold lanes 2 and 3. The 70 ps reserve was also below the ECO's three
        gate levels at 35 ps.
-     - Four lane pass bits mask FIFO pops, walk-front selection, deltas and
-       output valids, and are kept through synthesis. The reserve is 120 ps.
-     - per-lane pass bits kept through synthesis (``lane_pass`` in
-       ``halt_unit``); routed loop slack +87.7 ps against the 120 ps
-       reserve (run 012, open); ``+test=interlock`` on the ECO revision
-       (planned)
+     - Four pass flops drive the kept nets ``lane_pass[3:0]``, which mask the
+       check, the deltas, the walk-front selection and the output valids. The
+       FIFO pops come from a flop of their own, so the ECO's gates lie beside
+       the pop path and not in series with it. The reserve is 120 ps.
+     - four ``lane_pass`` nets in the synthesized base and ECO netlists; ECO
+       paths timed on the synthesized ECO netlist, longest 572 ps derated
+       against 763 ps (plan, loop budget), so the timing part is settled up
+       to the layout ECO's own timing; ECO bench (planned): partial pass A,
+       A (``last``), B, B
    * - S3
      - high
      - The core reset rule left old primitives and walk state in the
@@ -170,3 +175,118 @@ design,bench,mutants``). A cover marked planned has not run yet.
        starts no crossing. Every access that a core reset cancels is answered
        with code 2.
      - ``+test=reset`` and ``+test=ring`` (both pass)
+   * - E1
+     - high
+     - ECO revision: ``rast_halt`` was thought to rise and fall again in a
+       halt. An offer taken after a held lane cleared the latch, the walk
+       front could continue again and ``halt_next`` fell.
+     - Does not hold in the RTL. ``rast_halt_q`` feeds ``halt_next`` back, so
+       once risen it stays high until start or a good restore, and the halt
+       pass also needs ``rast_halt_q`` low. The note now says so, and the
+       latch is no longer cleared in HALT (E5).
+     - ECO bench: a held lane, then an offer taken in the halt, with
+       ``rast_halt`` high to the save's end and later groups held
+   * - E2
+     - high
+     - ECO revision: for an interlocked A, the group A, A (``last``), B, B
+       passes lanes 0 and 1, and the note said it does not load the
+       snapshot. A stale snapshot was thought to be saved with header bit 40
+       set while B had not started, which our own restore check refuses. The
+       note also left open whether groups passed in HALT move the snapshot
+       and which lanes the check runs on.
+     - Header bit 40 already follows the walk front's partial bit, which is
+       clear after A's ``last`` lane, and the snapshot beat is then zero, so
+       the packet is good. The note and plan now say that the snapshot is
+       taken from every group whose last passed lane is not ``last``, groups
+       passed in HALT included, and that the check runs on exactly the
+       passed lanes. No RTL change.
+     - ECO bench: partial pass A, A (``last``), B, B then save and restore
+       (bit 40 clear, status 0); A's group in p+1 passes and its group in
+       p+2 starts the next tile (snapshot from p+1)
+   * - E3
+     - high
+     - ECO revision: ``new_tile[0]`` compares 20 key bits against the
+       walk-front key, about 210 ps. If the pass bits also masked the pops
+       and the start rank, the ECO would put about eight levels in front of
+       the FIFO pop path, the loop's longest.
+     - The pops and the start rank come from ``pop_enable_q`` alone. The
+       compares of lanes 1 to 3 are dropped, because a lane above 0 passes
+       in a halt only as a continuation of lane 0's primitive, which the
+       group rule (E7) keeps in lane 0's tile. The registered terms are
+       merged first, so the compare reaches each pass net through one gate.
+       The plan's loop budget lists the ECO paths, the O lanes and the
+       recycled credit included.
+     - timed on the synthesized ECO netlist: longest ECO path 545 ps, 572 ps
+       derated, against 763 ps and beside the pop path at 674 ps; the layout
+       ECO's timing (planned)
+   * - E4
+     - high
+     - ECO revision: the base netlist had one pass net for four lanes and
+       had dropped ``front_interlock_q``, so the layout ECO had to split
+       nets and add a second flop, and the cost compared two whole-block
+       syntheses.
+     - The base now has four pass flops driving kept nets, ``pop_enable_q``
+       for the pops, and ``front_interlock_q`` kept. The ECO adds ``held_q``
+       and about 25 cells, to be measured by the layout ECO against the
+       limit of 300 cells added plus moved.
+     - synthesis of base and patched RTL: ``halt_unit`` 1,184 to 1,209
+       cells and 136 to 137 flops, ``lane_pass[0..3]``, ``held_q`` and
+       ``front_interlock_q`` present; the layout ECO's cell count (planned)
+   * - E5
+     - low
+     - ECO revision: clearing the latch on an offer transfer added a far
+       sink to ``rast_prim_ready`` (651 ps path), changed ``rpc_top`` and let
+       the latch clear in a halt, which E1 is about.
+     - The latch is cleared by a valid group while ``pop_enable_q`` is high,
+       which is only in RUN and RESUME. The rasterizer sends no group before
+       it has taken the resume offer, and a restored interlocked partial
+       primitive sits at a tile boundary, so a preempt before that group
+       halts at once. ``rpc_top.sv`` is unchanged.
+     - ECO bench: preempt in RESUME with the resume offer never taken, taken
+       in p+2, and taken with A's first group passed in RESUME
+   * - E6
+     - low
+     - ECO revision: "bounded by one tile" reads as a bound in time. A thin
+       primitive can take many empty tiles before its next group, and the
+       halt lasts as long.
+     - Reworded as a bound in quads (15 after the preempt), with
+       ``rast_halt`` three cycles after the group with the held or ``last``
+       lane and by p+8 at full rate. The early halt from the registered walk
+       state was not taken, because the walk state names the next quad
+       visited, which can still lie in the tile when its remaining quads are
+       uncovered, and its 20-bit compare would add an untimed path into the
+       offer withdraw.
+     - ECO bench: 15 quads left at full rate, ``rast_halt`` in p+8; a
+       primitive whose next covered quad lies several tiles on, sent after
+       idle cycles
+   * - E7
+     - low
+     - ECO revision: the pass rule needs the lanes of one primitive in a
+       group to lie in one tile, but the note gave this only as a fact of
+       the walk order.
+     - Stated as the rasterizer's obligation in the ECO section, with its
+       reason (one tile compare, on lane 0) and the effect of breaking it:
+       the next tile's quads in the same group pass, and the primitive can
+       be saved inside a tile that it has begun. The block does not detect
+       it, and the save and restore stay consistent.
+     - none, as a rasterizer obligation; the ECO bench's rasterizer model
+       must keep it
+   * - E8
+     - low
+     - ECO revision: two worked cases held only with A's lanes in the walk
+       front's tile, and one resume row mixed an offer never taken with one
+       taken in p+2.
+     - The condition is added to both rows. The resume row is split into
+       never taken, taken in p+2 (no group of A passed, so ``rast_halt`` in
+       p+3 and the save equals the restored packet), and taken with A's
+       first group passed in RESUME.
+     - ECO bench: the three resume rows of the interface note
+   * - E9
+     - low
+     - ECO revision: a lane above an invalid lane could have been taken as
+       held and set the latch, or been passed by the halt chain.
+     - The halt chain and the latch's set use the valid lanes, which are
+       contiguous from lane 0. The note says such a lane is neither passed
+       nor held and never sets the latch.
+     - ECO bench: A, A, an invalid lane and a valid bit on lane 3, then more
+       of A in the tile (lane 3 zero at dispatch, the next group passes)
