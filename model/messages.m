@@ -115,7 +115,7 @@ var
   out_resume: boolean;
   out_restored: boolean;
   rast_halt: boolean;
-  lane_held: boolean;
+  lane_held: boolean;                           -- ECO held latch, or a held lane in the base
   parse: parse_t;
   parse_records: queue_count_t;
   parse_entries: slot_count_t;
@@ -210,14 +210,17 @@ begin
   return board[fifo[0]].position > 0 & queue[0].interlock;
 end;
 
-function continues(l: quad_lane_t): boolean;
-var front: slot_t;
+-- Tiles are counted along each primitive's own walk, so the compare needs
+-- lane 0 to be the walk front's next quad. A rasterizer that keeps the walk
+-- order always sends it there, and the assert says so.
+function tile_open(g: message_t): boolean;
 begin
-  if lane_held | !front_interlocked_partial() | !l.interlock then
+  if !ECO | state != HALT | rast_halt | lane_held | !front_interlocked_partial() then
     return false;
   endif;
-  front := fifo[0];
-  return l.tag = front & l.quad / TILE = (board[front].position - 1) / TILE;
+  assert g.lanes[0].valid & g.lanes[0].tag = fifo[0] & g.lanes[0].quad = board[fifo[0]].position
+    "lane 0 is not the walk front's next quad";
+  return g.lanes[0].quad / TILE = (board[fifo[0]].position - 1) / TILE;
 end;
 
 function groups_on_link(): link_count_t;
@@ -301,6 +304,7 @@ var passed: boolean;
     reached: boolean;
     ended: boolean;
     tail_held: boolean;
+    open: boolean;
     last_tag: slot_t;
 begin
   assert state = RUN | state = RESUME | state = HALT "group outside RUN, RESUME and HALT";
@@ -308,23 +312,32 @@ begin
   reached := false;
   ended := false;
   tail_held := false;
+  open := tile_open(g);
 
   for i: lane_t do
     if g.lanes[i].valid then
-      if state != HALT | (!tail_held & continues(g.lanes[i])) then
+      if state != HALT | open then
         last_tag := g.lanes[i].tag;
         pass_lane(g.lanes[i]);
         passed := true;
         ended := g.lanes[i].last;
+        open := open & !ended;
         if g.lanes[i].covered then
           reached := true;
         endif;
       else
         tail_held := true;
-        lane_held := true;
+        if !ECO | !rast_halt then
+          lane_held := true;
+        endif;
       endif;
     endif;
   endfor;
+
+  -- held latch
+  if state != HALT then
+    lane_held := false;
+  endif;
 
   -- snapshot
   if passed then
@@ -468,6 +481,9 @@ begin
   endif;
   rast_halt := false;
   rast_running := true;
+  if ECO then
+    lane_held := true;
+  endif;
   undefine parse;
   undefine parse_records;
   undefine parse_entries;
@@ -589,9 +605,12 @@ ruleset c: command_t do
       cover "preempt in RESUME" state = RESUME;
       cover "preempt while the walk front is partial" (state = RUN | state = RESUME) & front_taken()
         & board[fifo[0]].position > 0;
+      cover "preempt in RESUME with the resume offer taken and the latch set (ECO)"
+        !ECO | state = RESUME & lane_held & front_taken() & front_interlocked_partial();
+      cover "preempt in RESUME after a restored walk went on (ECO)"
+        !ECO | state = RESUME & !lane_held & restored > 0 & front_interlocked_partial();
       if state = RUN | state = RESUME then
         state := HALT;
-        lane_held := false;
       else
         respond(1);
       endif;
@@ -677,11 +696,8 @@ begin
 end;
 
 -- HALT AND DRAIN
--- A restored partial primitive that the rasterizer has not taken yet cannot
--- send the lane that would raise rast_halt, so it does not delay the halt.
 rule "rast_halt rises"
-  state = HALT & !rast_halt
-  & (!ECO | lane_held | !(front_interlocked_partial() & front_taken()))
+  state = HALT & !rast_halt & (!ECO | lane_held | !front_interlocked_partial())
 ==>
 begin
   cover "halt before a restored partial primitive is taken (ECO)"

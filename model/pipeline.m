@@ -129,7 +129,7 @@ var
   state: state_t;
   halt_age: 0..2;
   rast_halt: boolean;
-  hold_latch: boolean;                          -- a lane was held in this halt
+  hold_latch: boolean;                          -- ECO held latch, or a held lane in the base
   resume_pending: boolean;
   restore_base: prim_count_t;
   restore_count: slot_count_t;
@@ -266,6 +266,7 @@ var port_next: port_t;
     held: boolean;
     starts: lane_count_t;
     continues: boolean;
+    open: boolean;
     pass: boolean;
     previous: quad_t;
     expected: slot_t;
@@ -344,6 +345,17 @@ begin
     assert state = RUN | state = RESUME | state = HALT "group outside RUN, RESUME and HALT";
   endif;
 
+  -- ECO halt chain
+  -- Tiles are counted along each primitive's own walk, so the compare needs
+  -- lane 0 to be the walk front's next quad. A rasterizer that keeps the walk
+  -- order always sends it there, and the assert says so.
+  open := ECO & q.halted & !rast_halt & !hold_latch & front.partial & front.interlock;
+  if open & q.lanes[0].valid then
+    assert q.lanes[0].tag = front.tag & q.lanes[0].quad = front.position
+      "lane 0 is not the walk front's next quad";
+    open := q.lanes[0].quad / TILE = (front.position - 1) / TILE;
+  endif;
+
   for i: lane_t do
     if q.lanes[i].valid then
       alias l: q.lanes[i] do
@@ -364,19 +376,8 @@ begin
       endif;
 
       -- pass or hold
-      -- Once a lane is held, every later lane is held. The walk front still shows
-      -- the held primitive as partial, so the next primitive's first lane would
-      -- otherwise count as continuing it.
-      if !q.halted then
-        pass := true;
-      elsif !ECO | held | hold_latch then
-        pass := false;
-      else
-        pass := continues & l.interlock;
-        if pass then
-          pass := l.quad / TILE = previous / TILE;
-        endif;
-      endif;
+      pass := !q.halted | open;
+      open := open & !l.last;
 
       if pass then
         -- consistency check
@@ -441,6 +442,8 @@ begin
     & exists i: lane_t do q.lanes[i].valid & q.lanes[i].covered endexists;
   cover "group passed in part (ECO)" !ECO | passed & held;
   cover "lane passes after the halt (ECO)" !ECO | passed & q.halted;
+  cover "halted group leaves its primitive partial (ECO)"
+    !ECO | passed & q.halted & !last_lane.last;
 
   -- FIFO pops
   for k: rank_t do
@@ -563,7 +566,9 @@ begin
   if state = HALT then
     -- never before the third cycle after the command
     if halt_age >= 1 then
-      if !ECO | held | !(front.partial & front.interlock & !resume_pending) then
+      if !ECO | hold_latch | !(front.partial & front.interlock) then
+        cover "rast_halt raised by the held latch (ECO)"
+          !ECO | !rast_halt & front.partial & front.interlock;
         rast_halt_next := true;
       endif;
     endif;
@@ -600,6 +605,13 @@ begin
     endif;
   endif;
 
+  -- held latch, set wins
+  if held & (!ECO | !rast_halt) then
+    hold_latch := true;
+  elsif q.lanes[0].valid & !q.halted then
+    hold_latch := false;
+  endif;
+
   -- REGISTERS
   q := port_next;
   o := o_next;
@@ -611,9 +623,6 @@ begin
   retire_reg := retire;
   state := state_next;
   rast_halt := rast_halt_next;
-  if held then
-    hold_latch := true;
-  endif;
   if state != HALT then
     undefine halt_age;
   endif;
@@ -730,6 +739,9 @@ begin
   endif;
   rast_halt := false;
   rast_stopped := false;
+  if ECO then
+    hold_latch := true;
+  endif;
 
   image_valid := false;
   undefine image_count;
