@@ -73,7 +73,9 @@ Covers make sure that a partial primitive is saved, that a preempt falls in
 RESUME, that a restored walk is resumed, that an offer and a restored offer
 are withdrawn, that a group of an empty primitive is credited back, that
 malformed packets are refused, and in the ECO revision that a group passes in
-part and that a halt falls before the restored partial primitive is taken.
+part, that a halt falls before the restored partial primitive is taken, and
+that a preempt in RESUME falls after the resume offer is taken, both before
+and after the resumed walk's first group.
 
 The model leaves out:
 
@@ -119,9 +121,10 @@ halt                   state, cycles since the preempt, ``rast_halt``, held
 A group at the port in cycle t is decided in cycle t+1 and reaches dispatch
 in cycle t+2, and a credit takes two cycles from port to port. Groups from the
 cycle after the preempt on are halted. ``rast_halt`` rises in cycle p+3 in the
-base revision. In the ECO revision it rises two cycles after a held lane, or
-in the cycle after the walk-front register stops holding a partial
-interlocked primitive, and never before p+3. A slot is freed in the decode
+base revision. In the ECO revision it rises in the cycle after the held latch
+is set or the walk-front register stops holding a partial interlocked
+primitive, and never before p+3, so a group with a held lane in cycle t
+raises it in cycle t+3. A slot is freed in the decode
 stage from its updated counts. The save and the restore are single steps.
 Primitives and their sizes are drawn at reset.
 
@@ -176,6 +179,30 @@ The model leaves out:
 - in the ECO runs, two-quad primitives without interlock, which the base
   run covers
 
+In the ECO run, covers make sure that a group passes in part, that a group
+passed in HALT leaves its primitive partial and loads the snapshot, and that
+the held latch raises ``rast_halt``.
+
+ECO revision in the models
+--------------------------
+
+Both models follow the ECO rule of the interface note. In HALT, while
+``rast_halt`` is low, the held latch is clear and the walk front holds a
+partial primitive whose interlock bit is set, lane 0 passes if it lies in the
+walk front's tile, and every later lane passes if the lane before it passed
+and is not ``last``. The interlock bits of the lanes being decided are not
+read. The latch is set by a valid lane held while ``rast_halt`` is low and by
+a good restore. It is cleared by a group that passes in RUN or RESUME and when
+the block enters EMPTY. Once risen, ``rast_halt`` stays high until start or
+restore. The message model raises it at any step after the latch is set or
+the walk front stops holding a partial interlocked primitive.
+
+The models count tiles along each primitive's own walk, so a quad can only be
+compared with the tile of its own primitive. Wherever the tile is open, both
+models assert that lane 0 is the walk front's next quad, which holds for a
+rasterizer that keeps the walk order. Both rasterizers send contiguous lanes,
+so a lane above an invalid lane is left to the testbench.
+
 Results
 -------
 
@@ -186,15 +213,17 @@ are rumur's own and include the liveness proof, which runs on one thread.
 run             states      rules fired   time    result
 ==============  ==========  ============  ======  ======
 messages        1,070,319   4,755,514     19 s    pass
-messages, ECO   2,685,135   12,068,909    48 s    pass
-pipeline        612,307     2,142,340     58 s    pass
-pipeline, ECO   1,462,138   5,330,757     138 s   pass
-pipeline, wide  118,375     490,783       24 s    pass
+messages, ECO   3,003,717   13,267,639    50 s    pass
+pipeline        612,307     2,142,340     63 s    pass
+pipeline, ECO   1,544,401   5,704,698     167 s   pass
+pipeline, wide  118,375     490,783       23 s    pass
 ==============  ==========  ============  ======  ======
 
-The whole target, with generation and compilation, took 6 min 26 s. The
-five-minute limit applies to each run. Repeated runs differ by about 10% in
-time and not at all in states.
+The whole target, with generation and compilation, took 6 min 53 s. The
+five-minute limit applies to each run. With other jobs on the machine,
+repeated runs differed by up to 20% in time and not at all in states. The
+base and wide runs reach the same states and fire the same rules as before
+the ECO rule was settled, so the change left the base revision alone.
 
 To see that the checks bite, we ran the models with faults put in by hand,
 and each was caught:
@@ -212,7 +241,14 @@ DRAIN entered without the ack                  ack outside a halt
 slot freed at walk done without blend tags     retire tag on a free slot
 first restored offer without resume data       offer away from the scoreboard position
 starts checked against the FIFO head alone     consistency error on a start
+held latch never set (ECO)                     lane 0 of another primitive in an open tile
+                                               (both models)
 =============================================  ===========================================
+
+The latch fault ran on ECO copies of both models with every set of the latch
+removed. An interlocked primitive was held at its tile boundary, the tile
+stayed open, and the next primitive's first lane came to the decision
+(message model after 370,296 states, pipeline model after 18,163).
 
 Findings and decisions
 ----------------------
@@ -225,9 +261,12 @@ open.
    interlocked primitive before the rasterizer has it again. A preempt in
    RESUME before its offer is taken stops issue, so no lane of it can be
    held and ``rast_halt`` never rises, and HALT does not end (message model,
-   ECO). We decided that the walk front counts as a partial interlocked
-   primitive for ``rast_halt`` only once the rasterizer has taken its record
-   after the restore.
+   ECO). We first decided that the walk front counts as a partial
+   interlocked primitive for ``rast_halt`` only once the rasterizer has taken
+   its record after the restore. The settled rule sets the held latch on a
+   good restore instead and clears it only when a group passes in RUN or
+   RESUME, so a preempt before the resumed walk's first group halts at once,
+   whether the resume offer was taken or not.
 
 2. ECO held lane. A primitive A without interlock is partial at the preempt,
    and its next lane is held. The walk-front register still shows A as
@@ -236,7 +275,10 @@ open.
    B's lane passes while A's remaining quads are held, which gives a
    consistency error and a wrong save (pipeline model, ECO). We decided that
    once a lane is held, all later lanes are held until EMPTY. This latch is
-   the ECO's one new flop.
+   the ECO's one new flop. The settled rule also reads the walk front's
+   interlock bit in place of the lane's own, which holds B here by itself
+   because A has none. The latch still guards an interlocked primitive held
+   at its tile boundary (see the last testbench case).
 
 3. Unpacked dispatch lanes. A group whose lane 0 is an empty primitive and
    whose lane 1 is a covered quad reaches ``disp_quad_data`` with lane 0 all
@@ -274,8 +316,8 @@ matters only for partners that break the rules.
 Cases for the testbench
 -----------------------
 
-Each counterexample above becomes a testbench case. The last case comes from
-a fault put in by hand and guards a rule that the specification already
+Each counterexample above becomes a testbench case. The last two cases come
+from faults put in by hand and guard rules that the specification already
 states.
 
 Preempt in RESUME before the resumed primitive is offered (ECO). Walk an
@@ -287,7 +329,10 @@ cycle that ``fe_cmd_ready`` allows, with ``rast_prim_ready`` low. Expected:
 preempt is answered with status 0. The new packet equals the restored one
 (records, entries in order, started on the first, header bit 40, snapshot).
 A second restore resumes the walk at the saved quad, and every quad reaches
-dispatch once.
+dispatch once. In a second run the rasterizer takes the resume offer in cycle
+p+2. Expected: the same, except that the offer is taken and not withdrawn,
+and every group of the primitive that the rasterizer sends before it stops is
+held.
 
 Empty primitive ahead of a covered quad in one group. Send a primitive with
 no covered quad and a primitive with covered quads so that one group carries
@@ -321,3 +366,12 @@ the remaining quads pass, ``rast_halt`` rises in the cycle after the walk
 front stops holding the primitive, and the save holds no partial primitive.
 A version of the model that decided ``rast_halt`` only at the command waited
 here without end.
+
+Interlocked primitive held at its tile boundary (ECO). Preempt while the walk
+front holds an interlocked primitive A whose remaining quads lie in the next
+tile and fit in one group. Send them in cycle p+1, and the first quad of a
+primitive B, in A's previous tile, on lane 0 of a group in cycle p+2.
+Expected: both groups are held, ``rast_halt`` rises in cycle p+4,
+``ERR_WALK`` stays 0, and the save holds A as the partial primitive at its
+last passed quad, with B as an unstarted entry. With the held latch never
+set, B's lane met A's open tile in both models.
