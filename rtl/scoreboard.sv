@@ -88,6 +88,18 @@ module scoreboard
     slot_next = slot_wrap({1'b0, index} + 1'b1);
   endfunction
 
+  // One-hot slot pointers
+  function automatic logic [SB_SLOTS-1:0] slot_advance(input logic [SB_SLOTS-1:0] hot, input logic [2:0] count);
+    slot_advance = SB_SLOTS'(({hot, hot} << count) >> SB_SLOTS);
+  endfunction
+
+  function automatic logic [SLOT_W-1:0] slot_index(input logic [SB_SLOTS-1:0] hot);
+    slot_index = '0;
+    for (int s = 0; s < SB_SLOTS; s++) begin
+      slot_index = slot_index | (SLOT_W'(s) & {SLOT_W{hot[s]}});
+    end
+  endfunction
+
   // RESTORED ENTRY FIELDS
   logic [TAG_W-1:0]   restore_slot;
   logic               restore_slot_ok;
@@ -149,14 +161,17 @@ module scoreboard
   // ISSUE-ORDER FIFO
   // The four oldest tags sit in registers, so the decision reads no array.
   // The array keeps every entry, heads included, for the window and the save.
-  logic               push_valid_q;
-  logic [TAG_W-1:0]   push_tag_q;
-  logic [TAG_W-1:0]   order_q [SB_SLOTS];
-  logic [TAG_W-1:0]   head_q [LANES];
-  logic [SLOT_W:0]    total_q;
-  logic [LANES-1:0]   head_queued_q;    // bit k: more than k tags queued
-  logic [SLOT_W-1:0]  head_ptr_q;
-  logic [SLOT_W-1:0]  write_ptr_q;
+  // Every queued tag is a slot number, so the array stores SLOT_W bits.
+  // The head pointer is one-hot and a pop rotates it. The window is read
+  // straight from it, which keeps a pointer add out of the decision loop.
+  logic                push_valid_q;
+  logic [TAG_W-1:0]    push_tag_q;
+  logic [SLOT_W-1:0]   order_q [SB_SLOTS];
+  logic [TAG_W-1:0]    head_q [LANES];
+  logic [SLOT_W:0]     total_q;
+  logic [LANES-1:0]    head_queued_q;    // bit k: more than k tags queued
+  logic [SB_SLOTS-1:0] head_ptr_q;       // one-hot
+  logic [SLOT_W-1:0]   write_ptr_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
@@ -178,18 +193,18 @@ module scoreboard
   );
 
   always_ff @(posedge order_clk) begin
-    order_q[write_ptr_q] <= push_tag_q;
+    order_q[write_ptr_q] <= SLOT_W'(push_tag_q);
   end
 
-  // The order array is read through a copy that spans every index value,
-  // with zero past the last slot, and the queue view has zero entries past
-  // its end. An index out of range then reads zero rather than x. Such an
-  // index is never used.
+  // The replay and save cursors read the order array through a copy that
+  // spans every index value, with zero past the last slot, and the queue
+  // view has zero entries past its end. An index out of range then reads
+  // zero rather than x. Such an index is never used.
   logic [TAG_W-1:0] order_span [2**SLOT_W];
 
   always_comb begin
     for (int s = 0; s < SB_SLOTS; s++) begin
-      order_span[s] = order_q[s];
+      order_span[s] = TAG_W'(order_q[s]);
     end
     for (int s = SB_SLOTS; s < 2**SLOT_W; s++) begin
       order_span[s] = '0;
@@ -200,9 +215,14 @@ module scoreboard
   logic [TAG_W-1:0] queue_view [3*LANES];
   logic [TAG_W-1:0] head_next [LANES];
 
+  // Window entry k is slot head+LANES+k, so each slot is selected by the
+  // pointer bit LANES+k places below it.
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
-      window[k] = order_span[slot_wrap({1'b0, head_ptr_q} + (SLOT_W+1)'(LANES + k))];
+      window[k] = '0;
+      for (int s = 0; s < SB_SLOTS; s++) begin
+        window[k] = window[k] | (TAG_W'(order_q[s]) & {TAG_W{head_ptr_q[(s + SB_SLOTS - LANES - k) % SB_SLOTS]}});
+      end
     end
     for (int j = 2*LANES; j < 3*LANES; j++) begin
       queue_view[j] = '0;
@@ -241,7 +261,7 @@ module scoreboard
     if (!rst_n || clear) begin
       total_q       <= '0;
       head_queued_q <= '0;
-      head_ptr_q    <= '0;
+      head_ptr_q    <= SB_SLOTS'(1);
       write_ptr_q   <= '0;
       for (int i = 0; i < LANES; i++) begin
         head_q[i] <= '0;
@@ -249,7 +269,7 @@ module scoreboard
     end else begin
       total_q       <= total_pushed - (SLOT_W+1)'(pop_count);
       head_queued_q <= head_queued_next;
-      head_ptr_q    <= slot_wrap({1'b0, head_ptr_q} + (SLOT_W+1)'(pop_count));
+      head_ptr_q    <= slot_advance(head_ptr_q, pop_count);
       if (push_valid_q) begin
         write_ptr_q <= slot_next(write_ptr_q);
       end
@@ -582,7 +602,7 @@ module scoreboard
       save_ptr_q   <= '0;
     end else if (save_start) begin
       save_first_q <= front_holds_partial;
-      save_ptr_q   <= head_ptr_q;
+      save_ptr_q   <= slot_index(head_ptr_q);
     end else if (save_step) begin
       if (save_first_q) begin
         save_first_q <= 1'b0;
