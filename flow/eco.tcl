@@ -46,8 +46,9 @@ eco::simulate db
 eco::index_db
 eco::simulate new cut
 set differences [eco::differences "" $inserted_ports]
+set new_registers $eco::missing
 puts "eco: redriven kept nets: $kept"
-puts "eco: new registers: $eco::missing"
+puts "eco: new registers: $new_registers"
 puts "eco: state inputs that differ: [llength $differences]"
 set loads [eco::redriven_loads $kept]
 set choice [eco::assign_loads $loads $kept]
@@ -64,7 +65,7 @@ foreach inst [$block getInsts] {
 set eco::added {}
 set eco::touched {}
 array unset eco::mapped
-foreach name $eco::missing { eco::add_register $name }
+foreach name $new_registers { eco::add_register $name }
 
 # Kept nets are built from the new netlist; their old loads move to them, inverted where they read the
 # old net's complement.
@@ -86,13 +87,14 @@ dict for {pin option} $choice {
     }
     eco::move_load [file dirname $pin] [file tail $pin] $target
 }
+foreach net $kept { set eco::kept_db([eco::need_net $net]) $net }
 
 foreach item $differences {
     lassign $item inst pin net
     eco::move_load $inst $pin [eco::need_net $net]
 }
 
-foreach name $eco::missing {
+foreach name $new_registers {
     set master $eco::new_master($name)
     foreach {pin net} $eco::new_pins($name) {
         if {$pin in $eco::outputs($master) || [eco::is_clock_pin $master $pin]} continue
@@ -110,7 +112,7 @@ for {set round 1} {$round <= 2} {incr round} {
     set plain [eco::differences "" $inserted_ports]
     set cut [eco::differences cut $inserted_ports]
     set left [lsort -unique [concat $plain $cut]]
-    set left [lmap item $left { expr {[lindex $item 0] in $eco::missing ? [continue] : $item} }]
+    set left [lmap item $left { expr {[lindex $item 0] in $new_registers ? [continue] : $item} }]
     puts "eco: check $round, state inputs that differ: [llength $plain], in cut mode [llength $cut]"
     if {[llength $left] == 0} break
     foreach item $left {
@@ -127,16 +129,25 @@ puts "eco: [llength $eco::added] cells added, $removed removed"
 
 # PLACEMENT
 
+# A new register of the decision loop joins the loop region, and its place is drawn into the region
+# before its clock leaf and chain neighbour are chosen.
 set places [eco::targets $eco::added]
-foreach name $eco::missing {
+set group [$block findGroup loop_cluster]
+foreach name $new_registers {
     set inst [$block findInst [eco::db_name $name]]
-    set neighbour [eco::nearest_flop $name [dict get $places $inst]]
+    lassign [dict get $places $inst] x y
+    foreach pattern $loop_registers {
+        if {$group eq "NULL" || ![string match $pattern $name]} continue
+        $group addInst $inst
+        set box [lindex [[$group getRegion] getBoundaries] 0]
+        set x [expr {min(max($x, [$box xMin]), [$box xMax] - [[$inst getMaster] getWidth])}]
+        set y [expr {min(max($y, [$box yMin]), [$box yMax] - [[$inst getMaster] getHeight])}]
+        dict set places $inst [list $x $y]
+        break
+    }
+    set neighbour [eco::nearest_flop $name [list $x $y]]
     if {$neighbour eq ""} { error "eco: no clock leaf or chain found for $name" }
     eco::join_chain $inst $neighbour
-    foreach pattern $loop_registers {
-        set group [$block findGroup loop_cluster]
-        if {[string match $pattern $name] && $group ne "NULL"} { $group addInst $inst; break }
-    }
 }
 set fillers_removed [eco::legalize $places 1.5]
 check_placement
@@ -217,12 +228,22 @@ report_wns
 report_worst_slack -min
 puts [format "eco: decision loop slack at SS on the global route after repair %.1f ps" [loop_slack]]
 
-set moved 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $placed $name] && [dict get $placed $name] ne [$inst getLocation]} { incr moved }
+# Repair may also take out buffers that it put in, so new cells are counted by name.
+proc count_changes {} {
+    set ::moved 0
+    set ::new_cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
+        set name [$inst getName]
+        if {![dict exists $::placed $name]} {
+            lappend ::new_cells $inst
+        } elseif {[dict get $::placed $name] ne [$inst getLocation]} {
+            incr ::moved
+        }
+    }
 }
-puts "eco: [llength $eco::added] cells added, $moved moved, $resized resized, $removed removed, $fillers_removed fillers taken out"
+count_changes
+puts "eco: [llength $new_cells] cells added, $moved moved, $resized resized, $removed removed, $fillers_removed fillers taken out"
 
 # The router can stop on a pin it cannot reach (DRT-1231) on a net the ECO did not touch, since the new
 # cells change what is around it. The wires of the nets it names are taken out and it runs again.
@@ -264,8 +285,9 @@ set report_stage final
 source flow/report_timing.tcl
 set slack_after [loop_slack]
 puts [format "eco: decision loop slack at SS %.1f ps before, %.1f ps after" $slack_before $slack_after]
-puts "eco: [llength $eco::added] cells added, $moved moved, $resized resized, $removed removed, [dict size $rerouted] nets rerouted"
-set eco_pins [get_pins -quiet [lmap inst $eco::added { expr {"[$inst getName]/*"} }]]
+count_changes
+puts "eco: [llength $new_cells] cells added, $moved moved, $resized resized, $removed removed, [dict size $rerouted] nets rerouted"
+set eco_pins [get_pins -quiet [lmap inst $new_cells { expr {"[$inst getName]/*"} }]]
 report_checks -path_delay max -through $eco_pins -group_path_count 5 -digits 1 -corner slow \
     > $flow_dir/reports/eco_paths_max.txt
 report_checks -path_delay min -through $eco_pins -group_path_count 5 -digits 1 -corner fast \

@@ -215,8 +215,9 @@ proc eco::read_block {} {
 # SIMULATION
 
 # The word of a net and its support (a 64-bit mask of the names it depends on), evaluated on demand.
-# In cut mode every kept net is a name of its own, and on the database side a load pin may be given a
-# word in place of its net's (override).
+# In cut mode every redriven kept net is a name of its own. On the database side that holds for the nets
+# built for them (kept_db), never for an old net of the same name, and a load pin may be given a word in
+# place of its net's (override).
 proc eco::net_sig {side net {mode ""}} {
     variable ${side}${mode}_sig
     variable ${side}${mode}_support
@@ -227,12 +228,15 @@ proc eco::net_sig {side net {mode ""}} {
     variable inputs
     variable mask
     variable kept
+    variable kept_db
     variable override
     if {[info exists ${side}${mode}_sig($net)]} { return [set ${side}${mode}_sig($net)] }
 
     set anchor ""
-    if {$mode eq "cut" && [info exists kept($net)]} {
+    if {$mode eq "cut" && $side eq "new" && [info exists kept($net)]} {
         set anchor "cut $net"
+    } elseif {$mode eq "cut" && $side eq "db" && [info exists kept_db($net)]} {
+        set anchor "cut $kept_db($net)"
     } elseif {![info exists ${side}_driver($net)]} {
         set anchor "undriven $side $net"
     } else {
@@ -462,7 +466,9 @@ proc eco::find_kept {} {
     variable new_ports
     variable fresh
     variable kept
+    variable kept_db
     array unset kept
+    array unset kept_db
     foreach net [array names new_driver] {
         if {[info exists new_ports($net)] || [regexp {^_\d+_$} $net]} continue
         if {[string match {*$*} $net] || !$fresh($net)} continue
