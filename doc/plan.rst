@@ -694,6 +694,40 @@ at ``af8aae3``), and CI holds coverage from here on.
 After the freeze an RTL change needs a reason from a report, a review finding
 or a failing test, and must keep the port traces identical.
 
+Changes after freeze
+~~~~~~~~~~~~~~~~~~~~
+
+The FIFO window is read from a one-hot head pointer (commit ``2bcffee``). The
+routed loop of run 012 kept +87.7 ps at SS against the 120 ps ECO reserve,
+and its worst paths ran from ``head_ptr_q`` through the add of LANES+k and
+the 67-to-1 window read into ``head_q``.
+
+- ``head_ptr_q`` is one-hot (67 flops). A pop rotates it, and each window
+  entry is an AND-OR of the order array with the pointer bits, so no add
+  comes before the read.
+- The order array stores slot numbers in ``SLOT_W`` bits, since every
+  pushed tag is a slot. This takes back the area of the pointer, which
+  alone had grown the die past the 21,686 um2 outline.
+
+========================  ==================================================
+check                     result (run 020)
+========================  ==================================================
+port traces               12 of 12 equal to the reference
+bench                     pass, 4.0 quads and 1.0 primitive a cycle
+coverage                  99.8% of lines and 99.3% of branches
+mutants, draw 1           28 of 30 and 18 of 20 caught, the same four
+                          survivors (the slot 5 mutant is now number 23)
+equivalence               netlist at global placement equal to the RTL
+cells after synthesis     51,030, 9,994 registers (52,619 and 10,001 without)
+loop slack at SS          +147.4 ps placed, +157.7 ps routed
+========================  ==================================================
+
+The routed figure rests on one build. A build of the same change on the RTL
+before the pass-bit split kept +106.3 ps, because repair at global route
+traded the pop-count path into ``head_ptr_q`` down towards its 30 ps margin.
+The reserve therefore holds in every build only with a repair margin of the
+loop group's own.
+
 Known weaknesses
 ~~~~~~~~~~~~~~~~
 
