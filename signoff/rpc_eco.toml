@@ -1,6 +1,29 @@
 include = "signoff/rpc.limits.toml"
 design = "build/eco/design.json"
 
+# The base that the ECO starts from: its routed DEF is the start of the frozen table.
+[vars]
+base = "build/flow/final"
+
+[files]
+synth = "build/eco/synth/rpc_top.v"
+def = "build/eco/flow/final.def"
+gds = "build/eco/flow/final.gds"
+
+# FROZEN AGAINST THE BASE
+
+[frozen]
+start = "$base.def"
+keep = ["ports", "clock_tree", "pins", "pin_order", "outline"]
+except = ["u_halt_unit.held_q*"]
+reason = "the held-lane latch is the one new flop; its clock pin joins an existing leaf net of the loop cluster"
+
+# At most 300 cells added or moved, from the plan's ECO provisions.
+[[goal]]
+figure = "eco_cells_added_or_moved"
+value = "cells_added + cells_moved"
+max = 300
+
 # MODES
 
 [[mode]]
