@@ -351,9 +351,11 @@ proc eco::db_equal {net} {
     variable db_net
     set sig $new_sig($net)
 
-    # A kept net that the database still has under its own name needs no spread of patterns.
+    # A kept net that the database still has under its own name needs no spread of patterns. A port's
+    # net is left to the word match, which prefers the port buffer's output.
+    variable db_driver
     if {[info exists db_net($net)] && [info exists db_sig($net)] && $db_sig($net) == $sig
-            && $db_support($net) == $new_support($net)} {
+            && $db_support($net) == $new_support($net) && [lindex $db_driver($net) 0] ne "port"} {
         return $net
     }
     set ones [count_ones $sig]
