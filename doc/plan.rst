@@ -717,10 +717,20 @@ bench                     pass, 4.0 quads and 1.0 primitive a cycle
 coverage                  99.8% of lines and 99.3% of branches
 mutants, draw 1           28 of 30 and 18 of 20 caught, the same four
                           survivors (the slot 5 mutant is now number 23)
+mutants, draw 2           fails, 25 of 30 caught against 26, with new
+                          survivors 19 and 22 in the window read
 equivalence               netlist at global placement equal to the RTL
 cells after synthesis     51,030, 9,994 registers (52,619 and 10,001 without)
 loop slack at SS          +147.4 ps placed, +157.7 ps routed
 ========================  ==================================================
+
+Draw 2 places two mutants in the per-slot window terms, a read of slot
+s XOR 4 in place of slot s and a pointer bit stuck at 1 on bit 6. Each
+changes a head tag only when more than four tags are queued and a group pops
+while the head stands on one particular slot, and no run produces that.
+Without the change, draw 2 leaves the four survivors listed below. The gap
+needs a testbench case that keeps more than four tags queued while the head
+passes every slot.
 
 The routed figure rests on one build. A build of the same change on the RTL
 before the pass-bit split kept +106.3 ps, because repair at global route
