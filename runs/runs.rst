@@ -30,6 +30,14 @@ run stage reached           WNS (ps)   TNS (ps)  hold (ps) overflow           DR
 011 idle power 12.2%, pass  --         --        --        --                 --  --                 7462d58
 012 sign-off (FAIL, stale) +105.2      0         +11.1     57 tracks          0   12,326 (60.4%)     854fc4a
 013 sign-off (PASS)        +105.2      0         +11.1     57 tracks          0   12,326 (60.4%)     854fc4a
+020 detailed placement      +87.1      0         +22.4     not run            --  11,686 (58%)       2bcffee
+020 global route            +52.4      0         +15.0     61 tracks          --  12,191 (60%)       2bcffee
+020 detailed route          +77.6      0         +12.7     61 tracks          0   12,191 (60%)       2bcffee
+020 routed, without change  +94.1      0         +11.6     0                  0   12,340 (60%)       ea7c7fb
+020 routed, one-hot only    +82.2      0         +13.7     0                  0   12,430 (61%)       3a4912d
+020 routed, before 447b1b4  +61.1      0         +13.7     0                  0   12,194 (60%)       9559762
+020 mutants draw 2 (FAIL)   --         --        --        --                 --  --                 2bcffee
+028 hand-off views, base    --         --        --        --                 --  --                 2b8e9c6
 === ======================= ========== ========= ========= ================== === ================== =======
 
 WNS is the worst setup slack of any path group, so a positive figure is the margin left. Run 010's
