@@ -179,13 +179,26 @@ puts [format "eco: decision loop slack at SS on the global route before repair %
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 -corner slow \
     > $flow_dir/reports/eco_groute_max.txt
 
-# Everything but the new cells and the touched nets is kept from repair, which would otherwise size,
-# swap and buffer across the whole block.
+# Repair may change the new cells, the logic on the touched nets and those nets; everything else is
+# kept from it, since it would otherwise size, swap and buffer across the whole block. Nets that reach
+# a clock or scan enable pin stay out of it with their drivers.
 set masters {}
 foreach inst [$block getInsts] { dict set masters $inst [[$inst getMaster] getName] }
+set free_cells {}
+foreach inst $eco::added { dict set free_cells $inst 1 }
+dict for {name value} $eco::touched {
+    set net [$block findNet [eco::db_name $name]]
+    if {$net eq "NULL"} continue
+    set pins [lmap iterm [$net getITerms] { [$iterm getMTerm] getName }]
+    if {"CLK" in $pins || "SE" in $pins} continue
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {$eco::kind([[$inst getMaster] getName]) eq "logic"} { dict set free_cells $inst 1 }
+    }
+}
 set kept_cells {}
 foreach inst [$block getInsts] {
-    if {$inst in $eco::added || [[$inst getMaster] getType] eq "CORE_SPACER"} continue
+    if {[dict exists $free_cells $inst] || [[$inst getMaster] getType] eq "CORE_SPACER"} continue
     $inst setDoNotTouch 1
     lappend kept_cells $inst
 }

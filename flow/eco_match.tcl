@@ -67,9 +67,6 @@ proc eco::function_body {function pins} {
 
 # RANDOM WORDS
 
-# Both netlists are simulated on the same random words: each register output, macro output and input
-# port gets a word made from its name. A net of the new netlist whose word and support equal those of a
-# database net is taken to be that net.
 # splitmix64 from a seed of two CRCs of the name, so that the same name gives the same word on both sides.
 proc eco::pattern {name} {
     variable words
@@ -101,7 +98,6 @@ proc eco::clear_side {side} {
 }
 
 proc eco::connect_pin {side inst pin net} {
-    variable kind
     variable ${side}_master
     variable ${side}_pins
     variable ${side}_driver
@@ -122,7 +118,6 @@ proc eco::read_netlist {file} {
     variable new_driver
     variable new_loads
     variable new_ports
-    variable new_bus
     clear_side new
     array unset new_ports
     set channel [open $file]
@@ -213,6 +208,10 @@ proc eco::read_block {} {
 }
 
 # SIMULATION
+
+# Both netlists are simulated on the same random words: each register output, macro output and input
+# port gets a word made from its name. A net of the new netlist whose word and support equal those of a
+# database net is taken to be that net.
 
 # The word of a net and its support (a 64-bit mask of the names it depends on), evaluated on demand.
 # In cut mode every redriven kept net is a name of its own. On the database side that holds for the nets
@@ -639,7 +638,7 @@ proc eco::new_db_net {name} {
     variable touched
     set block [ord::get_db_block]
     if {[regexp {^_\d+_$} $name] || [$block findNet [db_name $name]] ne "NULL"} {
-        set base "eco_net[string trim $name _]"
+        set base [expr {[regexp {^_\d+_$} $name] ? "eco_net[string trim $name _]" : "eco_$name"}]
         set name $base
         for {set k 1} {[$block findNet [db_name $name]] ne "NULL"} {incr k} { set name ${base}_$k }
     }
