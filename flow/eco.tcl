@@ -259,29 +259,46 @@ count_changes
 puts "eco: [llength $new_cells] cells added, $moved moved, $resized resized, $removed removed, $fillers_removed fillers taken out"
 
 # The router can stop on a pin it cannot reach (DRT-1231) on a net the ECO did not touch, since the new
-# cells change what is around it. The wires of the nets it names are taken out and it runs again.
+# cells change what is around it. The wires of every net near the new cells are then taken out, 5 um
+# around them and then 20 um, and it runs again.
+proc clear_wires_near {cells radius} {
+    set reach [dbu $radius]
+    set boxes [lmap inst $cells { $inst getBBox }]
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
+        set box [$inst getBBox]
+        set near 0
+        foreach other $boxes {
+            if {[$box xMax] + $reach >= [$other xMin] && [$box xMin] - $reach <= [$other xMax]
+                    && [$box yMax] + $reach >= [$other yMin] && [$box yMin] - $reach <= [$other yMax]} {
+                set near 1
+                break
+            }
+        }
+        if {!$near} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
+            odb::dbWire_destroy [$net getWire]
+            dict set ::rerouted [eco::net_name [$net getName]] 1
+            incr count
+        }
+    }
+    return $count
+}
+
 set bottom [lindex [split $signal_layers -] 0]
 set top_layer [lindex [split $signal_layers -] 1]
-for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $flow_dir/reports/eco_route_drc.rpt \
-            {*}[detailed_route_options $route_time_limit] -bottom_routing_layer $bottom -top_routing_layer $top_layer} message]} break
-    if {$attempt == 3 || ![string match *1231* $message]} { error $message }
-    set found 0
-    foreach word [regexp -all -inline {[^\s,;()]+} $message] {
-        set net [$block findNet $word]
-        if {$net eq "NULL"} {
-            set inst [$block findInst [file dirname $word]]
-            if {$inst eq "NULL"} continue
-            set iterm [$inst findITerm [file tail $word]]
-            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-            set net [$iterm getNet]
-        }
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-        dict set rerouted [eco::net_name [$net getName]] 1
-        incr found
+count_changes
+foreach radius {0 5.0 20.0} {
+    if {$radius > 0} {
+        puts "eco: detailed route stopped on DRT-1231, wires of [clear_wires_near $new_cells $radius] nets within $radius um taken out"
     }
-    puts "eco: detailed route stopped on DRT-1231, $found nets cleared, attempt [expr {$attempt + 1}]"
-    if {!$found} { error $message }
+    set failed [catch {detailed_route -output_drc $flow_dir/reports/eco_route_drc.rpt \
+        {*}[detailed_route_options $route_time_limit] -bottom_routing_layer $bottom -top_routing_layer $top_layer} message]
+    if {!$failed} break
+    if {![string match *1231* $message] || $radius == 20.0} { error $message }
 }
 
 # FILL
