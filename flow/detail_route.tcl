@@ -2,11 +2,9 @@ source flow/common.tcl
 set ::clock_tree_built 1
 load_stage 6_groute {slow fast}
 
+# Detailed routing follows the guides of the global route stage, whose overflow that stage has checked.
 set_routing_layers -signal $signal_layers -clock $clock_layers
-foreach {layer adjustment} $layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -congestion_report_file $flow_dir/reports/7_route_congestion.rpt
+read_guides $flow_dir/6_groute.guide
 
 # DETAILED ROUTE
 

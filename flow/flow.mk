@@ -51,8 +51,11 @@ $(FLOW_DIR)/4_detail.odb: $(FLOW_DIR)/3_global.odb flow/detail_place.tcl flow/re
 $(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/4_detail.odb flow/clock_tree.tcl flow/report_clocks.tcl flow/report_timing.tcl
 	$(call layout,flow/clock_tree.tcl,$(FLOW_DIR)/5_cts.log)
 
-$(FLOW_DIR)/6_groute.odb: $(FLOW_DIR)/5_cts.odb flow/global_route.tcl
+# Global routing must leave no overflow, on the first route or after repair; a stage log without both
+# congestion tables fails too. Detailed routing starts from the guides of the route after repair.
+$(FLOW_DIR)/6_groute.odb: $(FLOW_DIR)/5_cts.odb flow/global_route.tcl flow/route_overflow.py
 	$(call layout,flow/global_route.tcl,$(FLOW_DIR)/6_groute.log)
+	python3 flow/route_overflow.py --tables 2 $(FLOW_DIR)/6_groute.log
 
 $(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/6_groute.odb flow/detail_route.tcl
 	$(call layout,flow/detail_route.tcl,$(FLOW_DIR)/7_route.log)
@@ -90,6 +93,12 @@ ci-flow: $(FLOW_DIR)/3_global.odb
 	$(call layout,flow/ci_checks.tcl,$(FLOW_DIR)/ci_checks.log)
 	grep -E '^(FAIL|unconstrained|macros:|unconnected|ci checks)' $(FLOW_DIR)/ci_checks.log
 
+# The global-route stage's overflow check on a log of one's choosing.
+OVERFLOW_LOG ?= $(FLOW_DIR)/6_groute.log
+
+overflow-check:
+	python3 flow/route_overflow.py --tables 2 $(OVERFLOW_LOG)
+
 check-floorplan: $(FLOW_DIR)/3_global.odb
 	CHECK_STAGE=1_floorplan $(call layout,flow/check_floorplan.tcl,$(FLOW_DIR)/check_1_floorplan.log)
 	grep -E '^(ok|MISS|check)' $(FLOW_DIR)/check_1_floorplan.log
@@ -124,4 +133,5 @@ signoff: $(FLOW_DIR)/final.gds
 early: $(EARLY_DEF)
 	signoff run signoff/rpc.toml --early $(EARLY_DEF)
 
-.PHONY: synth floorplan place cts groute route gds signoff ci-flow check-floorplan equivalence-check early picture
+.PHONY: synth floorplan place cts groute route gds signoff ci-flow check-floorplan equivalence-check early picture \
+	overflow-check

@@ -13,7 +13,9 @@ foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-global_route -congestion_report_file $flow_dir/reports/6_groute_congestion.rpt -verbose
+# The router writes a congestion report only where it leaves overflow, so older ones go first.
+file delete -force $flow_dir/reports/6_groute_first_congestion.rpt $flow_dir/reports/6_groute_congestion.rpt
+global_route -congestion_report_file $flow_dir/reports/6_groute_first_congestion.rpt -verbose
 
 # TIMING REPAIR
 
@@ -26,7 +28,8 @@ repair_timing -setup -setup_margin $setup_margin_route
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
-global_route -end_incremental -congestion_report_file $flow_dir/reports/6_groute_congestion.rpt
+global_route -end_incremental -congestion_report_file $flow_dir/reports/6_groute_congestion.rpt -verbose
+write_guides $flow_dir/6_groute.guide
 
 # REPORTS
 
