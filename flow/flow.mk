@@ -99,6 +99,14 @@ OVERFLOW_LOG ?= $(FLOW_DIR)/6_groute.log
 overflow-check:
 	python3 flow/route_overflow.py --tables 2 $(OVERFLOW_LOG)
 
+# A map of the global route's placement with the overflow that its last route left, if any.
+MAP_TITLE ?= $(FLOW_DIR), global route after repair
+MAP_REPORT = $(wildcard $(FLOW_DIR)/reports/6_groute_congestion.rpt)
+
+congestion-map: $(FLOW_DIR)/6_groute.def
+	python3 flow/congestion_map.py $(FLOW_DIR)/6_groute.def $(FLOW_DIR)/6_groute_congestion.png --log $(FLOW_DIR)/6_groute.log \
+		$(if $(MAP_REPORT),--report $(MAP_REPORT)) --title "$(MAP_TITLE)"
+
 check-floorplan: $(FLOW_DIR)/3_global.odb
 	CHECK_STAGE=1_floorplan $(call layout,flow/check_floorplan.tcl,$(FLOW_DIR)/check_1_floorplan.log)
 	grep -E '^(ok|MISS|check)' $(FLOW_DIR)/check_1_floorplan.log
@@ -134,4 +142,4 @@ early: $(EARLY_DEF)
 	signoff run signoff/rpc.toml --early $(EARLY_DEF)
 
 .PHONY: synth floorplan place cts groute route gds signoff ci-flow check-floorplan equivalence-check early picture \
-	overflow-check
+	overflow-check congestion-map
