@@ -75,9 +75,11 @@ foreach inst $srams {
             [expr {$queue ? "NW" : "south"}] [expr {$facing eq "" ? "nothing" : $facing}]]
 }
 set staging [insts_of fakeram_256x64]
-set middle [expr {([[[lindex $staging 0] getBBox] xMin] + [[[lindex $staging end] getBBox] xMax]) / 2}]
-set x [expr {[microns [expr {$middle - [$core xMin]}]] / [microns [$core dx]]}]
-judge [expr {$x > 0.3 && $x < 0.75}] [format "staging pair centred at %.2f of the core width, within 0.30 to 0.75" $x]
+set staging_box [odb::Rect \
+    [tcl::mathfunc::min {*}[lmap inst $staging { [$inst getBBox] xMin }]] [tcl::mathfunc::min {*}[lmap inst $staging { [$inst getBBox] yMin }]] \
+    [tcl::mathfunc::max {*}[lmap inst $staging { [$inst getBBox] xMax }]] [tcl::mathfunc::max {*}[lmap inst $staging { [$inst getBBox] yMax }]]]
+set gap [microns [expr {[$core xMax] - [$staging_box xMax]}]]
+judge [expr {$gap >= 0 && $gap <= $macro_halo}] [format "staging pair %.2f um from the core's east edge, at most %.2f" $gap $macro_halo]
 
 # KEEP-OUTS
 
@@ -166,6 +168,26 @@ foreach bterm [$block getBTerms] {
 }
 judge [expr {![llength $wrong]}] "pins by edge: $counts; misplaced: [llength $wrong] [lrange $wrong 0 4]"
 
+# The hub pins beneath the staging pair, the dispatch pins on the east edge a little above it.
+proc pins_within {block pattern axis low high} {
+    set outside {}
+    foreach bterm [$block getBTerms] {
+        if {![string match $pattern [$bterm getName]]} continue
+        set box [$bterm getBBox]
+        set centre [expr {$axis eq "x" ? ([$box xMin] + [$box xMax]) / 2 : ([$box yMin] + [$box yMax]) / 2}]
+        if {$centre < $low || $centre > $high} { lappend outside [$bterm getName] }
+    }
+    return $outside
+}
+set outside [pins_within $block hub_* x [$staging_box xMin] [$staging_box xMax]]
+judge [expr {![llength $outside]}] [format "hub pins within x %.2f to %.2f um, under the staging pair: %d outside" \
+    [microns [$staging_box xMin]] [microns [$staging_box xMax]] [llength $outside]]
+set above [expr {[$staging_box yMax] + [dbu $macro_halo]}]
+set dispatch_pins [llength [lsearch -all [lmap bterm [$block getBTerms] { $bterm getName }] disp_*]]
+set outside [pins_within $block disp_* y $above [expr {$above + [dbu 25.0]}]]
+judge [expr {![llength $outside]}] [format "dispatch pins within 25 um above the staging pair's halo (y %.2f um): %d of %d outside" \
+    [microns $above] [llength $outside] $dispatch_pins]
+
 # Order along each bus: bit k+8 never lies before bit k on its edge's direction of flow.
 proc along {bterm die} {
     set box [$bterm getBBox]
@@ -185,6 +207,60 @@ foreach {bus width} {setup_data 512 rast_prim_data 512 rast_quad_data 200 rast_w
     }
 }
 judge [expr {![llength $disorder]}] "buses in bit order along their edges: [llength $disorder] out of order [lrange $disorder 0 4]"
+
+# REGIONS
+
+# The loop region in the lower west corner under the queue block's halo, the dispatch region at the east
+# edge over the staging pair and beside the dispatch pins. After placement every register of a region lies
+# inside it; repair may add buffers to a region's group, which are not counted.
+proc region_box {block name} {
+    set region [$block findRegion $name]
+    if {$region eq "NULL"} { return "" }
+    return [lindex [$region getBoundaries] 0]
+}
+proc registers_of_group {block name} {
+    lmap inst [[$block findGroup $name] getInsts] {
+        if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} continue
+        set inst
+    }
+}
+proc members_outside {block name box} {
+    set outside 0
+    foreach inst [registers_of_group $block $name] {
+        set ibox [$inst getBBox]
+        if {[$ibox xMin] < [$box xMin] || [$ibox xMax] > [$box xMax] || [$ibox yMin] < [$box yMin] || [$ibox yMax] > [$box yMax]} {
+            incr outside
+        }
+    }
+    return $outside
+}
+set queue_bottom [tcl::mathfunc::min {*}[lmap inst [insts_of fakeregfile_128x64] { [$inst getBBox] yMin }]]
+foreach {name patterns} [list loop_cluster $loop_registers dispatch_lanes $dispatch_registers] {
+    set box [region_box $block $name]
+    if {$box eq ""} {
+        judge 0 "region $name missing"
+        continue
+    }
+    set expected 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} continue
+        foreach pattern $patterns { if {[string match $pattern [$inst getName]]} { incr expected; break } }
+    }
+    set members [llength [registers_of_group $block $name]]
+    if {$name eq "loop_cluster"} {
+        set where [expr {[$box xMin] == [$core xMin] && [$box yMin] == [$core yMin] && [$box yMax] <= $queue_bottom - [dbu $macro_halo]}]
+        set place "lower west corner, under the queue block's halo"
+    } else {
+        set where [expr {[$box xMax] == [$core xMax] && [$box yMin] >= [$staging_box yMax] + [dbu $macro_halo]
+                         && ![llength [pins_within $block disp_quad_data* y [$box yMin] [$box yMax]]]}]
+        set place "east edge over the staging pair, beside the dispatch lane pins"
+    }
+    set outside [expr {$placed ? [members_outside $block $name $box] : 0}]
+    judge [expr {$where && $members == $expected && $expected > 0 && $outside == 0}] \
+        [format "region %s %.2f x %.2f um at (%.2f, %.2f), %s: %d of %d registers, %d outside" $name \
+            [microns [$box dx]] [microns [$box dy]] [microns [$box xMin]] [microns [$box yMin]] $place \
+            $members $expected $outside]
+}
 
 # ROUTING LAYERS
 

@@ -58,6 +58,26 @@ foreach inst $macros {
 }
 puts "macros: [llength $macros] checked"
 
+# REGIONS
+
+# Each register region holds registers, and every one of them lies inside it.
+foreach region [$block getRegions] {
+    set box [lindex [$region getBoundaries] 0]
+    set registers 0
+    foreach group [$region getGroups] {
+        foreach inst [$group getInsts] {
+            if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} continue
+            incr registers
+            set ibox [$inst getBBox]
+            if {[$ibox xMin] < [$box xMin] || [$ibox xMax] > [$box xMax] || [$ibox yMin] < [$box yMin] || [$ibox yMax] > [$box yMax]} {
+                fail "register [$inst getName] lies outside region [$region getName]"
+            }
+        }
+    }
+    if {!$registers} { fail "region [$region getName] holds no register" }
+    puts "region [$region getName]: $registers registers"
+}
+
 # SUPPLIES
 
 set open 0

@@ -49,31 +49,6 @@ lassign [build_core [expr {($cell_area + $macro_area + $tap_area) / $core_utiliz
 puts [format "core: cells %.0f um2, taps %.0f um2, macros %.0f um2 in %.2f x %.2f um" \
     $cell_area $tap_area $macro_area $width $height]
 
-# DECISION LOOP REGION
-
-# An inclusive region: the loop's registers must lie in it, other cells may share it. It runs from the
-# lower west corner up to the queue block's halo.
-set block [ord::get_db_block]
-set region_top [expr {$bottom_row - $macro_halo}]
-set region_height [expr {$region_top - $core_bottom}]
-set region_width [expr {$site_width * round($loop_region_area / $region_height / $site_width)}]
-set region [odb::dbRegion_create $block loop_cluster]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region [dbu $core_left] [dbu $core_bottom] [dbu [expr {$core_left + $region_width}]] [dbu $region_top]
-set group [odb::dbGroup_create $region loop_cluster]
-set members 0
-foreach inst [$block getInsts] {
-    if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} continue
-    foreach pattern $loop_registers {
-        if {[string match $pattern [$inst getName]]} {
-            $group addInst $inst
-            incr members
-            break
-        }
-    }
-}
-puts [format "loop region: %d registers in %.2f x %.2f um" $members $region_width $region_height]
-
 source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -81,6 +56,40 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 source flow/pdn.tcl
 source flow/pins.tcl
+
+# REGISTER REGIONS
+
+# Inclusive regions: the registers named must lie in them, other cells may share them.
+proc register_region {name x1 y1 x2 y2 patterns} {
+    set block [ord::get_db_block]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]
+    set group [odb::dbGroup_create $region $name]
+    set members 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} continue
+        foreach pattern $patterns {
+            if {[string match $pattern [$inst getName]]} {
+                $group addInst $inst
+                incr members
+                break
+            }
+        }
+    }
+    puts [format "%s region: %d registers in %.2f x %.2f um at (%.2f, %.2f)" $name $members \
+        [expr {$x2 - $x1}] [expr {$y2 - $y1}] $x1 $y1]
+}
+
+# The decision loop runs from the lower west corner up to the queue block's halo.
+set region_top [expr {$bottom_row - $macro_halo}]
+set region_width [expr {$site_width * round($loop_region_area / ($region_top - $core_bottom) / $site_width)}]
+register_region loop_cluster $core_left $core_bottom [expr {$core_left + $region_width}] $region_top $loop_registers
+
+# The dispatch lane registers stand at the east edge behind their pins, over the staging pair.
+set region_width [expr {$site_width * round($dispatch_region_area / ($dispatch_top - $dispatch_bottom) / $site_width)}]
+register_region dispatch_lanes [expr {$core_right - $region_width}] $dispatch_bottom $core_right $dispatch_top \
+    $dispatch_registers
 
 # SCAN FLOPS
 

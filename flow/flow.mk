@@ -91,7 +91,7 @@ gds: $(FLOW_DIR)/final.gds
 # Synthesis through global placement, then the checks on that database.
 ci-flow: $(FLOW_DIR)/3_global.odb
 	$(call layout,flow/ci_checks.tcl,$(FLOW_DIR)/ci_checks.log)
-	grep -E '^(FAIL|unconstrained|macros:|unconnected|ci checks)' $(FLOW_DIR)/ci_checks.log
+	grep -E '^(FAIL|unconstrained|macros:|region|unconnected|ci checks)' $(FLOW_DIR)/ci_checks.log
 
 # The global-route stage's overflow check on a log of one's choosing.
 OVERFLOW_LOG ?= $(FLOW_DIR)/6_groute.log

@@ -44,37 +44,37 @@ foreach inst $queue index {0 1 2 3 4 5 6 7} {
     place_sram $inst $x $y $orientation
 }
 
-# STAGING SRAMS, SOUTH CENTRE
+# STAGING SRAMS, SOUTH-EAST CORNER
 
-# Pin edges face each other over one channel; the band below holds the hub port registers. Where the pair
-# would reach under the queue block, it moves east until a channel's width of rows lies between them.
+# Pin edges face each other over one channel; the band below holds the hub port registers. The pair stands
+# against the core's east edge. The dispatch lane from the loop region then runs east under the queue block
+# on every layer and turns north to its pins above the pair before it reaches the pair.
 set staging [insts_of fakeram_256x64]
 set staging_width 16.72
 set staging_height 42.0
 set south_band 6.48
 set y [snap [expr {$core_bottom + $south_band}] $macro_grid_y]
 set staging_top [expr {$y + $staging_height}]
-set staging_west [expr {($core_left + $core_right - $channel) / 2 - $staging_width}]
-if {$staging_top + $macro_halo > $bottom_row} {
-    set staging_west [expr {max($staging_west, $queue_east + $channel)}]
-}
-set staging_west [snap $staging_west $site_width]
-set middle [expr {$staging_west + $staging_width + $channel / 2}]
+set staging_east [snap [expr {$core_right - $staging_width}] $site_width]
+set staging_west [snap [expr {$staging_east - $channel - $staging_width}] $site_width]
 place_sram [lindex $staging 0] $staging_west $y MY
-place_sram [lindex $staging 1] [snap [expr {$middle + $channel / 2}] $site_width] $y R0
+place_sram [lindex $staging 1] $staging_east $y R0
 
 # CHANNEL BLOCKAGES
 
 # Soft blockages keep global placement out of the pin channels, which are left to the SRAM nets and
-# their hold buffers; legalization and repair may still use them.
+# their hold buffers; legalization and repair may still use them. Below the queue block they reach three
+# grid steps (24 rows) further, so that the wires leaving a channel's lower mouth turn west or east clear of
+# the cells under it.
+set mouth [expr {3 * $macro_grid_y}]
 foreach {left right} [list 0 1 2 3] {
     set x1 [expr {[lindex $columns $left 0] + $queue_width + $macro_halo}]
     set x2 [expr {[lindex $columns $right 0] - $macro_halo}]
-    create_blockage -region [list $x1 $bottom_row $x2 [expr {$top_row + $queue_height}]] -soft
+    create_blockage -region [list $x1 [expr {$bottom_row - $mouth}] $x2 [expr {$top_row + $queue_height}]] -soft
 }
 set x1 [expr {[microns [[[lindex $staging 0] getBBox] xMax]] + $macro_halo}]
 set x2 [expr {[microns [[[lindex $staging 1] getBBox] xMin]] - $macro_halo}]
 create_blockage -region [list $x1 $y $x2 $staging_top] -soft
 
-puts [format "macros: queue block %.2f to %.2f um wide, rows at %.2f and %.2f; staging at %.2f" \
-    [lindex $columns 0 0] $queue_east $top_row $bottom_row $y]
+puts [format "macros: queue block %.2f to %.2f um wide, rows at %.2f and %.2f; staging %.2f to %.2f um wide at %.2f" \
+    [lindex $columns 0 0] $queue_east $top_row $bottom_row $staging_west [expr {$staging_east + $staging_width}] $y]

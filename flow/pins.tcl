@@ -51,17 +51,22 @@ set split [expr {min($split, $die_height - $edge_margin - [pin_stretch $prim_out
 pin_group left $split [expr {$die_height - $edge_margin}] $prim_out
 pin_group left $edge_margin $split $lanes_in
 
-# EAST: SHADER DISPATCH BELOW, RETIRE TAGS ABOVE
+# EAST: SHADER DISPATCH OVER THE STAGING PAIR, RETIRE TAGS ABOVE
 
-set split [expr {$die_height / 2}]
-pin_group right $edge_margin $split [concat [bus disp_quad_data 199] disp_credit]
-pin_group right $split [expr {$die_height - $edge_margin}] \
-    [concat [bus ret_shade_valid 3] [bus ret_shade_tag 31] [bus ret_blend_valid 3] [bus ret_blend_tag 31]]
+# The dispatch lanes take no more edge than they need, above the staging pair, so that the lane from the west
+# ports reaches them north of the pair. Half a channel's width lies between them and the pair's halo, for the
+# wires that turn round the pair's corner into its channel. Below them the east edge has no pins.
+set dispatch_pins [bus disp_quad_data 199]
+set dispatch_bottom [expr {$staging_top + $macro_halo + $channel / 2}]
+set dispatch_top [expr {$dispatch_bottom + [pin_stretch $dispatch_pins $pin_layers_horizontal]}]
+pin_group right $dispatch_bottom $dispatch_top $dispatch_pins
+pin_group right $dispatch_top [expr {$die_height - $edge_margin}] [concat disp_credit \
+    [bus ret_shade_valid 3] [bus ret_shade_tag 31] [bus ret_blend_valid 3] [bus ret_blend_tag 31]]
 
-# SOUTH: SCAN, CLOCK, HUB, FRONT END, RING
+# SOUTH: SCAN, CLOCK, FRONT END, RING, HUB
 
-# The hub pins lie under the staging SRAMs; front end and ring follow to the east, each given at least the
-# stretch that it needs.
+# The hub pins lie under the staging SRAMs at the east end; front end and ring stand west of them, each with
+# a little more edge than it needs.
 set scan_pins [concat scan_en [bus scan_in 14] [bus scan_out 14]]
 set clock_pins {core_rst_n core_clk}
 set hub_pins [concat hub_rx_tvalid hub_rx_tlast [bus hub_rx_tdata 127] hub_rx_tready \
@@ -70,17 +75,15 @@ set fe_pins [concat fe_cmd_valid [bus fe_cmd 1] fe_cmd_ready fe_done_valid [bus 
 set ring_pins [concat ring_rst_n ring_clk {scan_in[15]} {scan_out[15]} ring_in_valid [bus ring_in_data 31] \
     ring_out_valid [bus ring_out_data 31]]
 
-set ring_west [expr {min($staging_west + 2 * $staging_width + $channel + 8,
-                         $die_width - $edge_margin - [pin_stretch $ring_pins $pin_layers_vertical])}]
-set fe_west [expr {$ring_west - [pin_stretch $fe_pins $pin_layers_vertical]}]
-set hub_east [expr {min($staging_west + 2 * $staging_width + $channel, $fe_west)}]
-set hub_west [expr {min($staging_west, $hub_east - [pin_stretch $hub_pins $pin_layers_vertical])}]
-set clock_west [expr {$hub_west - 4}]
+set hub_west $staging_west
+set ring_west [expr {$hub_west - 2 * [pin_stretch $ring_pins $pin_layers_vertical]}]
+set fe_west [expr {$ring_west - 2 * [pin_stretch $fe_pins $pin_layers_vertical]}]
+set clock_west [expr {$fe_west - 4}]
 
 pin_group bottom $edge_margin $clock_west $scan_pins
-pin_group bottom $clock_west $hub_west $clock_pins
-pin_group bottom $hub_west $hub_east $hub_pins
+pin_group bottom $clock_west $fe_west $clock_pins
 pin_group bottom $fe_west $ring_west $fe_pins
-pin_group bottom $ring_west [expr {$die_width - $edge_margin}] $ring_pins
+pin_group bottom $ring_west $hub_west $ring_pins
+pin_group bottom $hub_west [expr {$die_width - $edge_margin}] $hub_pins
 
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -corner_avoidance $edge_margin

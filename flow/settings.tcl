@@ -69,6 +69,10 @@ set loop_registers {u_quad_port.* u_halt_unit.* u_scoreboard.front_* u_scoreboar
                     u_scoreboard.head_ptr_q* u_scoreboard.total_q*}
 set loop_region_area 1200.0          ;# um2, for about 650 flops and their logic at 60%
 
+# Dispatch lane registers: the O stage, at the east edge behind the dispatch pins.
+set dispatch_registers {u_dispatch_port.lanes_q*}
+set dispatch_region_area 250.0       ;# um2, for 200 flops, their reset gates and port buffers at about 45%
+
 set place_density 0.62
 set chain_count 16
 set ring_chain 15                    ;# scan_in[15] and scan_out[15] run in the ring domain
