@@ -6,8 +6,6 @@ set block [ord::get_db_block]
 
 # LAYERS
 
-# M2 keeps the platform's reserve for pin access and M3 most of it. Above them no cell has a pin, so the
-# reserve is cut, most of all on M6, which is the only horizontal layer left over the SRAMs.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment

@@ -94,7 +94,13 @@ set hold_margin 15
 # GLOBAL ROUTE
 
 set setup_margin_route 30
-set layer_adjustments {M2 0.25 M3 0.2 M4 0.1 M5 0.1 M6 0.05 M7 0.1}
+
+# Reserves by layer. M2 and M3 keep the platform's quarter: every cell pin is on M1 and is reached through
+# V1 on M2 and V2 on M3. Above M3 no cell has a pin, and the vias that land on a layer take under 4% of its
+# tracks (counted on the routed layout of run 015), so M4, M5 and M7 keep 0.15 for them, for the SRAM pins on
+# M4 and for the wire ends that global routing does not see. M6 keeps 0.10: it is the only horizontal layer
+# over the SRAMs, which block M1 to M4, and no via lands on it there.
+set layer_adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.15 M6 0.10 M7 0.15}
 
 # DETAILED ROUTE AND FILL
 
