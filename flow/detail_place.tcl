@@ -8,6 +8,7 @@ estimate_parasitics -placement
 # and its placed slack moves by that much with unrelated changes.
 repair_timing -setup -setup_margin 75
 detailed_placement
+improve_placement
 check_placement
 
 estimate_parasitics -placement
