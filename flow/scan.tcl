@@ -58,16 +58,47 @@ proc clock_root {iterm} {
     return ""
 }
 
-# Flops in serpentine order over bands of the given height: west to east in even bands, back in odd ones.
-proc serpentine {flops band} {
+# Items {name x y} in serpentine order over bands of the given height: west to east in even bands, back in odd
+# ones.
+proc serpentine {items band} {
     set keyed {}
-    foreach inst $flops {
-        lassign [$inst getLocation] x y
+    foreach item $items {
+        lassign $item name x y
         set row [expr {int([microns $y] / $band)}]
         set along [expr {$row % 2 ? -$x : $x}]
-        lappend keyed [list $row $along $inst]
+        lappend keyed [list $row $along $name]
     }
-    lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }
+    lmap item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] { lindex $item 2 }
+}
+
+# Flops grouped by the clock gate or port that clocks them, the groups in serpentine order of their centres
+# and the flops of each group in serpentine order. A chain then steps from one gated branch of the tree to
+# another only between groups, since a step across branches meets their skew and needs hold buffers.
+proc stitch_order {flops band} {
+    set groups {}
+    foreach inst $flops {
+        set net [[$inst findITerm CLK] getNet]
+        set driver [$net getFirstOutput]
+        set source [expr {$driver eq "NULL" ? [$net getName] : [[$driver getInst] getName]}]
+        lassign [$inst getLocation] x y
+        dict lappend groups $source [list $inst $x $y]
+    }
+    set centres {}
+    dict for {source members} $groups {
+        set x 0.0
+        set y 0.0
+        foreach member $members {
+            set x [expr {$x + [lindex $member 1]}]
+            set y [expr {$y + [lindex $member 2]}]
+        }
+        set count [llength $members]
+        lappend centres [list $source [expr {$x / $count}] [expr {$y / $count}]]
+    }
+    set order {}
+    foreach source [serpentine $centres $band] {
+        set order [concat $order [serpentine [dict get $groups $source] $band]]
+    }
+    return $order
 }
 
 # The output net of a flop, made if the flop drives nothing yet.
@@ -109,10 +140,10 @@ proc scan_stitch {chain_count ring_chain band} {
         }
     }
 
-    # Core flops are cut into equal chains along the serpentine; the ring domain gets a chain of its own.
-    set core [serpentine $core $band]
+    # Core flops are cut into equal chains along the stitch order; the ring domain gets a chain of its own.
+    set core [stitch_order $core $band]
     set core_chains [expr {$chain_count - 1}]
-    set chains [dict create $ring_chain [serpentine $ring $band]]
+    set chains [dict create $ring_chain [stitch_order $ring $band]]
     set chain 0
     for {set k 0} {$k < $chain_count} {incr k} {
         if {$k == $ring_chain} continue
