@@ -107,6 +107,13 @@ congestion-map: $(FLOW_DIR)/6_groute.def
 	python3 flow/congestion_map.py $(FLOW_DIR)/6_groute.def $(FLOW_DIR)/6_groute_congestion.png --log $(FLOW_DIR)/6_groute.log \
 		$(if $(MAP_REPORT),--report $(MAP_REPORT)) --title "$(MAP_TITLE)"
 
+# Hold buffers of a stage by the pins that they serve.
+HOLD_STAGE ?= final
+
+hold-buffers: $(FLOW_DIR)/$(HOLD_STAGE).odb
+	HOLD_STAGE=$(HOLD_STAGE) $(call layout,flow/hold_buffers.tcl,$(FLOW_DIR)/hold_$(HOLD_STAGE).log)
+	grep '^hold' $(FLOW_DIR)/hold_$(HOLD_STAGE).log
+
 check-floorplan: $(FLOW_DIR)/3_global.odb
 	CHECK_STAGE=1_floorplan $(call layout,flow/check_floorplan.tcl,$(FLOW_DIR)/check_1_floorplan.log)
 	grep -E '^(ok|MISS|check)' $(FLOW_DIR)/check_1_floorplan.log
@@ -142,4 +149,4 @@ early: $(EARLY_DEF)
 	signoff run signoff/rpc.toml --early $(EARLY_DEF)
 
 .PHONY: synth floorplan place cts groute route gds signoff ci-flow check-floorplan equivalence-check early picture \
-	overflow-check congestion-map
+	overflow-check congestion-map hold-buffers
