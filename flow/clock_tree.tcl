@@ -19,6 +19,45 @@ foreach inst [insts_of fake*] {
 # The platform prices clock wires at 51 ohm/um; they are routed on M5 and above, at 19.
 set_wire_rc -clock -layer $clock_wire_layer
 
+# LOOP BRANCH
+
+# The loop registers on the root net, and the clock gates that clock loop registers alone, move to one buffer
+# at the centre of the loop region. The tree builder keeps it and builds the branch below it with the rest of
+# the tree, so that every loop path shares the clock path down to this buffer and its derate counts only below.
+set root [[$block findBTerm core_clk] getNet]
+set sinks {}
+set gates {}
+foreach inst [$block getInsts] {
+    if {![loop_register $inst]} continue
+    set iterm [$inst findITerm CLK]
+    if {[$iterm getNet] eq $root} {
+        lappend sinks $iterm
+    } else {
+        dict set gates [[[$iterm getNet] getFirstOutput] getInst] 1
+    }
+}
+foreach gate [dict keys $gates] {
+    set alone 1
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal] && ![loop_register [$iterm getInst]]} { set alone 0 }
+    }
+    if {$alone} { lappend sinks [$gate findITerm CLK] }
+}
+set branch [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] loop_clock_branch]
+set branch_net [odb::dbNet_create $block loop_clock]
+$branch_net setSigType CLOCK
+[$branch findITerm A] connect $root
+[$branch findITerm Y] connect $branch_net
+foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $branch_net
+}
+set box [lindex [[$block findRegion loop_cluster] getBoundaries] 0]
+$branch setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+$branch setPlacementStatus PLACED
+detailed_placement
+puts "loop branch: [llength $sinks] sinks, [dict size $gates] clock gates of loop registers"
+
 # CORE_CLK
 
 # Clock gates keep their places next to their register groups and are not copied, so every gated group
@@ -108,6 +147,7 @@ source flow/report_timing.tcl
 report_worst_slack -min
 report_clock_skew
 report_loop_branch
+report_loop_path
 report_port_skew core_clk
 report_port_skew ring_clk
 report_design_area

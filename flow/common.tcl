@@ -56,6 +56,13 @@ proc dbu {microns} {
     expr {round($microns * [[ord::get_db_tech] getDbUnitsPerMicron])}
 }
 
+# A register of the decision loop, by name.
+proc loop_register {inst} {
+    if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} { return 0 }
+    foreach pattern $::loop_registers { if {[string match $pattern [$inst getName]]} { return 1 } }
+    return 0
+}
+
 # Instances of the masters that match, in dictionary order of their names.
 proc insts_of {pattern} {
     set found {}

@@ -19,6 +19,7 @@ set report_stage final
 source flow/report_timing.tcl
 report_clock_skew
 report_loop_branch
+report_loop_path
 report_port_skew core_clk
 report_port_skew ring_clk
 report_design_area

@@ -67,10 +67,7 @@ proc report_loop_branch {} {
     set common ""
     set depths {}
     foreach inst [$block getInsts] {
-        if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} continue
-        set member 0
-        foreach pattern $::loop_registers { if {[string match $pattern [$inst getName]]} { set member 1; break } }
-        if {!$member} continue
+        if {![loop_register $inst]} continue
         set path [clock_path $inst]
         lappend depths [llength $path]
         if {$common eq ""} { set common $path; continue }
@@ -80,4 +77,35 @@ proc report_loop_branch {} {
     }
     puts [format "loop registers: %d, clock depth %d to %d, shared down to level %d (%s)" [llength $depths] \
         [tcl::mathfunc::min {*}$depths] [tcl::mathfunc::max {*}$depths] [llength $common] [lindex $common end]]
+
+    # Every loop path shares at least the clock path to this cell, whose late and early arrivals at SS set
+    # the least CRPR credit of any loop path.
+    set pin [get_pins -quiet [lindex $common end]/Y]
+    if {$pin eq ""} return
+    with_output_to_variable text { report_arrival -scene slow -digits 3 $pin }
+    if {[regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        puts [format "loop branch %s: arrival %.1f to %.1f ps at SS, least CRPR of a loop path %.1f ps" \
+            [lindex $common end] $early $late [expr {$late - $early}]]
+    }
+}
+
+# The worst loop path at SS: the clock cells that launch and capture share, and the pessimism that this
+# common path gives back (CRPR). Needs the loop's path group of report_timing.tcl.
+proc report_loop_path {} {
+    set block [ord::get_db_block]
+    set path [lindex [find_timing_paths -path_group loop -path_delay max -group_path_count 1 -scenes slow] 0]
+    set from [get_full_name [get_property [get_property $path startpoint] instance]]
+    set to [get_full_name [get_property [get_property $path endpoint] instance]]
+    set launch [clock_path [$block findInst $from]]
+    set capture [clock_path [$block findInst $to]]
+    set shared 0
+    while {$shared < [llength $launch] && [lindex $launch $shared] eq [lindex $capture $shared]} { incr shared }
+    with_output_to_variable text {
+        report_checks -path_group loop -path_delay max -group_path_count 1 -scenes slow -format full_clock_expanded -digits 1
+    }
+    set credit ""
+    regexp {(-?[\d.]+)\s+-?[\d.]+\s+clock reconvergence pessimism} $text -> credit
+    puts [format "loop path %s -> %s: slack %.1f ps, clock paths %d and %d deep share %d (%s), CRPR %s ps" $from $to \
+        [get_property $path slack] [llength $launch] [llength $capture] $shared [lindex $launch [expr {$shared - 1}]] \
+        [expr {$credit eq "" ? "none" : $credit}]]
 }
