@@ -134,6 +134,7 @@ estimate_parasitics -placement
 report_wns
 report_worst_slack -min
 
+loop_setup_margin $loop_margin_cts
 repair_timing -setup -setup_margin $setup_margin_cts
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -142,6 +143,7 @@ check_placement
 # REPORTS
 
 estimate_parasitics -placement
+loop_setup_margin 0
 set report_stage 5_cts
 source flow/report_timing.tcl
 report_worst_slack -min

@@ -63,6 +63,41 @@ proc loop_register {inst} {
     return 0
 }
 
+proc worst_slack_into {cells} {
+    set worst ""
+    foreach path [find_timing_paths -to $cells -path_delay max -group_path_count 1] {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} { set worst $slack }
+    }
+    return $worst
+}
+
+# Setup margin on the paths that end at loop registers, and nowhere else: their clock pins take the clock's
+# setup uncertainty plus the margin, which repair then keeps in hand. A margin of 0 takes it off again. The
+# flow's figure for the uncertainty is held against the SDC's first, since a pin's value replaces the clock's.
+proc loop_setup_margin {margin} {
+    set cells {}
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![loop_register $inst]} continue
+        lappend cells [get_cells [$inst getName]]
+        lappend pins [get_pins [$inst getName]/CLK]
+    }
+    unset_clock_uncertainty -setup $pins
+    set sdc [worst_slack_into $cells]
+    set_clock_uncertainty -setup $::setup_uncertainty $pins
+    if {abs([worst_slack_into $cells] - $sdc) > 0.01} {
+        error "loop margin: setup uncertainty $::setup_uncertainty ps differs from the SDC's"
+    }
+    if {$margin > 0} {
+        set_clock_uncertainty -setup [expr {$::setup_uncertainty + $margin}] $pins
+    } else {
+        unset_clock_uncertainty -setup $pins
+    }
+    puts [format "loop margin: %g ps on %d loop registers, worst slack into them %.1f ps without it" \
+        $margin [llength $pins] $sdc]
+}
+
 # Instances of the masters that match, in dictionary order of their names.
 proc insts_of {pattern} {
     set found {}

@@ -22,6 +22,7 @@ report_wns
 report_worst_slack -min
 global_route -start_incremental
 repair_design
+loop_setup_margin $loop_margin_route
 repair_timing -setup -setup_margin $setup_margin_route
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -32,6 +33,7 @@ write_guides $flow_dir/6_groute.guide
 # REPORTS
 
 estimate_parasitics -global_routing
+loop_setup_margin 0
 set report_stage 6_groute
 source flow/report_timing.tcl
 report_worst_slack -min

@@ -74,6 +74,15 @@ set dispatch_registers {u_dispatch_port.lanes_q*}
 set dispatch_region_area 250.0       ;# um2, for 200 flops, their reset gates and port buffers at about 45%
 
 set place_density 0.62
+
+# Setup repair keeps a margin on every path for the tree and the routes to come, and a larger one on the
+# paths into the loop registers, which must keep the ECO's 120 ps at SS once routed. The loop margins add
+# 30, 20 and 10 ps for the stages still to come: in run 012 the clock tree took 30 ps from the loop and
+# the global routes 17 ps.
+set setup_uncertainty 35             ;# ps, the SDC's, to which the loop margin adds
+set setup_margin_place 75
+set loop_margin_place 150
+
 set chain_count 16
 set ring_chain 15                    ;# scan_in[15] and scan_out[15] run in the ring domain
 
@@ -89,11 +98,13 @@ set clock_max_skew 30
 set clock_wire_layer M5
 set port_skew_limit 30.0             ;# ps from the mean arrival, sign-off's bar at 900 MHz
 set setup_margin_cts 50
+set loop_margin_cts 140
 set hold_margin 15
 
 # GLOBAL ROUTE
 
 set setup_margin_route 30
+set loop_margin_route 130
 
 # Reserves by layer. M2 and M3 keep the platform's quarter: every cell pin is on M1 and is reached through
 # V1 on M2 and V2 on M3. Above M3 no cell has a pin, and the vias that land on a layer take under 4% of its
