@@ -402,9 +402,12 @@ holds the standard-cell idle power within 15% of full load, against a tree
 that toggles on every quad under load. The SRAM clock pins are leaves of the
 register tree and have no separate macro tree.
 
-The loop cluster is clocked from one branch. Port registers on all four edges
-must be clocked within 30 ps of the mean arrival, which the tree's balancing
-targets together with the loop branch.
+The loop cluster is clocked from one branch. A buffer at the centre of the
+loop region drives the loop registers that the root clocks and the two clock
+gates that clock only loop registers, and the tree is built below it. Every
+loop path therefore shares the clock path down to this buffer. Port registers
+on all four edges must be clocked within 30 ps of the mean arrival, which the
+tree's balancing targets together with the loop branch.
 
 Scan
 ----
@@ -461,12 +464,13 @@ west   983    M4, M6   from the north: the primitive offer (``rast_prim_*``,
                        ``rast_quad_data`` in front of the loop cluster
 north  514    M5, M7   ``setup_data`` in bit order over the queue SRAM block,
                        then ``setup_valid`` and ``setup_ready``
-east   273    M4, M6   ``disp_quad_data`` and ``disp_credit``, then the shade
-                       and blend retire tags
+east   273    M4, M6   ``disp_quad_data`` on about 13 um above the staging
+                       SRAMs, then ``disp_credit`` and the shade and blend
+                       retire tags. The edge below has no pins
 south  372    M5, M7   from the west: core scan chains and ``scan_en``,
-                       ``core_clk`` and ``core_rst_n``, the two hub streams
-                       under the staging SRAMs, the front end, then the ring
-                       ports with ``ring_clk``, ``ring_rst_n`` and chain 15
+                       ``core_clk`` and ``core_rst_n``, the front end, the
+                       ring ports with ``ring_clk``, ``ring_rst_n`` and chain
+                       15, then the two hub streams under the staging SRAMs
 =====  =====  =======  ======================================================
 
 The west edge is the densest. At two-track spacing (96 nm on M4, 128 nm on M6)
@@ -484,11 +488,18 @@ Placement
   registers, ``halt_unit``, the walk-front entry and the FIFO heads), directly
   behind the lane pins. The per-entry scoreboard fields lie east of it.
 - Centre to east: the shaded and blended counters, fed by ``retire_port`` at
-  the east edge. ``dispatch_port`` runs along the east edge.
-- South centre: the two staging SRAMs with their pin edges facing across a
-  channel, and ``save_restore``, over the hub pins.
-- South-east: ``ring_node``, ``reg_file`` and the crossing, with the front-end
-  port registers between them and the hub.
+  the east edge.
+- East edge above the staging SRAMs: the 200 dispatch lane registers in a
+  region of their own behind the dispatch pins. The lane from the loop
+  cluster runs east under the queue block and passes north of the staging
+  SRAMs, not over them.
+- South-east corner: the two staging SRAMs against the core's east edge, with
+  their pin edges facing across a channel, and ``save_restore`` over the hub
+  pins beneath them.
+- South, west of the staging SRAMs: ``ring_node``, ``reg_file`` and the
+  crossing, with the front-end port registers, beside their pins.
+- The soft blockages of the queue block's channels reach 24 rows below the
+  lower row, so that the SRAM wires leave the channels clear of cells.
 
 The floorplan script finds the macros and port groups by query and places
 them from the core size, so the positions follow the first synthesis's area.
