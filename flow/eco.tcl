@@ -41,11 +41,12 @@ eco::read_netlist $netlist
 eco::read_block
 eco::mark_new_sources
 set kept [eco::find_kept]
+eco::mark_new_sources _cut
 eco::simulate new
 eco::simulate db
 eco::index_db
 eco::simulate new cut
-set differences [eco::differences "" $inserted_ports]
+set differences [eco::differences "" $inserted_ports 1]
 set new_registers $eco::missing
 puts "eco: redriven kept nets: $kept"
 puts "eco: new registers: $new_registers"

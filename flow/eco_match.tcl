@@ -284,18 +284,16 @@ proc eco::simulate {side {mode ""}} {
 
 # Nets of the new netlist that depend, through logic, on a register or port that the database lacks.
 # No such net is matched by word: its function may differ from a database net's only on rare patterns.
-proc eco::mark_new_sources {} {
+# With cut set, the redriven kept nets stop the search (table fresh_cut): a state input that still
+# depends on a new register is then one whose change the kept nets do not carry.
+proc eco::mark_new_sources {{cut ""}} {
     variable new_driver
-    variable new_master
-    variable db_master
-    variable db_port
-    variable kind
-    variable fresh
-    array unset fresh
-    foreach net [array names new_driver] { fresh_net $net }
+    variable fresh$cut
+    array unset fresh$cut
+    foreach net [array names new_driver] { fresh_net $net $cut }
 }
 
-proc eco::fresh_net {net} {
+proc eco::fresh_net {net {cut ""}} {
     variable new_driver
     variable new_master
     variable new_pins
@@ -303,9 +301,12 @@ proc eco::fresh_net {net} {
     variable db_port
     variable kind
     variable inputs
-    variable fresh
+    variable kept
+    variable fresh$cut
+    if {$cut ne ""} { upvar 0 fresh$cut fresh }
     if {[info exists fresh($net)]} { return $fresh($net) }
     set fresh($net) 0
+    if {$cut ne "" && [info exists kept($net)]} { return 0 }
     lassign $new_driver($net) inst pin
     if {$inst eq "port"} {
         return [set fresh($net) [expr {![info exists db_port($pin)]}]]
@@ -316,7 +317,7 @@ proc eco::fresh_net {net} {
     set result 0
     foreach {input source} $new_pins($inst) {
         if {$input ni $inputs($new_master($inst))} continue
-        if {[fresh_net $source]} { set result 1 }
+        if {[fresh_net $source $cut]} { set result 1 }
     }
     set fresh($net) $result
 }
@@ -416,8 +417,11 @@ proc eco::count_ones {value} {
 
 # Input pins of state cells (flops, clock gates, macros) and output ports whose word differs between the
 # two sides, as {instance pin new_net} or {port name new_net}. Clock pins and the scan pins that only the
-# database has are left out, and so are the listed inserted ports.
-proc eco::differences {mode skipped_ports} {
+# database has are left out, and so are the listed inserted ports. With fresh set, an input that
+# depends on a new register other than through the kept nets counts as changed whatever its word,
+# because random patterns can miss a rare difference.
+proc eco::differences {mode skipped_ports {fresh 0}} {
+    variable fresh_cut
     variable new_master
     variable new_pins
     variable new_ports
@@ -440,7 +444,9 @@ proc eco::differences {mode skipped_ports} {
                 continue
             }
             set current [dict get $db_pins($inst) $pin]
-            if {[net_sig db $current $mode] != [net_sig new $net $mode]} { lappend found [list $inst $pin $net] }
+            if {[net_sig db $current $mode] != [net_sig new $net $mode] || ($fresh && $fresh_cut($net))} {
+                lappend found [list $inst $pin $net]
+            }
         }
     }
     foreach port [lsort [array names new_ports]] {
@@ -448,7 +454,9 @@ proc eco::differences {mode skipped_ports} {
         set skip 0
         foreach pattern $skipped_ports { if {[string match $pattern $port]} { set skip 1 } }
         if {$skip} continue
-        if {[net_sig db $db_port($port) $mode] != [net_sig new $port $mode]} { lappend found [list port $port $port] }
+        if {[net_sig db $db_port($port) $mode] != [net_sig new $port $mode] || ($fresh && $fresh_cut($port))} {
+            lappend found [list port $port $port]
+        }
     }
     return $found
 }
