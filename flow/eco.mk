@@ -5,6 +5,8 @@ ECO_NETLIST := $(ECO_SYNTH_DIR)/$(FLOW_TOP).v
 ECO_THREADS ?= 4
 
 # The routed base that the ECO edits, without its suffix: its .odb and .spef are read, never written.
+# It is final rather than 7_route because final is what the base's sign-off judged and what the frozen
+# table starts from. Only the fill around the new cells is taken out and placed again.
 ECO_BASE ?= $(FLOW_DIR)/final
 
 # SYNTHESIS
