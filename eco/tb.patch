@@ -347,7 +347,7 @@
        end
        foreach (p[k]) begin
          p[k].tracked = 0;
-@@ -3182,22 +3272,461 @@
+@@ -3182,22 +3272,496 @@
    endtask
  
    // ===================================================================
@@ -647,6 +647,40 @@
 +    resume_all("after a halt with the first resumed group");
 +  endtask
 +
++  // Restores of a nearly full issue order, rotated by three slots each time,
++  // so that each order position holds one of the slots 64 to 66 in some
++  // round. Groups of one to four primitives start at every order position.
++  task automatic order_sweep();
++    prim_t      p;
++    record_q_t  records;
++    slot_q_t    slots;
++    bit [127:0] beats[$];
++    preempt(TRIG_NOW);
++    ras_capacity     = 8;
++    ras_fill         = 1;
++    ras_random_lanes = 1;
++    for (int r = 0; r < SB_SLOTS; r += 3) begin
++      records.delete();
++      slots.delete();
++      for (int j = 0; j < SB_SLOTS - r % 5; j++) begin
++        p = make_prim_count(1);
++        records.push_back(p.record);
++        slots.push_back((j + r) % SB_SLOTS);
++      end
++      build_packet(beats, records, slots, 0, 0, 0, 0, 0);
++      restore(beats, STATUS_DONE);
++      wait_idle(8000);
++      preempt(TRIG_NOW);
++      expect_save(0, 0, 0, "order sweep");
++    end
++    ras_capacity     = 4;
++    ras_fill         = 0;
++    ras_random_lanes = 0;
++    check_complete();
++    ring_expect(REG_ERR_WALK, 0, "after the order sweep");
++    start_context();
++  endtask
++
 +  // RANDOMIZED EVENT ORDERING
 +
 +  // Each seed draws the traffic, its interlock share, the partners and the
@@ -753,6 +787,7 @@
 +    if (only == "" || only == "before_reoffer") preempt_before_reoffer();
 +    if (only == "" || only == "reset")          eco_reset_in_halt(0);
 +    if (only == "" || only == "reset")          eco_reset_in_halt(1);
++    if (only == "" || only == "order")          order_sweep();
 +    check_complete();
 +    preempt(TRIG_NOW);
 +    check_credits("after the directed ECO cases");
@@ -814,7 +849,7 @@
      cyc             = 0;
      rcyc            = 0;
      failed          = 0;
-@@ -3275,6 +3804,20 @@
+@@ -3275,6 +3839,20 @@
      withdrawn_restored = 0;
      empty_ahead_groups = 0;
      resume_checks    = 0;
@@ -835,7 +870,7 @@
      foreach (group_id[i, j]) begin
        group_id[i][j]    = 0;
        group_index[i][j] = 0;
-@@ -3348,20 +3891,16 @@
+@@ -3348,20 +3926,16 @@
      scan_en         = 1'b0;
      scan_in         = 16'd0;
  
@@ -866,7 +901,7 @@
  
      cycles(20);
      $display("core cycles %0d, saves %0d, restores %0d, groups passed %0d and held %0d, save beats back to back %0d",
-@@ -3370,6 +3909,8 @@
+@@ -3370,6 +3944,8 @@
               latency_checks, start_checks, ring_forwarded, ignored_acks);
      $display("offers withdrawn %0d fresh and %0d restored, groups with an empty lane 0 ahead of a quad %0d",
               withdrawn_fresh, withdrawn_restored, empty_ahead_groups);
