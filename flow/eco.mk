@@ -40,6 +40,6 @@ eco: $(ECO_FLOW_DIR)/final.gds
 # SIGN-OFF
 
 eco-check:
-	signoff run signoff/rpc_eco.toml --only frozen,equiv,slack,electrical -j $(ECO_THREADS) --out $(ECO_DIR)/so-check
+	signoff run signoff/rpc_eco.toml --only frozen,equiv,slack,electrical -j $(ECO_THREADS) --out $(ECO_DIR)/so-check -D base=$(ECO_BASE)
 
 .PHONY: eco eco-check
