@@ -34,8 +34,8 @@ all 9,898 registers on ``core_clk``.
 ============================================= ======================== ========================
 figure                                        run 012                  run 019
 ============================================= ======================== ========================
-deepest clock cell that all loop registers    ``clkbuf_0_core_clk``,   ``loop_clock_branch``,
-share                                         level 1                  level 3
+clock cell shared by all loop registers       ``clkbuf_0_core_clk``,   ``loop_clock_branch``,
+                                              level 1                  level 3
 its arrival at SS (ps)                        40.6 to 46.3             138.8 to 158.0
 least CRPR of any loop path at SS (ps)        5.7                      19.2
 worst loop path                               ``head_ptr_q[2]`` to     ``quad_port.data_q[0][0]``
