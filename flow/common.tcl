@@ -72,8 +72,8 @@ proc worst_slack_into {cells} {
     return $worst
 }
 
-# Setup margin on the paths that end at loop registers, and nowhere else: their clock pins take the clock's
-# setup uncertainty plus the margin, which repair then keeps in hand. A margin of 0 takes it off again. The
+# Setup margin on the paths that end at loop registers alone. Their clock pins take the clock's setup
+# uncertainty plus the margin, which repair then keeps in hand, and a margin of 0 takes it off again. The
 # flow's figure for the uncertainty is held against the SDC's first, since a pin's value replaces the clock's.
 proc loop_setup_margin {margin} {
     set cells {}

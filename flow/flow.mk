@@ -51,7 +51,7 @@ $(FLOW_DIR)/4_detail.odb: $(FLOW_DIR)/3_global.odb flow/detail_place.tcl flow/re
 $(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/4_detail.odb flow/clock_tree.tcl flow/report_clocks.tcl flow/report_timing.tcl
 	$(call layout,flow/clock_tree.tcl,$(FLOW_DIR)/5_cts.log)
 
-# Global routing must leave no overflow, on the first route or after repair; a stage log without both
+# Global routing must leave no overflow, on the first route or after repair, and a stage log without both
 # congestion tables fails too. Detailed routing starts from the guides of the route after repair.
 $(FLOW_DIR)/6_groute.odb: $(FLOW_DIR)/5_cts.odb flow/global_route.tcl flow/route_overflow.py
 	$(call layout,flow/global_route.tcl,$(FLOW_DIR)/6_groute.log)

@@ -69,7 +69,7 @@ set loop_registers {u_quad_port.* u_halt_unit.* u_scoreboard.front_* u_scoreboar
                     u_scoreboard.head_ptr_q* u_scoreboard.total_q*}
 set loop_region_area 1200.0          ;# um2, for about 650 flops and their logic at 60%
 
-# Dispatch lane registers: the O stage, at the east edge behind the dispatch pins.
+# Dispatch lane registers (the O stage), kept at the east edge behind the dispatch pins.
 set dispatch_registers {u_dispatch_port.lanes_q*}
 set dispatch_region_area 250.0       ;# um2, for 200 flops, their reset gates and port buffers at about 45%
 
@@ -77,8 +77,8 @@ set place_density 0.62
 
 # Setup repair keeps a margin on every path for the tree and the routes to come, and a larger one on the
 # paths into the loop registers, which must keep the ECO's 120 ps at SS once routed. The loop margins add
-# 30, 20 and 10 ps for the stages still to come: in run 012 the clock tree took 30 ps from the loop and
-# the global routes 17 ps.
+# 30, 20 and 10 ps for the stages still to come, a little over what the clock tree (30 ps) and the global
+# routes (17 ps) took from the loop in run 012.
 set setup_uncertainty 35             ;# ps, the SDC's, to which the loop margin adds
 set setup_margin_place 75
 set loop_margin_place 150
@@ -106,11 +106,11 @@ set hold_margin 15
 set setup_margin_route 30
 set loop_margin_route 130
 
-# Reserves by layer. M2 and M3 keep the platform's quarter: every cell pin is on M1 and is reached through
-# V1 on M2 and V2 on M3. Above M3 no cell has a pin, and the vias that land on a layer take under 4% of its
-# tracks (counted on the routed layout of run 015), so M4, M5 and M7 keep 0.15 for them, for the SRAM pins on
-# M4 and for the wire ends that global routing does not see. M6 keeps 0.10: it is the only horizontal layer
-# over the SRAMs, which block M1 to M4, and no via lands on it there.
+# Reserves by layer. M2 and M3 keep the platform's quarter, since every cell pin is on M1 and is reached
+# through V1 on M2 and V2 on M3. Above M3 no cell has a pin, and the vias that land on a layer take under 4%
+# of its tracks (counted on the routed layout of run 015), so M4, M5 and M7 keep 0.15 for them, for the SRAM
+# pins on M4 and for the wire ends that global routing does not see. M6 keeps 0.10 because it is the only
+# horizontal layer over the SRAMs, which block M1 to M4, and no via lands on it there.
 set layer_adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.15 M6 0.10 M7 0.15}
 
 # DETAILED ROUTE AND FILL
