@@ -19,9 +19,9 @@ Floorplan trials
 no. change                                                              overflow (tracks)
 === ================================================================== ================
 --  run 012's floorplan                                                 144
-1   staging pair to the south-east corner, hub pins beneath it; lane    150
-    pins on 13 um just above the pair, lane registers in a region
-    behind them
+1   staging pair to the south-east corner with the hub pins beneath    150
+    it, lane pins on 13 um just above the pair and lane registers in
+    a region behind them
 2   as 1, with lane pins and region half a channel (7 um) higher        78
 3   as 2, with the loop region halved to 600 um2                        157
 4   pair in the south centre raised by 17 um, lane pins on the lower    121
