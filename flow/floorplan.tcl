@@ -25,9 +25,14 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 proc build_core {area} {
-    global row_height site_width core_width_over_height core_margin tap_distance tap_cell macro_halo
+    global row_height site_width core_width_over_height core_margin tap_distance tap_cell macro_halo core_limit
     set height [expr {$row_height * round(sqrt($area / $core_width_over_height) / $row_height)}]
     set width [expr {$site_width * 8 * round($height * $core_width_over_height / ($site_width * 8))}]
+
+    # The outline was fixed at RTL freeze, so a larger netlist starts above the target utilization instead.
+    lassign $core_limit width_limit height_limit
+    set width [expr {min($width, $width_limit)}]
+    set height [expr {min($height, $height_limit)}]
     initialize_floorplan -site asap7sc7p5t \
         -die_area [list 0 0 [expr {$width + 2 * $core_margin}] [expr {$height + 2 * $core_margin}]] \
         -core_area [list $core_margin $core_margin [expr {$core_margin + $width}] [expr {$core_margin + $height}]]

@@ -45,6 +45,7 @@ set dont_use {DFFHQx4_* DFFLQ* SDF* ICG* DHL* DLL* *x1p*_ASAP7*}
 
 set core_utilization 0.54
 set core_width_over_height 1.5
+set core_limit {174.96 116.64}        ;# core of the outline goal, die 179.28 x 120.96 um
 set core_margin 2.16                 ;# 8 rows and 45 M4 tracks, so rows and pin tracks stay in step
 set row_height 0.27
 set site_width 0.054
