@@ -184,7 +184,7 @@ report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -dig
 # kept from it, since it would otherwise size, swap and buffer across the whole block. Nets that reach
 # a clock or scan enable pin stay out of it with their drivers.
 set masters {}
-foreach inst [$block getInsts] { dict set masters $inst [[$inst getMaster] getName] }
+foreach inst [$block getInsts] { dict set masters $inst [list [[$inst getMaster] getName] [$inst getLocation]] }
 set free_cells {}
 foreach inst $eco::added { dict set free_cells $inst 1 }
 dict for {name value} $eco::touched {
@@ -220,9 +220,11 @@ foreach inst [$block getInsts] {
     if {![dict exists $masters $inst]} {
         lappend repaired $inst
         lappend eco::added $inst
-    } elseif {[dict get $masters $inst] ne [[$inst getMaster] getName]} {
+    } elseif {[lindex [dict get $masters $inst] 0] ne [[$inst getMaster] getName]} {
         lappend repaired $inst
         if {$inst ni $eco::added} { incr resized }
+    } elseif {[lindex [dict get $masters $inst] 1] ne [$inst getLocation]} {
+        lappend repaired $inst
     }
 }
 foreach inst $repaired {
@@ -234,7 +236,7 @@ foreach inst $repaired {
 set places {}
 foreach inst $repaired { dict set places $inst [$inst getLocation] }
 incr fillers_removed [eco::legalize $places 1.5]
-check_placement
+check_placement -verbose
 clear_touched_wires
 global_route -end_incremental -congestion_report_file $flow_dir/reports/eco_congestion.rpt
 estimate_parasitics -global_routing
