@@ -74,6 +74,9 @@ check                                   result
 ``make scan-check``                     16 of 16 chains of ``final.def`` shift their length
                                         (659 or 660 flops, 92 on the ring chain)
 ``make slvt-check``                     3.2% of 64,665 standard cells, pass
+``make equivalence-check``              the same build's netlist against the frozen RTL
+                                        (copied from ``bddbc89``, since ``main`` now holds
+                                        run 020's), equivalent
 floorplan check on run 012's layout     4 misses: the pair away from the east edge, a hub
                                         pin outside it, the dispatch pins, no dispatch
                                         region
@@ -85,7 +88,7 @@ Not run
 - The whole sign-off: clocks (slew at TT, port skew at every corner), routing, DRC, LVS, drop,
   power and the function checks. The staging SRAMs moved, so the grid check and the static drop
   need a run as well.
-- The equivalence check of the CI netlist, the port traces, and the power and unknown-output checks.
+- The port traces, and the power and unknown-output checks.
 - The loop slack with sign-off's own extraction, which its slack check does not give by group. Its
   worst path over the whole design is +82.0 ps.
 - The RTL of run 020 through routing. See below.
