@@ -28,8 +28,17 @@ run stage reached           WNS (ps)   TNS (ps)  hold (ps) overflow           DR
 010 sign-off (FAIL)         +150.6     0         +10.5     62 tracks          0   12,100 (60.2%)     7462d58
 010 routed, RTL bddbc89     +87.6      0         +13.1     0                  0   12,326 (60%)       854fc4a
 011 idle power 12.2%, pass  --         --        --        --                 --  --                 7462d58
-012 sign-off (FAIL, stale) +105.2      0         +11.1     57 tracks          0   12,326 (60.4%)     854fc4a
-013 sign-off (PASS)        +105.2      0         +11.1     57 tracks          0   12,326 (60.4%)     854fc4a
+012 sign-off FAIL, stale    +105.2     0         +11.1     57 tracks          0   12,326 (60.4%)     854fc4a
+013 sign-off (PASS)         +105.2     0         +11.1     57 tracks          0   12,326 (60.4%)     854fc4a
+014 groute check FAIL       --         --        --        187 / 112 tracks   --  12,326 (60%)       58992f0
+015 groute, platform        --         --        --        60 tracks          --  --                 c13f2c7
+016 hold buffers 2,944      --         --        --        --                 --  --                 af62d37
+019 detailed placement      +103.0     0         +21.3     not run            --  11,635 (57%)       ed67917
+019 clock tree              +81.6      0         +15.0     not run            --  11,927 (58%)       ed67917
+019 global route            +50.1      0         +15.0     0 / 0              --  12,012 (59%)       ed67917
+019 detailed route, fill    +66.1      0         +12.0     0                  0   12,012 (59%)       ed67917
+019 sign-off slack only     +82.0      0         +10.3     0                  0   12,012 (59%)       ed67917
+019 RTL 2bcffee, groute FAIL --         --        --        34 / 15 tracks     --  --                 ed67917
 020 detailed placement      +87.1      0         +22.4     not run            --  11,686 (58%)       2bcffee
 020 global route            +52.4      0         +15.0     61 tracks          --  12,191 (60%)       2bcffee
 020 detailed route          +77.6      0         +12.7     61 tracks          0   12,191 (60%)       2bcffee
