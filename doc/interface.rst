@@ -578,14 +578,14 @@ The ring runs on ``ring_clk``. A ring word is valid in every ``ring_clk``
 cycle with ``ring_in_valid`` high, and words go out one ``ring_clk`` cycle
 after they come in.
 
-==========  ====  =============================================================
-field       bits  meaning
-==========  ====  =============================================================
-kind        31:30 0 read request, 1 write request, 2 response, 3 error response
-hop         29:24 requests: nodes still to pass before the target
-address     23:16 register address
-data        15:0  write data, read data, or the error code
-==========  ====  =============================================================
+==========  =====  ============================================================
+field       bits   meaning
+==========  =====  ============================================================
+kind        31:30  0 read request, 1 write request, 2 response, 3 error response
+hop         29:24  requests: nodes still to pass before the target
+address     23:16  register address
+data        15:0   write data, read data, or the error code
+==========  =====  ============================================================
 
 A node forwards a request whose hop is not zero with hop less one, and every
 response unchanged, in the next cycle. It takes a request whose hop is zero.

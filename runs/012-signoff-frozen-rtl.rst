@@ -38,7 +38,8 @@ port register skew (ps)         14.8         30
 clock slew at registers (ps)    28.6         60
 static drop (%)                 2.59         3.0
 router violations, DRC judged   0, 0         0
-cells (synthesis / placed)      51,072 / 69,463 with fill and taps
+cells after synthesis           51,072       none
+cells placed, fill and taps     69,463       none
 utilization (%)                 60.4         none (54 at the start)
 power at TT, workload (mW)      82.1, of which 70.4 in the SRAMs
 =============================== ============ ===================================

@@ -38,7 +38,7 @@ run stage reached           WNS (ps)   TNS (ps)  hold (ps) overflow           DR
 019 global route            +50.1      0         +15.0     0 / 0              --  12,012 (59%)       ed67917
 019 detailed route, fill    +66.1      0         +12.0     0                  0   12,012 (59%)       ed67917
 019 sign-off slack only     +82.0      0         +10.3     0                  0   12,012 (59%)       ed67917
-019 RTL 2bcffee, groute FAIL --         --        --        34 / 15 tracks     --  --                 ed67917
+019 RTL 2bcffee groute FAIL --         --        --        34 / 15 tracks     --  --                 ed67917
 020 detailed placement      +87.1      0         +22.4     not run            --  11,686 (58%)       2bcffee
 020 global route            +52.4      0         +15.0     61 tracks          --  12,191 (60%)       2bcffee
 020 detailed route          +77.6      0         +12.7     61 tracks          0   12,191 (60%)       2bcffee
