@@ -614,23 +614,23 @@ All registers are 16 bits, in the core domain, and reset to the value shown.
 The error counters stop at 16'hFFFF. A write of any value clears an error
 counter. An event in the same cycle as the clearing write is lost.
 
-=======  ===============  ====  ======  =========================================
-address  name             acc   reset   content
-=======  ===============  ====  ======  =========================================
-8'h00    ``ID``           RO    5250    block identity
-8'h01    ``STATE``        RO    0       bits 2:0 state code
-8'h02    ``QUEUE_COUNT``  RO    0       records held in the queue, including
-                                        issued records whose walk is not done
-8'h03    ``FREE_SLOTS``   RO    67      free scoreboard slots
-8'h04    ``ERR_TAG``      WC    0       retire tags on unallocated slots
-8'h05    ``ERR_WALK``     WC    0       groups that failed the consistency check
-8'h06    ``ERR_STREAM``   WC    0       malformed restore packets
-8'h07    ``ERR_CMD``      WC    0       refused commands
-8'h08    ``SAVE_COUNT``   RO    0       completed saves, wrapping
-8'h09    ``RESTORE_COUNT`` RO   0       completed restores, wrapping
-8'h0A    ``SCRATCH``      RW    0       no function
-8'h0B    ``PARAM``        RO    433D    bits 7:0 ``SB_ENTRIES``, 15:8 ``SB_SLOTS``
-=======  ===============  ====  ======  =========================================
+=======  =================  ====  ======  =========================================
+address  name               acc   reset   content
+=======  =================  ====  ======  =========================================
+8'h00    ``ID``             RO    5250    block identity
+8'h01    ``STATE``          RO    0       bits 2:0 state code
+8'h02    ``QUEUE_COUNT``    RO    0       records held in the queue, including
+                                          issued records whose walk is not done
+8'h03    ``FREE_SLOTS``     RO    67      free scoreboard slots
+8'h04    ``ERR_TAG``        WC    0       retire tags on unallocated slots
+8'h05    ``ERR_WALK``       WC    0       groups that failed the consistency check
+8'h06    ``ERR_STREAM``     WC    0       malformed restore packets
+8'h07    ``ERR_CMD``        WC    0       refused commands
+8'h08    ``SAVE_COUNT``     RO    0       completed saves, wrapping
+8'h09    ``RESTORE_COUNT``  RO    0       completed restores, wrapping
+8'h0A    ``SCRATCH``        RW    0       no function
+8'h0B    ``PARAM``          RO    433D    bits 7:0 ``SB_ENTRIES``, 15:8 ``SB_SLOTS``
+=======  =================  ====  ======  =========================================
 
 WC means that a write of any value clears the register. ``QUEUE_COUNT`` and
 ``FREE_SLOTS`` are sampled when the access reaches the core domain, and

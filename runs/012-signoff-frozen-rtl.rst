@@ -41,7 +41,7 @@ router violations, DRC judged   0, 0         0
 cells after synthesis           51,072       none
 cells placed, fill and taps     69,463       none
 utilization (%)                 60.4         none (54 at the start)
-power at TT, workload (mW)      82.1, of which 70.4 in the SRAMs
+power at TT, workload (mW)      82.1         none (70.4 of it in the SRAMs)
 =============================== ============ ===================================
 
 Open
