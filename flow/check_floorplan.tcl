@@ -41,8 +41,9 @@ judge [expr {abs($ratio - $core_width_over_height) <= 0.02}] \
 
 # MACROS
 
-# Queue SRAMs in the western half and upper three quarters, staging SRAMs in the southern third; every
-# SRAM's pin edge (west at R0, east at MY) faces the pin edge of another across a channel.
+# Queue SRAMs in the western half and upper three quarters, staging SRAMs in the southern third. A queue
+# SRAM's pin edge (west at R0, east at MY) faces the pin edge of another across a channel. Staging SRAMs
+# stand at R0: one faces the logic with no SRAM within 20 um, the other a channel behind the first.
 set srams [concat [insts_of fakeregfile_128x64] [insts_of fakeram_256x64]]
 set channels {}
 judge [expr {[llength $srams] == 10}] "[llength $srams] SRAMs, 10 expected"
@@ -55,10 +56,23 @@ foreach inst $srams {
     set box [$inst getBBox]
     set orient [$inst getOrient]
     set facing ""
+    set queue [string match fakeregfile* [[$inst getMaster] getName]]
+    set west_gap {}
     foreach other $srams {
-        if {$other eq $inst || [$other getOrient] eq $orient} continue
+        if {$other eq $inst} continue
         set obox [$other getBBox]
         if {[$obox yMin] >= [$box yMax] || [$box yMin] >= [$obox yMax]} continue
+        if {[$obox xMax] <= [$box xMin]} { lappend west_gap [microns [expr {[$box xMin] - [$obox xMax]}]] }
+        if {!$queue && $orient eq "R0" && [$other getOrient] eq "R0" && [$obox xMax] <= [$box xMin]} {
+            set gap [microns [expr {[$box xMin] - [$obox xMax]}]]
+            if {$gap <= 20.0} {
+                set facing [format "a channel of %.2f um behind %s" $gap [$other getName]]
+                dict set channels [$obox xMax] \
+                    [list [expr {([$obox xMax] + [$box xMin]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+            }
+            continue
+        }
+        if {[$other getOrient] eq $orient} continue
         set gap [expr {$orient eq "MY" ? [pin_edge $other] - [pin_edge $inst] : [pin_edge $inst] - [pin_edge $other]}]
         if {$gap > 0 && [microns $gap] <= 20.0} {
             set facing [format "%s across %.2f um" [$other getName] [microns $gap]]
@@ -66,9 +80,11 @@ foreach inst $srams {
                 [list [expr {([pin_edge $inst] + [pin_edge $other]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
         }
     }
+    if {!$queue && $orient eq "R0" && $facing eq "" && ([llength $west_gap] == 0 || [tcl::mathfunc::min {*}$west_gap] > 20.0)} {
+        set facing "the logic to the west"
+    }
     set x [expr {[microns [expr {([$box xMin] + [$box xMax]) / 2 - [$core xMin]}]] / [microns [$core dx]]}]
     set y [expr {[microns [expr {([$box yMin] + [$box yMax]) / 2 - [$core yMin]}]] / [microns [$core dy]]}]
-    set queue [string match fakeregfile* [[$inst getMaster] getName]]
     set where [expr {$queue ? $x < 0.5 && $y > 0.25 : $y < 0.34}]
     judge [expr {$orient in {R0 MY} && $facing ne "" && $where}] \
         [format "%s %s at (%.2f, %.2f) of the core, %s; pins face %s" $name $orient $x $y \

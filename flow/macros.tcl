@@ -46,9 +46,11 @@ foreach inst $queue index {0 1 2 3 4 5 6 7} {
 
 # STAGING SRAMS, SOUTH-EAST CORNER
 
-# Pin edges face each other over one channel; the band below holds the hub port registers. The pair stands
-# against the core's east edge. The dispatch lane from the loop region then runs east under the queue block
-# on every layer and turns north to its pins above the pair before it reaches the pair.
+# Both face west: SRAM 0 towards the logic, SRAM 1 into the channel behind SRAM 0. Only SRAM 1's wires then
+# cross SRAM 0, where M6 is the only horizontal layer; with the pins facing each other both SRAMs' wires
+# and their hold buffers crossed it and overflowed its west edge. The band below holds the hub port
+# registers. The pair stands against the core's east edge. The dispatch lane from the loop region then runs
+# east under the queue block on every layer and turns north to its pins above the pair before it reaches it.
 set staging [insts_of fakeram_256x64]
 set staging_width 16.72
 set staging_height 42.0
@@ -57,7 +59,7 @@ set y [snap [expr {$core_bottom + $south_band}] $macro_grid_y]
 set staging_top [expr {$y + $staging_height}]
 set staging_east [snap [expr {$core_right - $staging_width}] $site_width]
 set staging_west [snap [expr {$staging_east - $channel - $staging_width}] $site_width]
-place_sram [lindex $staging 0] $staging_west $y MY
+place_sram [lindex $staging 0] $staging_west $y R0
 place_sram [lindex $staging 1] $staging_east $y R0
 
 # CHANNEL BLOCKAGES

@@ -42,10 +42,11 @@ pin_group top $edge_margin [expr {$queue_east + 4}] [concat setup_valid [bus set
 # WEST: RASTERIZER
 
 # Primitive outputs leave beside the queue SRAMs; lanes and walk state enter lower down, behind which the
-# decision loop sits.
-set prim_out [concat [bus rast_prim_data 511] rast_prim_valid [bus rast_prim_tag 7] rast_prim_resume rast_prim_ready]
-set lanes_in [concat [bus rast_quad_data 199] [bus rast_walk_data 127] rast_halt_ack rast_halt [bus rast_credit 1] \
+# decision loop sits. The resume walk state goes out with the primitive offer, so that its wires from the
+# restore logic do not cross the loop region's top edge.
+set prim_out [concat [bus rast_prim_data 511] rast_prim_valid [bus rast_prim_tag 7] rast_prim_resume rast_prim_ready \
     [bus rast_resume_data 127]]
+set lanes_in [concat [bus rast_quad_data 199] [bus rast_walk_data 127] rast_halt_ack rast_halt [bus rast_credit 1]]
 set split [expr {max($bottom_row, $edge_margin + [pin_stretch $lanes_in $pin_layers_horizontal])}]
 set split [expr {min($split, $die_height - $edge_margin - [pin_stretch $prim_out $pin_layers_horizontal])}]
 pin_group left $split [expr {$die_height - $edge_margin}] $prim_out
