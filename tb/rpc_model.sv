@@ -128,6 +128,9 @@ package rpc_model_pkg;
     bit [15:0]  scratch;
 
     int         group_failed; // last group failed the consistency check
+    int         group_pops;   // unstarted tags taken by the last passed group
+    int         order_head;   // issue-order FIFO position of the oldest unstarted tag, from the last clear
+    int         order_ring[SB_SLOTS]; // tag last written at each position of that FIFO
 
     function new();
       reset();
@@ -144,6 +147,7 @@ package rpc_model_pkg;
       restore_count = 0;
       scratch       = 0;
       group_failed  = 0;
+      group_pops    = 0;
     endfunction
 
     function void clear_context();
@@ -157,6 +161,7 @@ package rpc_model_pkg;
       front_tag     = -1;
       snap_partial  = 0;
       snap          = '0;
+      order_head    = 0;
     endfunction
 
     function void clear_slot(int s);
@@ -260,6 +265,11 @@ package rpc_model_pkg;
       return issued < queue.size() && queue[issued].tag >= 0;
     endfunction
 
+    function void push_unstarted(int tag);
+      order_ring[(order_head + unstarted.size()) % SB_SLOTS] = tag;
+      unstarted.push_back(tag);
+    endfunction
+
     function void issue(bit [7:0] tag);
       record_t r;
       offer_slot = -1;
@@ -267,7 +277,7 @@ package rpc_model_pkg;
       if (r.tag < 0) begin
         clear_slot(tag);
         allocated[tag] = 1;
-        unstarted.push_back(tag);
+        push_unstarted(tag);
         queue[issued].tag = tag;
       end else if (resume_left > 0) begin
         resume_left--;
@@ -301,6 +311,7 @@ package rpc_model_pkg;
 
       current     = front_partial ? front_tag : -1;
       current_key = (current >= 0) ? walk_key(pos_x[current], pos_y[current]) : '0;
+      group_pops  = 0;
 
       for (int i = 0; i < lanes; i++) begin
         lane = quads[50*i +: 50];
@@ -314,7 +325,9 @@ package rpc_model_pkg;
           else if (walk_key(lane_x(lane), lane_y(lane)) <= current_key) fail = 1;
         end else begin
           if (unstarted.size() > 0) begin
-            expected = unstarted.pop_front();
+            expected   = unstarted.pop_front();
+            order_head = (order_head + 1) % SB_SLOTS;
+            group_pops++;
             if (lane_tag(lane) != expected) fail = 1;
           end else begin
             expected = -1;
@@ -539,7 +552,7 @@ package rpc_model_pkg;
         emitted[slot]   = e[49:34];
         shaded[slot]    = e[65:50];
         blended[slot]   = e[81:66];
-        if (!e[8]) unstarted.push_back(slot);
+        if (!e[8]) push_unstarted(slot);
       end
       if (header[40]) begin
         front_partial         = 1;

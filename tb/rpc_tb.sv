@@ -189,6 +189,10 @@ module rpc_tb;
   int         start_checks;
   int         slot_uses[SB_SLOTS];
   int         partial_slots[SB_SLOTS];
+  int         order_queued;               // unstarted tags ahead of this cycle's issue
+  int         order_deep[SB_SLOTS];       // pops from the FIFO head on the slot with more than four tags queued
+  int         order_window[SB_SLOTS][4];  // window entry k read from the slot with more than 4+k tags queued
+  bit [6:0]   order_lift[SB_SLOTS][4];    // tag bits set in the slot and clear in a window entry k read elsewhere
   int         window_start;
   int         window_end;
   int         window_quads;
@@ -540,6 +544,7 @@ module rpc_tb;
         latency_checks++;
       end
     end
+    order_queued = model.unstarted.size();
     if (rast_prim_valid === 1'b1 && rast_prim_ready === 1'b1) begin
       model.issue(rast_prim_tag);
       if (rast_prim_tag < SB_SLOTS) slot_uses[rast_prim_tag]++;
@@ -586,6 +591,7 @@ module rpc_tb;
           end
         end
         if (starts <= 4) starts_histogram[starts]++;
+        order_sample(model.group_pops);
         if (lanes >= 2 && lane_coverage(quads[49:0]) == 0 && lane_coverage(quads[99:50]) != 0) empty_ahead_groups++;
       end else begin
         exp_credit[(cyc + 2) % 4] += 1;
@@ -704,6 +710,34 @@ module rpc_tb;
     prev_tx_last           = hub_tx_tlast;
     prev_state             = model.state;
   endtask
+
+  // The issue-order FIFO keeps its four oldest tags in registers and reads
+  // window entry k (slot head+4+k) from its array, which also holds stale
+  // tags. A pop of n takes entries 0 to n-1, each from the array only while
+  // more than 4+k tags were queued before this cycle's issue. A slot wrongly
+  // selected into an entry shows only in the bits it holds and the entry
+  // lacks. This cycle's push is left out, as the array takes it at the end
+  // of the cycle.
+  function automatic void order_sample(int pops);
+    int       head;
+    int       read;
+    int       pushed;
+    bit [6:0] absent;
+
+    if (pops == 0) return;
+    head   = (model.order_head + SB_SLOTS - pops) % SB_SLOTS;
+    pushed = (model.unstarted.size() + pops > order_queued) ? (head + order_queued) % SB_SLOTS : -1;
+    if (order_queued > 4) order_deep[head]++;
+    for (int k = 0; k < pops && k < 4; k++) begin
+      if (order_queued > 4 + k) begin
+        read = (head + 4 + k) % SB_SLOTS;
+        order_window[read][k]++;
+        absent = ~7'(model.order_ring[read]);
+        for (int s = 0; s < SB_SLOTS; s++)
+          if (s != read && s != pushed) order_lift[s][k] |= 7'(model.order_ring[s]) & absent;
+      end
+    end
+  endfunction
 
   task automatic check_restore_taken(input string what);
     if (rx_beats.size() != 0 || rx_last_cycle < 0 || rx_last_cycle >= cyc)
@@ -2253,6 +2287,100 @@ module rpc_tb;
     start_context();
   endtask
 
+  // One group for each start count of the plan.
+  task automatic order_plan(input int plan[$]);
+    int sent;
+    sent = 0;
+    while (sent < plan.size()) begin
+      ras_lanes = plan[sent];
+      ras_walk  = ras_list.size() >= 12;
+      @(negedge core_clk);
+      if (ras_next_group) sent++;
+    end
+    ras_lanes = 4;
+    ras_walk  = 1;
+  endtask
+
+  // The rasterizer starts one to four one-lane primitives a group, and only
+  // while it holds twelve or more, so the issue-order FIFO stays deep while
+  // its head goes round the slots: ten times with every slot in use, then
+  // twenty with the blend tags held. Each head slot pops every count once in
+  // ten rounds. Held blend tags keep fifty one-quad primitives on the low
+  // slots, so empty primitives share the top seventeen and slots 64 to 66
+  // reach every array position. Each half feeds sixteen primitives more than
+  // its plan starts, to keep the depth up to its last group.
+  task automatic deep_order();
+    int groups;
+    int rising[$];
+    int falling[$];
+    int first_cycle;
+    int deep_slots;
+    int read_entries;
+    int lifted_entries;
+    int fewest_deep;
+    int fewest_read;
+
+    if (!$value$plusargs("order_groups=%d", groups)) groups = 4 * SB_SLOTS;
+    for (int g = 0; g < groups; g++) rising.push_back(1 + g % 4);
+    for (int g = 0; g < 2 * groups; g++) falling.push_back(4 - g % 4);
+    foreach (order_deep[s]) begin
+      order_deep[s] = 0;
+      for (int k = 0; k < 4; k++) begin
+        order_window[s][k] = 0;
+        order_lift[s][k]   = 0;
+      end
+    end
+    first_cycle      = cyc;
+    ras_walk         = 0;
+    ras_capacity     = 16;
+    ras_fill         = 0;
+    ras_multi        = 1;
+    ras_random_lanes = 0;
+
+    // every slot
+    for (int i = 0; i < rising.sum() + 16; i++) begin
+      if (rnd(5) == 0) feed(1, PK_EMPTY, 0);
+      else setup_fifo.push_back(make_prim_count(1).record);
+    end
+    order_plan(rising);
+    wait_idle(4000);
+
+    // low slots held
+    ras_walk   = 0;
+    blend_hold = 1;
+    for (int i = 0; i < 50; i++) setup_fifo.push_back(make_prim_count(1).record);
+    feed(falling.sum() - 50 + 16, PK_EMPTY, 0);
+    order_plan(falling);
+    blend_hold = 0;
+    wait_idle(4000);
+    check_complete();
+    ring_expect(REG_ERR_WALK, 0, "after the deep issue order");
+
+    deep_slots     = 0;
+    read_entries   = 0;
+    lifted_entries = 0;
+    fewest_deep    = order_deep[0];
+    fewest_read    = order_window[0][0];
+    foreach (order_deep[s]) begin
+      if (order_deep[s] >= 2) deep_slots++;
+      if (order_deep[s] < fewest_deep) fewest_deep = order_deep[s];
+      for (int k = 0; k < 4; k++) begin
+        if (order_window[s][k] >= 2) read_entries++;
+        if (order_window[s][k] < fewest_read) fewest_read = order_window[s][k];
+        if (&order_lift[s][k]) lifted_entries++;
+      end
+    end
+    $display("issue order over %0d cycles: %0d of %0d head slots popped twice with over four tags queued (fewest %0d)",
+             cyc - first_cycle, deep_slots, SB_SLOTS, fewest_deep);
+    $display("issue order: %0d of %0d window entries read twice or more by slot (fewest %0d)", read_entries,
+             4 * SB_SLOTS, fewest_read);
+    $display("issue order: %0d of %0d window entries read with each tag bit clear while another slot held it set",
+             lifted_entries, 4 * SB_SLOTS);
+    if (deep_slots != SB_SLOTS || read_entries != 4 * SB_SLOTS || lifted_entries != 4 * SB_SLOTS)
+      fail($sformatf("issue-order FIFO not covered: %0d of %0d head slots, %0d and %0d of %0d window pairs",
+                     deep_slots, SB_SLOTS, read_entries, lifted_entries, 4 * SB_SLOTS));
+  endtask
+
   // Groups that start two, three and four primitives at full rate.
   task automatic test_starts();
     prim_t p;
@@ -2285,6 +2413,7 @@ module rpc_tb;
     ring_expect(REG_ERR_WALK, 0, "after groups with several starts");
     slot_sweep();
     ring_expect(REG_FREE_SLOTS, SB_SLOTS, "after the slot sweep");
+    deep_order();
     preempt(TRIG_NOW);
     check_credits("after groups with several starts");
     check_registers("after groups with several starts");
