@@ -667,7 +667,9 @@ run                           what it drives
                               primitives, alone and on lane 0 ahead of a
                               covered quad, then a preemption
 ``+test=starts``              groups with two, three and four primitive
-                              starts at full rate
+                              starts at full rate, then a deep issue order
+                              whose head passes every slot with more than
+                              four tags queued
 ``+test=commands``            every command in every state, a double preempt,
                               a restore against setup traffic, fresh and
                               restored offers withdrawn by a preempt
@@ -728,8 +730,10 @@ bench                     pass, 4.0 quads and 1.0 primitive a cycle
 coverage                  99.8% of lines and 99.3% of branches
 mutants, draw 1           28 of 30 and 18 of 20 caught, the same four
                           survivors (the slot 5 mutant is now number 23)
-mutants, draw 2           fails, 25 of 30 caught against 26, with new
-                          survivors 19 and 22 in the window read
+mutants, draw 2           failed at first, 25 of 30 caught against 26,
+                          with new survivors 19 and 22 in the window read;
+                          27 of 30 and 19 of 20 once the starts run
+                          gained its deep issue-order phase (``cfc9bf6``)
 equivalence               netlist at global placement equal to the RTL
 cells after synthesis     51,030, 9,994 registers (52,619 and 10,001 without)
 loop slack at SS          +147.4 ps placed, +157.7 ps routed
@@ -739,9 +743,12 @@ Draw 2 places two mutants in the per-slot window terms, a read of slot
 s XOR 4 in place of slot s and a pointer bit stuck at 1 on bit 6. Each
 changes a head tag only when more than four tags are queued and a group pops
 while the head stands on one particular slot, and no run produces that.
-Without the change, draw 2 leaves the four survivors listed below. The gap
-needs a testbench case that keeps more than four tags queued while the head
-passes every slot.
+Without the change, draw 2 leaves the four survivors listed below. The
+starts run now ends with a phase that keeps twelve or more primitives
+waiting while the head goes round all 67 slots thirty times, and its own
+covers fail the run unless every slot and window entry was read with more
+than four tags queued. Both mutants are then caught, and draw 2 leaves the
+four listed survivors again.
 
 The routed figure rests on one build. A build of the same change on the RTL
 before the pass-bit split kept +106.3 ps, because repair at global route
