@@ -71,10 +71,10 @@ nets rerouted (sign-off)                --               232
 ======================================= ================ ================
 
 The loop keeps 169.9 ps after the ECO, above the 120 ps that the plan reserved for it. Cells added
-plus moved are 57. The one state input that the search left unequal was among the five whose cones were rebuilt, and
-the final comparison found none that differed.
-``rast_prim_ready`` has no port buffer in the rebuilt base either, so its electrical failure belongs
-to the base flow, not to the ECO. Sign-off was not run on the base itself here.
+plus moved are 57. The one state input that the search left unequal was among the five whose cones
+were rebuilt, and the final comparison found none that differed. ``rast_prim_ready`` has no port
+buffer in the rebuilt base either, so its electrical failure belongs to the base flow, not to the
+ECO. Sign-off was not run on the base itself here.
 
 Goals, DRC, LVS, gate-level simulation and the bench were run on neither layout. The ECO script's
 fallback for DRT-1231 was never triggered and is untested.
