@@ -41,3 +41,21 @@ traces-record: $(TRACE_DIR)/sim
 ci: bench ci-flow check-floorplan equivalence-check early traces
 
 .PHONY: all bench bench-only traces traces-record ci
+
+# SIGN-OFF OF BOTH REVISIONS
+
+ECO_CONFIG := signoff/rpc_eco.toml
+ECO_CHECKS = FLOW_DIR=$(ECO_FLOW_DIR) CHECK_DIR=build/checks-eco POWER_DIR=build/power-eco XPROP_RTL="$(ECO_TRACE_RTL)"
+
+# The base is rebuilt to GDS and the ECO is made again on it. Each whole sign-off then runs in turn, the
+# base's with its own checks, the ECO's with the comparison of both revisions' port traces and the own
+# checks on the ECO layout. Every step runs even if one before it failed, and the target fails if any did.
+signoff: $(FLOW_DIR)/final.gds $(ECO_FLOW_DIR)/final.gds
+	status=0; \
+	$(MAKE) --no-print-directory signoff-base || status=1; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/eco --record || status=1; \
+	$(MAKE) --no-print-directory eco-traces || status=1; \
+	$(MAKE) --no-print-directory own-checks $(ECO_CHECKS) || status=1; \
+	exit $$status
+
+.PHONY: signoff

@@ -133,11 +133,11 @@ picture: $(FLOW_DIR)/$(PICTURE_STAGE).odb
 
 # SIGN-OFF
 
-# The whole sign-off run on the routed design, then the project's own checks: port traces, floorplan,
-# scan shift, unknown outputs and SLVT share. Each runs even if the one before it failed, and the target
-# fails if any did. The run's figures are written to runs/signoff.csv, which is committed with the run's
-# record.
-signoff: $(FLOW_DIR)/final.gds
+# The whole sign-off run on the routed base, then the project's own checks: port traces, floorplan,
+# scan shift, unknown outputs, SLVT share and idle power. Each runs even if the one before it failed, and
+# the target fails if any did. The run's figures are written to runs/signoff.csv, which is committed with
+# the run's record.
+signoff-base: $(FLOW_DIR)/final.gds
 	status=0; \
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full --record || status=1; \
 	$(MAKE) --no-print-directory traces || status=1; \
@@ -148,5 +148,5 @@ signoff: $(FLOW_DIR)/final.gds
 early: $(EARLY_DEF)
 	signoff run signoff/rpc.toml --early $(EARLY_DEF)
 
-.PHONY: synth floorplan place cts groute route gds signoff ci-flow check-floorplan equivalence-check early picture \
+.PHONY: synth floorplan place cts groute route gds signoff-base ci-flow check-floorplan equivalence-check early picture \
 	overflow-check congestion-map hold-buffers
