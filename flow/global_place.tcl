@@ -1,8 +1,20 @@
 source flow/common.tcl
 load_stage 2_scan
 
-# Every port that switches gets a buffer of its own next to the pin.
+# Every port that switches gets a buffer of its own next to the pin. Repair would take the buffer off a
+# late input (rast_prim_ready lost its own), so the port buffers are kept from repair.
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_R
+set port_buffers {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} continue
+    set inst [[lindex $iterms 0] getInst]
+    if {[string match BUFx2_* [[$inst getMaster] getName]]} { lappend port_buffers [$inst getName] }
+}
+set_dont_touch [get_cells $port_buffers]
+puts "port buffers kept from repair: [llength $port_buffers]"
 
 # The stitched netlist is placed again from the start, now driven by timing.
 global_placement -timing_driven -density $place_density -force_center_initial_place
