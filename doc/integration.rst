@@ -9,6 +9,36 @@ south. What the block does at its ports is specified in
 ``doc/interface.rst``. These notes give what the chip and the block's link
 partners must provide around it.
 
+Revisions
+---------
+
+The block comes in two revisions with the same ports, pins, outline, clock
+tree and SRAMs. They differ only in the halt decision.
+
+- The base revision halts every primitive at the next quad boundary after a
+  preempt. Its layout is the one that ``make`` builds from the RTL in
+  ``rtl/``.
+- The ECO revision lets a primitive whose record carries the interlock bit
+  run on to the end of its 8x8 tile before ``rast_halt`` rises, and halts
+  every other primitive as the base does. It is the base layout with the ECO
+  of ``eco/rtl.patch`` added by ``make eco``: 47 cells added and 6 moved, one
+  new flop on an existing clock leaf and scan chain (chain 2, now 661 flops).
+
+A chip picks the ECO revision when its rasterizer implements rasterizer
+ordered views and relies on the interlock bit, and the base revision
+otherwise. The ECO revision asks one more rule of the rasterizer: for
+interlocked primitives, the lanes of one primitive in a group never span two
+tiles. With no interlock bit set on any lane the two revisions behave the
+same at every port.
+
+``make eco-traces`` runs the base testbench runs on both revisions and
+compares their port traces (``doc/eco_traces.rst``, generated). Ten of the
+twelve runs are identical, and the interlock and cycles runs first differ in
+cycle p+3 of a preempt with a partial interlocked primitive at the walk
+front, where the ECO revision keeps ``rast_halt`` low and passes the next
+group by the interlock rule. The ECO revision's own testbench (``eco/tb.patch``)
+checks it against a reference model with the ECO rule.
+
 Clocks
 ------
 
