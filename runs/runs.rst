@@ -46,10 +46,18 @@ run stage reached           WNS (ps)   TNS (ps)  hold (ps) overflow           DR
 020 routed, one-hot only    +82.2      0         +13.7     0                  0   12,430 (61%)       3a4912d
 020 routed, before 447b1b4  +61.1      0         +13.7     0                  0   12,194 (60%)       9559762
 020 mutants draw 2 (FAIL)   --         --        --        --                 --  --                 2bcffee
+021 routed, resume pins     +74.7      0         +13.6     0 / 0              0   60%                1409501
+022 sign-off stopped FAIL   --         --        --        --                 --  --                 405c136
+024 ECO on run 012 base     -403.3     not given +10.7     --                 --  --                 e8ef279
+025 ECO, port buffers       -401.7     not given +10.5     --                 --  --                 e573fc9
+026 ECO, four-flop base     +16.2      0         +10.1     --                 --  --                 5490b5e
+027 ECO, rebuilt base       +35.2      0         +13.7     --                 --  --                 be56768
 028 hand-off views, base    --         --        --        --                 --  --                 2b8e9c6
 === ======================= ========== ========= ========= ================== === ================== =======
 
 WNS is the worst setup slack of any path group, so a positive figure is the margin left. Run 010's
 sign-off row is sign-off's own extraction and timing at SS and FF. Run 001's slack is synthesis's
 estimate of the layout. The overflow of run 002 is the placer's routing estimate (demand over
-capacity in the most crowded 5% of the die), not a global route.
+capacity in the most crowded 5% of the die), not a global route. The rows of runs 024 to 027 are
+sign-off's slack check on the ECO layout (setup at SS in the functional mode, hold at FF); their
+commit is the one at which ``make eco`` ran.
