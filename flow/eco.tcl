@@ -197,6 +197,8 @@ dict for {name value} $eco::touched {
         if {$eco::kind([[$inst getMaster] getName]) eq "logic"} { dict set free_cells $inst 1 }
     }
 }
+set kept_before {}
+foreach inst [$block getInsts] { if {[$inst isDoNotTouch]} { dict set kept_before $inst 1 } }
 set kept_cells {}
 foreach inst [$block getInsts] {
     if {[dict exists $free_cells $inst] || [[$inst getMaster] getType] eq "CORE_SPACER"} continue
@@ -212,6 +214,51 @@ foreach net [$block getNets] {
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0
+
+# Paths that still fail run on through base logic behind the new cells, which the base sized for the
+# slack that it had there. The logic cells of those paths are freed too, but not the ones that the base
+# keeps (its port buffers), nor registers or clock cells, and repair runs again with a margin for the
+# detailed route. Each round frees the cells of the paths that fail then.
+proc failing_path_cells {kept_before} {
+    set block [ord::get_db_block]
+    set cells {}
+    foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 \
+            -endpoint_path_count 1 -corner slow] {
+        foreach point [get_property $path_end points] {
+            set cell [get_cells -quiet -of_objects [get_property $point pin]]
+            if {$cell eq ""} continue
+            set inst [$block findInst [get_full_name $cell]]
+            if {$inst eq "NULL" || [dict exists $kept_before $inst]} continue
+            if {$eco::kind([[$inst getMaster] getName]) ne "logic"} continue
+            set clock 0
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { set clock 1 }
+            }
+            if {!$clock} { dict set cells $inst 1 }
+        }
+    }
+    dict keys $cells
+}
+set freed 0
+for {set round 1} {$round <= $eco_free_rounds} {incr round} {
+    set more {}
+    foreach inst [failing_path_cells $kept_before] {
+        if {![dict exists $free_cells $inst]} { lappend more $inst }
+    }
+    if {[llength $more] == 0} break
+    foreach inst $more {
+        dict set free_cells $inst 1
+        $inst setDoNotTouch 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$iterm isOutputSignal]} { $net setDoNotTouch 0 }
+        }
+    }
+    incr freed [llength $more]
+    puts "eco: repair round $round frees [llength $more] cells of failing paths"
+    repair_timing -setup -setup_margin $eco_setup_margin
+}
 repair_timing -hold -hold_margin 0
 foreach object [concat $kept_cells $kept_nets] { $object setDoNotTouch 0 }
 set repaired {}
@@ -328,3 +375,19 @@ report_checks -path_delay min -through $eco_pins -group_path_count 5 -digits 1 -
 report_checks -path_delay max -through $eco_pins -format end -group_path_count 5 -digits 1 -corner slow
 report_clock_skew
 report_design_area
+
+# The stage fails if the routed ECO misses setup at SS or hold at FF in the flow's own timing.
+proc worst_slack_of {delay corner} {
+    set worst ""
+    foreach path [find_timing_paths -path_delay $delay -group_path_count 1 -corner $corner] {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} { set worst $slack }
+    }
+    return $worst
+}
+set setup_after [worst_slack_of max slow]
+set hold_after [worst_slack_of min fast]
+puts [format "eco: worst setup slack at SS %.1f ps, worst hold slack at FF %.1f ps" $setup_after $hold_after]
+if {$setup_after eq "" || $hold_after eq "" || $setup_after < 0 || $hold_after < 0} {
+    error "eco: the routed ECO misses timing"
+}

@@ -118,3 +118,11 @@ set layer_adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.15 M6 0.10 M7 0.15}
 
 set route_time_limit 3600
 set fill_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}
+
+# ECO
+
+# Repair on the ECO frees the logic of paths that still fail after the first round, up to this many
+# rounds (ECO_FREE_ROUNDS for a trial; 0 repairs the new cells and touched nets alone), and aims for a
+# margin that covers the slack that detailed routing took on the ECO of run 029 (4.2 ps).
+set eco_free_rounds [expr {[info exists ::env(ECO_FREE_ROUNDS)] ? $::env(ECO_FREE_ROUNDS) : 2}]
+set eco_setup_margin 15
