@@ -90,9 +90,22 @@ The worst paths through the new cells, by group, from ``reports/eco_paths_max.tx
    hold  loop      +28.6 ps  u_scoreboard.front_tag_q[7] -> u_halt_unit.held_q (scan shift path)
    hold  inputs    +49.3 ps  scan_en -> u_halt_unit.held_q
 
-Not run here
-------------
+Sign-off, in part
+-----------------
 
-Sign-off judged this layout only in part, in a trial configuration that pointed ``[files]`` at
-``build/eco-dev1`` (frozen, equiv, slack, electrical and goals). The whole sign-off of the ECO is run
-on the layout that ``make signoff`` rebuilds from a clean checkout.
+Sign-off judged this layout in part, in a trial configuration outside the repository that differs
+from ``signoff/rpc_eco.toml`` only in pointing ``[files]`` at ``build/eco-dev1``:
+``signoff run ... --only frozen,equiv,slack,electrical,goals -j 4``.
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 158 s
+   PASS  equiv        6 of 6 items passed, 230 s
+   PASS  electrical   13 of 13 items passed, 408 s
+   PASS  slack        42 of 42 items passed, 409 s
+   ERROR goals        1 of 4 items passed, 0 s
+   figures: period_ns=1.111 setup_slack_ns=0.072747 hold_slack_ns=0.014006 eco_cells_added_or_moved=56
+
+The goals check could judge only the ECO's own goal (56 against 300): the bench and size figures that
+the other three goals need come from checks that ``--only`` left out. The whole sign-off of the ECO
+runs on the layout that ``make signoff`` rebuilds from a clean checkout.

@@ -48,11 +48,15 @@ run stage reached           WNS (ps)   TNS (ps)  hold (ps) overflow           DR
 020 mutants draw 2 (FAIL)   --         --        --        --                 --  --                 2bcffee
 021 routed, resume pins     +74.7      0         +13.6     0 / 0              0   60%                1409501
 022 sign-off stopped FAIL   --         --        --        --                 --  --                 405c136
+023 sign-off (PASS)         +83.1      0         +14.0     0 / 0              0   12,146 (60%)       27feb98
 024 ECO on run 012 base     -403.3     not given +10.7     --                 --  --                 e8ef279
 025 ECO, port buffers       -401.7     not given +10.5     --                 --  --                 e573fc9
 026 ECO, four-flop base     +16.2      0         +10.1     --                 --  --                 5490b5e
 027 ECO, rebuilt base       +35.2      0         +13.7     --                 --  --                 be56768
 028 hand-off views, base    --         --        --        --                 --  --                 2b8e9c6
+029 ECO, routed, 1 round    -42.0      -84.7     +13.8     --                 --  12,150 (60%)       27feb98
+029 ECO, routed, 2 rounds   +49.1      0         +13.8     --                 --  12,149 (60%)       f45c828
+029 ECO, sign-off slack     +72.7      0         +14.0     --                 --  --                 f45c828
 === ======================= ========== ========= ========= ================== === ================== =======
 
 WNS is the worst setup slack of any path group, so a positive figure is the margin left. Run 010's
