@@ -21,7 +21,7 @@ tree and SRAMs. They differ only in the halt decision.
 - The ECO revision lets a primitive whose record carries the interlock bit
   run on to the end of its 8x8 tile before ``rast_halt`` rises, and halts
   every other primitive as the base does. It is the base layout with the ECO
-  of ``eco/rtl.patch`` added by ``make eco``: 47 cells added and 6 moved, one
+  of ``eco/rtl.patch`` added by ``make eco``: 47 cells added and 9 moved, one
   new flop on an existing clock leaf and scan chain (chain 2, now 661 flops).
 
 A chip picks the ECO revision when its rasterizer implements rasterizer
@@ -219,22 +219,31 @@ timed their external delay is 555 ps.
 Power
 -----
 
-The block's grid holds static IR drop within 3% per rail (21 mV at 0.7 V),
-measured from ideal sources at the block's supply pins on the M8 and M9 mesh.
-The chip grid's drop down to those pins adds to it and must be budgeted at
-chip level.
+The requirements hold static IR drop within 3% per rail (21 mV at 0.7 V) from the chip's supply to
+the cells, with 4 mW for each SRAM, and the drops of the chip's grid and of the block's own grid add.
+Sign-off measures the block's own share from ideal sources on its eight M9 pin shapes of each rail:
+2.59% (18.2 mV) in the base revision (run 023). The chip's grid therefore has 0.41% (2.8 mV) of the
+budget left for its drop down to the block's M9 pins at each instance, which it must show in its own
+analysis. The ECO revision adds 47 cells to the same grid.
 
-The static-screen budget takes the idle power of all twelve instances, so
-each instance's idle power (clock running, no traffic) counts twelve times.
-In an idle block every register group and SRAM clock is gated off, which
-leaves the clock trunk, a few control flops and leakage. The measured
-standard-cell idle figure is given in the README. The SRAM Liberty
-gives 128.9 uW of leakage for each macro at the typical corner, which is
-1.29 mW for the ten SRAMs of one instance and 15.5 mW for twelve. That figure
-is an estimate, because the SRAM models are typical-only.
+The static-screen budget takes the idle power of all twelve instances, so each instance's idle power
+(clock running, no traffic) counts twelve times. In an idle block every register group and SRAM clock
+is gated off, which leaves the clock trunk, a few control flops and leakage. The project's idle check
+(``make power-check``) simulates an idle and a full-load run on the routed netlist with its
+parasitics, at the typical corner:
 
-At full clock activity each queue SRAM draws about 8.8 mW and each staging
-SRAM about 6.4 mW, including the flat 4 mW per SRAM that sign-off adds.
+================ ============== =============== ========= ==================== ========
+revision         idle, cells    full load,      idle      twelve instances,    run
+                                cells           share     idle cells
+================ ============== =============== ========= ==================== ========
+base             1.757 mW       14.934 mW       11.8%     21.08 mW             023
+ECO              1.759 mW       14.938 mW       11.8%     21.11 mW             031
+================ ============== =============== ========= ==================== ========
+
+The limit is 15% of full load. These are standard cells only. The ten SRAMs of one instance add
+1.289 mW of idle power (128.9 uW of leakage each in their Liberty, 15.5 mW for twelve instances) and
+40.8 mW at full load; the SRAM models are typical-only, so those figures are estimates. At full clock
+activity sign-off counts each SRAM at its Liberty power plus the flat 4 mW that the requirements set.
 
 Hand-off views
 --------------
@@ -292,4 +301,4 @@ LEF's size and pins against the DEF, the netlist's ports, both modes'
 clocks and ``scan_en``, each Liberty file read back by OpenSTA, and a
 setup, a hold and a clock-to-output arc at each corner against the routed
 path, within 2 ps. Its report is ``build/handoff-work/<revision>/check.log``.
-For the base revision the whole target takes under two minutes.
+For both revisions the whole target takes about two minutes with four threads.
