@@ -58,6 +58,8 @@ run stage reached           WNS (ps)   TNS (ps)  hold (ps) overflow           DR
 029 ECO, routed, 2 rounds   +49.1      0         +13.8     --                 --  12,149 (60%)       f45c828
 029 ECO, sign-off slack     +72.7      0         +14.0     --                 --  --                 f45c828
 030 hand-off views, both    --         --        --        --                 --  --                 c5c38d6
+031 sign-off base (PASS)    +83.1      0         +14.0     0 / 0              0   12,146 (60%)       c5c38d6
+031 sign-off ECO (PASS)     +72.7      0         +14.0     --                 0   12,149 (60%)       c5c38d6
 === ======================= ========== ========= ========= ================== === ================== =======
 
 WNS is the worst setup slack of any path group, so a positive figure is the margin left. Run 010's
