@@ -60,6 +60,8 @@ run stage reached           WNS (ps)   TNS (ps)  hold (ps) overflow           DR
 030 hand-off views, both    --         --        --        --                 --  --                 c5c38d6
 031 sign-off base (PASS)    +83.1      0         +14.0     0 / 0              0   12,146 (60%)       c5c38d6
 031 sign-off ECO (PASS)     +72.7      0         +14.0     --                 0   12,149 (60%)       c5c38d6
+032 release, base (PASS)    +83.1      0         +14.0     --                 0   12,146 (60%)       c5c38d6
+032 release, ECO (PASS)     +72.7      0         +14.0     --                 0   12,149 (60%)       c5c38d6
 === ======================= ========== ========= ========= ================== === ================== =======
 
 WNS is the worst setup slack of any path group, so a positive figure is the margin left. Run 010's
