@@ -48,7 +48,7 @@ With ``ECO_FREE_ROUNDS=0`` the script repairs as before, and the stage failed on
 .. code-block:: text
 
    eco: worst setup slack at SS -42.0 ps, worst hold slack at FF 13.8 ps
-   Error: eco.tcl, 393 eco: the routed ECO misses timing
+   eco: the routed ECO misses timing          (error; the stage exits with status 1)
 
 With the second round (4 threads, ``build/eco-dev1``):
 
