@@ -230,7 +230,12 @@ loop's own longest (FIFO heads) in the same netlist          674
 
 The longest ECO path leaves about 190 ps of the 763 ps for wire. The 120 ps
 reserve stays for the layout ECO, whose cells can land outside the cluster.
-The layout ECO's timing has not been measured yet.
+On the routed base of run 031 the layout ECO took the loop from +243.6 ps to
++179.8 ps at SS (flow report, routed and extracted), 63.8 ps of the reserve.
+Its worst path is not in the loop: the pass nets now reach the dispatch lane
+registers from the quad data, through base cells that the base had sized for a
+path from the pass flops, and the ECO frees and resizes those cells
+(run 029); sign-off gives +72.7 ps of setup at SS on the ECO layout.
 
 The loop registers are about 650 flops. They are placed in one cluster of
 about 30 x 35 um and clocked from one branch, so launch and capture share the
@@ -605,7 +610,8 @@ The change is about 25 cells and one flop (``u_halt_unit.held_q``) in
 ``halt_unit``, against the limit of 300 cells added or moved in the layout
 ECO. The pass nets, ``front_interlock_q`` and ``new_tile[0]`` are in the
 base netlist, so the layout ECO adds no flop beyond ``held_q`` and splits no
-net. The cells added and moved are to be measured by the layout ECO.
+net. The layout ECO of run 031 added 47 cells and moved 9 (56 of the 300),
+resized 39 and removed 15.
 
 We synthesized the base and the patched RTL once each, with the base
 settings and four threads, and ``halt_unit`` alone for both:
