@@ -19,7 +19,8 @@ to the end of its 8x8 tile; it is the base layout with a functional ECO of
 
 ![routed layout](doc/rpc_placed.png)
 
-The routed base layout of run 023: the eight queue SRAMs in the north-west,
+The routed base layout of run 031 (`make picture PICTURE_STAGE=final`): the
+eight queue SRAMs in the north-west,
 the staging pair in the south-east corner, the decision loop's registers in
 the shaded region at the lower west edge and the dispatch lane registers in
 the shaded region at the east edge, with the clock wiring drawn. Die
