@@ -75,6 +75,20 @@ its clock leaf.
 The ECO layout that ``make handoff-eco`` first wrote, before run 029's repair, gave a ``core_clk``
 minimum period of 1153.0 ps at SS, which showed the ECO's setup miss in the views too.
 
+The other corners
+-----------------
+
+The same check compared the TT and FF models with their own sessions, within 2 ps at every arc. The
+fast model carries the fast corner's clock-to-output, about half the slow one's:
+
+========================== ======= ======= ======= ====== ====== ======
+model arc (ps)             base SS base TT base FF ECO SS ECO TT ECO FF
+========================== ======= ======= ======= ====== ====== ======
+setup, ``rast_prim_ready`` 299.27  200.46  145.74  301.87 202.42 147.13
+hold, ``rast_prim_ready``  95.91   77.26   67.90   74.73  64.37  60.87
+clock to ``scan_out[6]``   634.32  440.54  329.23  635.03 441.01 329.55
+========================== ======= ======= ======= ====== ====== ======
+
 Not checked
 -----------
 
