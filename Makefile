@@ -4,6 +4,11 @@ SHELL := /bin/bash
 CONFIG := signoff/rpc.toml
 SIGNOFF_JOBS ?= 8
 
+# The stock flow and the kits lie where the machine installs them, unless the environment says otherwise.
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+export FLOW_HOME PDK_ROOT
+
 all: place
 
 include tools/tools.mk
