@@ -35,7 +35,9 @@ rebuilt both revisions from the RTL to GDS and gave **SIGNOFF PASS** at level
 comparison of both revisions passing (run 031). The release bars, `signoff run
 ... --release`, then passed on both configurations on the same build (run 032).
 The hand-off views of both revisions were built and checked (run 030).
-Commits after `c5c38d6` add only run records and documents.
+Commits after `c5c38d6` add run records and documents, and defaults in the
+Makefile for the install folders of the stock flow and the kits; none changes
+the design, its constraints or the flow's scripts.
 
 ## Targets and measured results
 
