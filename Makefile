@@ -1,8 +1,25 @@
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
-CONFIG := signoff/rpc.toml
 SIGNOFF_JOBS ?= 8
+
+# SPEED GRADE
+
+# GRADE picks the grade, its sign-off configurations and its build folder, so that both grades can be built
+# side by side. The constraints take the core period from RPC_GRADE.
+GRADE ?= 900mhz
+ifeq ($(GRADE),900mhz)
+BUILD := build
+CONFIG := signoff/rpc.toml
+ECO_CONFIG := signoff/rpc_eco.toml
+else ifeq ($(GRADE),1ghz)
+BUILD := build/1ghz
+CONFIG := signoff/rpc_1ghz.toml
+ECO_CONFIG := signoff/rpc_eco_1ghz.toml
+else
+$(error GRADE is 900mhz or 1ghz, not $(GRADE))
+endif
+export RPC_GRADE := $(GRADE)
 
 # The stock flow and the kits lie where the machine installs them, unless the environment says otherwise.
 FLOW_HOME ?= /opt/orfs/flow
@@ -23,14 +40,14 @@ include flow/eco.mk
 
 # Testbench, mutants and the lock, as CI runs them.
 bench:
-	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/bench
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/bench
 
 bench-only:
-	signoff run $(CONFIG) --only design,bench -j $(SIGNOFF_JOBS) --out build/signoff/bench-only
+	signoff run $(CONFIG) --only design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/bench-only
 
 # PORT TRACES
 
-TRACE_DIR := build/traces
+TRACE_DIR := $(BUILD)/traces
 
 $(TRACE_DIR)/sim: $(shell cat rtl/files.f tb/files.f) macros/fakeregfile_128x64.v macros/fakeram_256x64.v tests/trace_top.sv
 	bash tests/trace_build.sh $(TRACE_DIR)
@@ -49,8 +66,8 @@ ci: bench ci-flow check-floorplan equivalence-check early traces
 
 # SIGN-OFF OF BOTH REVISIONS
 
-ECO_CONFIG := signoff/rpc_eco.toml
-ECO_CHECKS = FLOW_DIR=$(ECO_FLOW_DIR) CHECK_DIR=build/checks-eco POWER_DIR=build/power-eco XPROP_RTL="$(ECO_TRACE_RTL)"
+ECO_CHECKS = CHECK_LAYOUT_DIR=$(ECO_FLOW_DIR) CHECK_DIR=$(BUILD)/checks-eco POWER_DIR=$(BUILD)/power-eco \
+	XPROP_RTL="$(ECO_TRACE_RTL)"
 
 # The base is rebuilt to GDS and the ECO is made again on it. Each whole sign-off then runs in turn, the
 # base's with its own checks, the ECO's with the comparison of both revisions' port traces and the own
@@ -58,7 +75,7 @@ ECO_CHECKS = FLOW_DIR=$(ECO_FLOW_DIR) CHECK_DIR=build/checks-eco POWER_DIR=build
 signoff: $(FLOW_DIR)/final.gds $(ECO_FLOW_DIR)/final.gds
 	status=0; \
 	$(MAKE) --no-print-directory signoff-base || status=1; \
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/eco --record || status=1; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/eco --record || status=1; \
 	$(MAKE) --no-print-directory eco-traces || status=1; \
 	$(MAKE) --no-print-directory own-checks $(ECO_CHECKS) || status=1; \
 	exit $$status

@@ -1,6 +1,7 @@
 # CLOCKS
 
-create_clock -name core_clk -period 1111 [get_ports core_clk]
+source constraints/grade.tcl
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name ring_clk -period 4000 [get_ports ring_clk]
 set_clock_uncertainty -setup 35 [get_clocks {core_clk ring_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {core_clk ring_clk}]
@@ -87,9 +88,9 @@ set scan_core_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in
                              scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set scan_core_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
                               scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-set_input_delay {*}$core_arrival -max 555 $scan_core_in
+set_input_delay {*}$core_arrival -max [expr {$core_period / 2}] $scan_core_in
 set_input_delay {*}$core_arrival -min 0 $scan_core_in
-set_output_delay {*}$core_arrival -max 555 $scan_core_out
+set_output_delay {*}$core_arrival -max [expr {$core_period / 2}] $scan_core_out
 set_output_delay {*}$core_arrival -min 0 $scan_core_out
 
 # RING_CLK: REGISTER RING
@@ -103,25 +104,25 @@ set_output_delay {*}$ring_arrival -min 0 $ring_out
 
 # RING_CLK: SCAN PORTS
 
-set_input_delay {*}$ring_arrival -max 555 [get_ports {scan_in[15]}]
+set_input_delay {*}$ring_arrival -max [expr {$core_period / 2}] [get_ports {scan_in[15]}]
 set_input_delay {*}$ring_arrival -min 0 [get_ports {scan_in[15]}]
-set_output_delay {*}$ring_arrival -max 555 [get_ports {scan_out[15]}]
+set_output_delay {*}$ring_arrival -max [expr {$core_period / 2}] [get_ports {scan_out[15]}]
 set_output_delay {*}$ring_arrival -min 0 [get_ports {scan_out[15]}]
 
 # ASYNCHRONOUS RESETS
 
 # Both resets are asserted asynchronously and released through synchronizers, so their pins get a one-period bound.
-set_max_delay 1111 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
 # An asynchronous reset has no hold relation to either clock.
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 
 # RING AND CORE CROSSINGS
 
 # Register accesses cross by a synchronized request/acknowledge handshake with held data, bounded to one core period.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # The same crossing has no hold relation between the asynchronous clocks.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # The acknowledge and read data return through synchronizers in the ring domain, bounded the same way.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # The return crossing has no hold relation either.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]

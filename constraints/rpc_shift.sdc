@@ -62,18 +62,20 @@ set_output_delay {*}$ring_arrival -min 0 $ring_out
 
 # ASYNCHRONOUS RESETS
 
+source constraints/grade.tcl
+
 # Both resets are asserted asynchronously and released through synchronizers, so their pins get a one-period bound.
-set_max_delay 1111 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
 # An asynchronous reset has no hold relation to either clock.
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 
 # RING AND CORE CROSSINGS
 
 # The functional crossing stays asynchronous while shifting; its paths keep the functional bound.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # The crossing has no hold relation between the two clocks.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # The return crossing keeps the same bound.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # The return crossing has no hold relation either.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]

@@ -1,6 +1,6 @@
 # ECO REVISION SOURCES
 
-ECO_SRC ?= build/eco/src
+ECO_SRC ?= $(BUILD)/eco/src
 ECO_DESIGN := $(dir $(ECO_SRC))design.json
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 
@@ -28,10 +28,10 @@ eco-sources:
 
 # ECO PORT TRACES
 
-ECO_TRACE_DIR := build/eco-traces
+ECO_TRACE_DIR := $(BUILD)/eco-traces
 ECO_TRACE_REF = $(shell sed -n 's/^commit //p' tests/cases/traces/REFERENCE)
 ECO_TRACE_RTL ?= $(addprefix $(ECO_SRC)/,$(shell cat rtl/files.f))
-ECO_TRACE_REPORT ?= doc/eco_traces.rst
+ECO_TRACE_REPORT ?= $(ECO_TRACE_DIR)/eco_traces.rst
 
 # $(call trace_harness,DIR,RTL_FILES): the reference commit's testbench over the given RTL, with a VCD of the
 # top's ports, built as tests/trace_build.sh builds the base harness. The testbench predicts the base halt and
@@ -59,4 +59,8 @@ eco-traces: eco-sources
 		--rtl-commit $$(git rev-parse --short HEAD) --patch-commit $$(git log -1 --format=%h -- eco/rtl.patch) \
 		--out $(ECO_TRACE_DIR)/runs --report $(ECO_TRACE_REPORT)
 
-.PHONY: eco-traces
+# The committed copy of the report is written only here, from a comparison made by eco-traces.
+eco-traces-doc: eco-traces
+	cp $(ECO_TRACE_REPORT) doc/eco_traces.rst
+
+.PHONY: eco-traces eco-traces-doc

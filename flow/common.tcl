@@ -22,7 +22,7 @@ proc read_constraints {} {
     # The flow times the scan enable as a free input on the core clock, so that shift paths get hold
     # repair and the enable gets a buffer tree; sign-off holds it by case analysis in each mode.
     unset_case_analysis [get_ports scan_en]
-    set_input_delay {*}[at_mean_arrival core_clk] -max 555 [get_ports scan_en]
+    set_input_delay {*}[at_mean_arrival core_clk] -max [expr {$::core_period / 2}] [get_ports scan_en]
     set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports scan_en]
     source $::platform/setRC.tcl
     set_dont_use $::dont_use

@@ -1,4 +1,4 @@
-ECO_DIR := build/eco
+ECO_DIR := $(BUILD)/eco
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_FLOW_DIR := $(ECO_DIR)/flow
 ECO_NETLIST := $(ECO_SYNTH_DIR)/$(FLOW_TOP).v
@@ -40,6 +40,6 @@ eco: $(ECO_FLOW_DIR)/final.gds
 # SIGN-OFF
 
 eco-check:
-	signoff run signoff/rpc_eco.toml --only frozen,equiv,slack,electrical -j $(ECO_THREADS) --out $(ECO_DIR)/so-check -D base=$(ECO_BASE)
+	signoff run $(ECO_CONFIG) --only frozen,equiv,slack,electrical -j $(ECO_THREADS) --out $(ECO_DIR)/so-check -D base=$(ECO_BASE)
 
 .PHONY: eco eco-check

@@ -1,6 +1,6 @@
 DESIGN_JSON ?= design.json
-SYNTH_DIR ?= build/synth
-FLOW_DIR ?= build/flow
+SYNTH_DIR ?= $(BUILD)/synth
+FLOW_DIR ?= $(BUILD)/flow
 FLOW_TOP := rpc_top
 SYNTH_NETLIST := $(SYNTH_DIR)/$(FLOW_TOP).v
 FUNC_SDC := constraints/rpc_func.sdc
@@ -139,14 +139,14 @@ picture: $(FLOW_DIR)/$(PICTURE_STAGE).odb
 # the run's record.
 signoff-base: $(FLOW_DIR)/final.gds
 	status=0; \
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full --record || status=1; \
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/full --record || status=1; \
 	$(MAKE) --no-print-directory traces || status=1; \
 	$(MAKE) --no-print-directory -o $(FLOW_DIR)/3_global.odb check-floorplan || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
 early: $(EARLY_DEF)
-	signoff run signoff/rpc.toml --early $(EARLY_DEF)
+	signoff run $(CONFIG) --early $(EARLY_DEF)
 
 .PHONY: synth floorplan place cts groute route gds signoff-base ci-flow check-floorplan equivalence-check early picture \
 	overflow-check congestion-map hold-buffers

@@ -2,10 +2,10 @@
 
 # Each revision's views are written from the routed database in its own folder, as that database
 # stands. The folders are given to make by absolute path, so that a hand-off never reruns the layout.
-HANDOFF_DIR := build/handoff
-HANDOFF_WORK := build/handoff-work
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_WORK := $(BUILD)/handoff-work
 HANDOFF_DB_base ?= $(FLOW_DIR)
-HANDOFF_DB_eco ?= build/eco/flow
+HANDOFF_DB_eco ?= $(BUILD)/eco/flow
 HANDOFF_REVISIONS := base eco
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_THREADS ?= 4
@@ -62,6 +62,15 @@ endef
 handoff_revision = $(call handoff_rules,$(1),$(HANDOFF_DIR)/$(1),$(HANDOFF_WORK)/$(1),$(abspath $(HANDOFF_DB_$(1))))
 $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_revision,$(revision))))
 
-handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
+handoff-grade: $(addprefix handoff-,$(HANDOFF_REVISIONS))
 
-.PHONY: handoff $(addprefix handoff-,$(HANDOFF_REVISIONS))
+# Both revisions at both grades. The grades share one abstract, so their LEFs must be the same file.
+handoff:
+	$(MAKE) --no-print-directory GRADE=900mhz handoff-grade
+	$(MAKE) --no-print-directory GRADE=1ghz handoff-grade
+	for revision in $(HANDOFF_REVISIONS); do \
+		cmp build/handoff/$$revision/$(FLOW_TOP).lef build/1ghz/handoff/$$revision/$(FLOW_TOP).lef || exit 1; \
+		echo "$$revision: the LEF of both grades is the same"; \
+	done
+
+.PHONY: handoff handoff-grade $(addprefix handoff-,$(HANDOFF_REVISIONS))

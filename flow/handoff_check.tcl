@@ -119,7 +119,8 @@ check [expr {[regexp "module $top \\(" $header] && $bits == [llength $def_signal
 
 # CONSTRAINTS
 
-foreach {mode core ring scan_en} {func 1111 4000 0 shift 10000 10000 1} {
+source constraints/grade.tcl
+foreach {mode core ring scan_en} [list func $core_period 4000 0 shift 10000 10000 1] {
     set sdc [slurp $views/${top}_$mode.sdc]
     set clocks [expr {[string first "create_clock -name core_clk -period $core.0000 " $sdc] >= 0
                       && [string first "create_clock -name ring_clk -period $ring.0000 " $sdc] >= 0}]

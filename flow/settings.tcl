@@ -11,6 +11,12 @@ if {[info exists ::env(FLOW_SDC)]} { set func_sdc $::env(FLOW_SDC) }
 set threads 8
 if {[info exists ::env(FLOW_THREADS)]} { set threads $::env(FLOW_THREADS) }
 
+# SPEED GRADE
+
+# The core period of the grade that RPC_GRADE names, as the constraints take it.
+source constraints/grade.tcl
+set grade $::env(RPC_GRADE)
+
 # LIBRARIES
 
 # Slow corner only: placement is judged at SS, hold at FF comes with the clock tree.

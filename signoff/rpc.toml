@@ -15,10 +15,12 @@ gds = "build/flow/$layout.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/rpc_func.sdc"]
+vars = { RPC_GRADE = "900mhz" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/rpc_shift.sdc"]
+vars = { RPC_GRADE = "900mhz" }
 
 # SRAMS
 

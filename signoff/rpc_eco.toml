@@ -29,10 +29,12 @@ max = 300
 [[mode]]
 name = "func"
 sdc = ["constraints/rpc_func.sdc"]
+vars = { RPC_GRADE = "900mhz" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/rpc_shift.sdc"]
+vars = { RPC_GRADE = "900mhz" }
 
 # SRAMS
 

@@ -1,13 +1,14 @@
-CHECK_DIR := build/checks
+CHECK_DIR := $(BUILD)/checks
 
-# The latest layout stage that has written its DEF. The flow's own folder is only read: each check copies
-# the DEF into its folder first, since a layout run may be writing there.
+# The latest layout stage that has written its DEF, in the base's layout folder unless another is named. That
+# folder is only read: each check copies the DEF into its folder first, since a layout run may be writing there.
+CHECK_LAYOUT_DIR ?= $(FLOW_DIR)
 CHECK_STAGES := final 7_route 6_groute 5_cts 4_detail 3_global 2_scan
-CHECK_DEF ?= $(firstword $(wildcard $(foreach stage,$(CHECK_STAGES),$(FLOW_DIR)/$(stage).def)))
+CHECK_DEF ?= $(firstword $(wildcard $(foreach stage,$(CHECK_STAGES),$(CHECK_LAYOUT_DIR)/$(stage).def)))
 
 # $(call take_layout,DIR)
 define take_layout
-@test -n "$(CHECK_DEF)" -a -f "$(CHECK_DEF)" || { echo "no layout DEF to check in $(FLOW_DIR)"; exit 1; }
+@test -n "$(CHECK_DEF)" -a -f "$(CHECK_DEF)" || { echo "no layout DEF to check in $(CHECK_LAYOUT_DIR)"; exit 1; }
 rm -rf $(1) && mkdir -p $(1)
 cp $(CHECK_DEF) $(1)/layout.def
 @tail -1 $(1)/layout.def | grep -q '^END DESIGN' || { echo "$(CHECK_DEF) is not complete"; exit 1; }
@@ -62,7 +63,7 @@ slvt-check:
 
 # IDLE POWER
 
-POWER_DIR := build/power
+POWER_DIR := $(BUILD)/power
 POWER_IDLE_TB ?= tests/idle_tb.sv
 POWER_CELLS := $(SCAN_MODELS) $(POWER_DIR)/cells.v $(POWER_DIR)/netlist.v
 
