@@ -9,3 +9,8 @@ proc clock_tree_options {max_skew} {
 proc detailed_route_options {seconds} {
     list -droute_time_limit $seconds
 }
+
+# Repair may spend more area for each share of the period, and runs its longer rounds.
+proc repair_settings {area_per_period} {
+    set_opt_config -area_per_period $area_per_period -effort high
+}
