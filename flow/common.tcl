@@ -4,6 +4,7 @@ set_thread_count $threads
 # Options that only the layout tool in use takes come from its hooks; without them none are given.
 proc clock_tree_options {max_skew} { return {} }
 proc detailed_route_options {seconds} { return {} }
+proc repair_settings {area_per_period} {}
 if {[info exists ::env(LAYOUT_HOOKS)]} { source $::env(LAYOUT_HOOKS) }
 
 proc read_libraries {{corners slow}} {
@@ -22,7 +23,7 @@ proc read_constraints {} {
     # The flow times the scan enable as a free input on the core clock, so that shift paths get hold
     # repair and the enable gets a buffer tree; sign-off holds it by case analysis in each mode.
     unset_case_analysis [get_ports scan_en]
-    set_input_delay {*}[at_mean_arrival core_clk] -max [expr {$::core_period / 2}] [get_ports scan_en]
+    set_input_delay {*}[at_mean_arrival core_clk] -max $::scan_enable_delay [get_ports scan_en]
     set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports scan_en]
     source $::platform/setRC.tcl
     set_dont_use $::dont_use
@@ -32,6 +33,7 @@ proc load_stage {name {corners slow}} {
     read_libraries $corners
     read_db $::flow_dir/$name.odb
     read_constraints
+    if {$::repair_area_per_period ne ""} { repair_settings $::repair_area_per_period }
 }
 
 proc save_stage {name} {

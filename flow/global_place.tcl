@@ -16,6 +16,27 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 set_dont_touch [get_cells $port_buffers]
 puts "port buffers kept from repair: [llength $port_buffers]"
 
+# Where the grade asks for it, a port buffer joins the region of the register that it serves, so that it is
+# placed beside that register rather than outside the region's edge.
+if {$port_buffers_in_regions} {
+    set joined 0
+    foreach name $port_buffers {
+        set inst [[ord::get_db_block] findInst $name]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            foreach other [$net getITerms] {
+                set group [[$other getInst] getGroup]
+                if {$group ne "NULL" && [$inst getGroup] eq "NULL"} {
+                    $group addInst $inst
+                    incr joined
+                }
+            }
+        }
+    }
+    puts "port buffers joining the region of their register: $joined"
+}
+
 # The stitched netlist is placed again from the start, now driven by timing.
 global_placement -timing_driven -density $place_density -force_center_initial_place
 

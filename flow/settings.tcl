@@ -132,3 +132,25 @@ set fill_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}
 # margin that covers the slack that detailed routing took on the ECO of run 029 (4.2 ps).
 set eco_free_rounds [expr {[info exists ::env(ECO_FREE_ROUNDS)] ? $::env(ECO_FREE_ROUNDS) : 2}]
 set eco_setup_margin 15
+
+# SETTINGS BY GRADE
+
+# The flow times scan_en as a free input on core_clk (see read_constraints). It is held in every functional
+# mode and shifts at 100 MHz, so its delay only sizes the enable's buffer tree.
+switch $grade {
+    900mhz {
+        set scan_enable_delay [expr {$core_period / 2}]
+        set port_buffers_in_regions 0
+        set repair_area_per_period {}
+    }
+    1ghz {
+        # The enable tree keeps the 556 ps that it had at 900 MHz; half of 1000 ps left the ring registers
+        # 14 ps short across the core-to-ring bound, a path that no mode times.
+        set scan_enable_delay 444
+        set port_buffers_in_regions 0
+        set repair_area_per_period {}
+    }
+}
+
+# A trial run may replace any setting above from a file of its own.
+if {[info exists ::env(FLOW_TRIAL)]} { source $::env(FLOW_TRIAL) }
