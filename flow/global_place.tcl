@@ -37,8 +37,26 @@ if {$port_buffers_in_regions} {
     puts "port buffers joining the region of their register: $joined"
 }
 
+# Where the grade asks for it, global placement holds the cells under the lower back-to-back queue pair to a
+# density, over the depth of the channel mouths, so that the wires turning out of both mouths have room to
+# pass under the pair. Taps stand there, so the blockage is taken off again before legalization.
+set back_blockage ""
+if {$queue_back_density > 0} {
+    set lower {}
+    foreach inst [insts_of fakeregfile_128x64] { lappend lower [list [$inst getName] [[$inst getBBox] yMin] [[$inst getBBox] xMin]] }
+    set lower [lsort -integer -index 2 [lrange [lsort -integer -index 1 $lower] 0 3]]
+    set left [[ord::get_db_block] findInst [lindex $lower 1 0]]
+    set right [[ord::get_db_block] findInst [lindex $lower 2 0]]
+    set bottom [microns [[$left getBBox] yMin]]
+    set back_blockage [create_blockage -region [list [expr {[microns [[$left getBBox] xMin]] - $macro_halo}] \
+        [expr {$bottom - 3 * $macro_grid_y}] [expr {[microns [[$right getBBox] xMax]] + $macro_halo}] \
+        [expr {$bottom - $macro_halo}]] -max_density $queue_back_density]
+}
+
 # The stitched netlist is placed again from the start, now driven by timing.
 global_placement -timing_driven -density $place_density -force_center_initial_place
+
+if {$back_blockage ne ""} { odb::dbBlockage_destroy $back_blockage }
 
 # scan_en and other wide nets get their buffer trees here.
 estimate_parasitics -placement

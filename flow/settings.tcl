@@ -142,13 +142,21 @@ switch $grade {
         set scan_enable_delay [expr {$core_period / 2}]
         set port_buffers_in_regions 0
         set repair_area_per_period {}
+        set queue_back_density 0
     }
     1ghz {
-        # The enable tree keeps the 556 ps that it had at 900 MHz; half of 1000 ps left the ring registers
-        # 14 ps short across the core-to-ring bound, a path that no mode times.
-        set scan_enable_delay 444
-        set port_buffers_in_regions 0
-        set repair_area_per_period {}
+        # The enable is timed from the clock edge: at half of 1000 ps the tree to the ring registers missed
+        # the core-to-ring bound by 14 to 40 ps (runs 034 and 035), a path that no mode times, and repair
+        # spent its rounds there. Shift mode gives the enable 6 ns inside the block.
+        set scan_enable_delay 0
+        # Left outside the loop region, the 128 walk-state port buffers crowded the rows above its
+        # north-west corner and overflowed the global route by 35 tracks there (run 035).
+        set port_buffers_in_regions 1
+        # Repair stopped with 1,017 ends missing and 6,940 um2 free (RSZ-9933); the idle power and the
+        # SLVT share leave room for more area.
+        set repair_area_per_period 10
+        # The first global route overflowed on M4 under the lower back-to-back queue pair (run 035).
+        set queue_back_density 50
     }
 }
 
