@@ -20,6 +20,7 @@ else
 $(error GRADE is 900mhz or 1ghz, not $(GRADE))
 endif
 export RPC_GRADE := $(GRADE)
+CORE_PERIOD_NS := $(shell echo 'source constraints/grade.tcl; puts [expr {$$core_period / 1000.0}]' | RPC_GRADE=$(GRADE) tclsh)
 
 # The stock flow and the kits lie where the machine installs them, unless the environment says otherwise.
 FLOW_HOME ?= /opt/orfs/flow
@@ -60,9 +61,13 @@ traces-record: $(TRACE_DIR)/sim
 
 # CI
 
-ci: bench ci-flow check-floorplan equivalence-check early traces
+# The bench and the traces do not depend on the grade; the layout checks run for both grades.
+ci: bench traces ci-layout
+	$(MAKE) --no-print-directory GRADE=1ghz ci-layout
 
-.PHONY: all bench bench-only traces traces-record ci
+ci-layout: ci-flow check-floorplan equivalence-check early
+
+.PHONY: all bench bench-only traces traces-record ci ci-layout
 
 # SIGN-OFF OF BOTH REVISIONS
 

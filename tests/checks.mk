@@ -78,8 +78,9 @@ power-check:
 	python3 tests/power_cells.py --netlist $(POWER_DIR)/rpc_top.v --lib $(CELL_LIBERTY) --model $(SCAN_MODELS) \
 		--out $(POWER_DIR)
 	$(call simulate,workload_dump,$(POWER_CELLS) $(shell cat tb/files.f) tests/workload_dump.sv \
-		+test=workload +vcd=$(POWER_DIR)/full.vcd,$(POWER_DIR)/full_sim.log)
-	$(call simulate,idle_tb,$(POWER_CELLS) $(POWER_IDLE_TB) +vcd=$(POWER_DIR)/idle.vcd,$(POWER_DIR)/idle_sim.log)
+		+test=workload +period_ns=$(CORE_PERIOD_NS) +vcd=$(POWER_DIR)/full.vcd,$(POWER_DIR)/full_sim.log)
+	$(call simulate,idle_tb,$(POWER_CELLS) $(POWER_IDLE_TB) +period_ns=$(CORE_PERIOD_NS) +vcd=$(POWER_DIR)/idle.vcd,\
+		$(POWER_DIR)/idle_sim.log)
 	@grep -h '^workload:\|^idle:' $(POWER_DIR)/full_sim.log $(POWER_DIR)/idle_sim.log
 	POWER_DEF=$(POWER_DIR)/layout.def POWER_SPEF=$(POWER_DIR)/rpc_top.spef POWER_VCD=$(POWER_DIR)/full.vcd \
 		POWER_SCOPE=workload_dump/bench/dut $(call layout,tests/power_report.tcl,$(POWER_DIR)/full_power.log)

@@ -8,7 +8,7 @@ module idle_tb;
   localparam int COMMAND_START     = 3;
 
   // CLOCKS AND RESETS
-  localparam realtime CORE_PERIOD = 1.111;
+  real              core_period = 1.111;  // ns, +period_ns= for another grade
   localparam realtime RING_PERIOD = 4.0;
 
   logic core_clk   = 1'b0;
@@ -17,8 +17,9 @@ module idle_tb;
   logic ring_rst_n = 1'b0;
 
   initial begin
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 1.111;
     #0.25;
-    forever #(CORE_PERIOD / 2) core_clk = ~core_clk;
+    forever #(core_period / 2) core_clk = ~core_clk;
   end
 
   initial begin
