@@ -633,6 +633,75 @@ whole-block cell counts come from two separate syntheses, whose mapping
 varies by a few hundred cells, so only the ``halt_unit`` figures measure the
 change.
 
+Speed grades
+------------
+
+The block is built in two grades from the same RTL, outline, pins and
+abstract: 900 MHz (release 1.0) and 1 GHz. ``make GRADE=1ghz`` builds the
+faster one in ``build/1ghz``; ``make`` alone builds 900 MHz in ``build``. The
+constraints take the core period from ``constraints/grade.tcl``. The reset
+and crossing bounds are one core period and the scan ports' functional
+budgets half of one, so they follow it. The other port budgets keep their
+absolute values, so the block's own share of each core port path is 111 ps
+shorter at 1 GHz. Flow settings that differ between the grades stand in one
+block for each grade at the end of ``flow/settings.tcl``.
+
+Closing at 1 GHz
+~~~~~~~~~~~~~~~~
+
+Timed at 1 GHz, the released 900 MHz base misses by 27.9 ps on five
+scoreboard endpoints and the ECO by 38.3 ps on 21 (run 033). The plan takes
+each class of path in turn.
+
+=====================  ==================================  ==================================
+class                  cause at 1 GHz                      fix and what it spends
+=====================  ==================================  ==================================
+retire-tag broadcast   the free-slot count, a sum of the   repair at the 1 GHz grade's area
+into the scoreboard    52 slot bits through ``FAx1``       price, by sizing and threshold
+                       cells, and the retire decode into   swaps on these cones; SLVT share
+                       ``freed_q``: -27.9 ps, 5 endpoints  and area, not the die
+queue and staging      typical-only views with 10%         none needed: +68.5 ps at the
+SRAMs                  derate                              released layout (an estimate)
+dispatch lane          the ECO's interlock and tile logic  base keeps its slack on the lane;
+                       in front of ``lane_pass``: -38.3    the ECO's two repair rounds free
+                       ps, 16 endpoints (ECO only)         and resize the cells on it
+hub ports              none: +50.0 ps                      none
+other port paths       ``rast_prim_ready`` into the tag    repair, as for the scoreboard
+                       allocation: +15.7 ps
+decision loop          none: +149.1 ps, above the 120 ps   none; loop margins of the flow
+                       reserve                             kept as at 900 MHz
+ring domain            none: +1383 ps on a 4 ns clock      none
+=====================  ==================================  ==================================
+
+The layout brought two further causes (runs 034 and 035).
+
+- The flow times ``scan_en`` as a free input so that its tree is built. At
+  half a 1000 ps period its paths into the ring registers missed the
+  core-to-ring bound, and repair spent its rounds there. No mode times that
+  path, since sign-off holds the enable in both, so the 1 GHz grade times
+  it from the clock edge.
+- The lane and walk-state port buffers were left outside the loop region.
+  The walk-state buffers crowded the rows above its north-west corner, where
+  the global route overflowed. Each port buffer now joins the region of the
+  register that it serves, and the region fills evenly. A density cap of 50%
+  under the lower back-to-back queue pair, during global placement only,
+  keeps room for the wires that turn out of both channel mouths there.
+
+Levers and their bounds
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- SLVT cells: at most 35% of cells. The 900 MHz base uses 6.0%.
+- Idle power: at most 15% of full load, 11.8% at 900 MHz. Both scale with
+  the clock, so the ratio moves little; the twelve-instance figure rises
+  with it.
+- Die: fixed by the abstract, 21,585 um2. Only cell area inside it can grow,
+  from 59.8% utilization after routing.
+- IR drop: 2.59% of the 3% per rail at 900 MHz. The cells' switching power
+  grows with the clock, while the 4 mW per SRAM does not.
+
+No RTL change was needed, so the 1 GHz grade carries the released RTL and
+its traces.
+
 Verification
 ------------
 
