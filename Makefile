@@ -12,14 +12,19 @@ ifeq ($(GRADE),900mhz)
 BUILD := build
 CONFIG := signoff/rpc.toml
 ECO_CONFIG := signoff/rpc_eco.toml
+PICTURE_DOC := doc/rpc_placed.png
+PINS_FROM :=
 else ifeq ($(GRADE),1ghz)
 BUILD := build/1ghz
 CONFIG := signoff/rpc_1ghz.toml
 ECO_CONFIG := signoff/rpc_eco_1ghz.toml
+PICTURE_DOC := doc/rpc_placed_1ghz.png
+PINS_FROM := build/flow/1_floorplan.def
 else
 $(error GRADE is 900mhz or 1ghz, not $(GRADE))
 endif
 export RPC_GRADE := $(GRADE)
+export PINS_FROM
 CORE_PERIOD_NS := $(shell echo 'source constraints/grade.tcl; puts [expr {$$core_period / 1000.0}]' | RPC_GRADE=$(GRADE) tclsh)
 
 # The stock flow and the kits lie where the machine installs them, unless the environment says otherwise.

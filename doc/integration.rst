@@ -39,13 +39,38 @@ front, where the ECO revision keeps ``rast_halt`` low and passes the next
 group by the interlock rule. The ECO revision's own testbench (``eco/tb.patch``)
 checks it against a reference model with the ECO rule.
 
+Speed grades
+------------
+
+Each revision is built in two speed grades, 900 MHz and 1 GHz. Both grades
+have the same RTL, ports, outline, pin shapes and pin order, so their
+abstracts (``rpc_top.lef``) are the same file and a chip floorplan takes
+either grade without change. ``make`` builds the 900 MHz grade in ``build``
+and ``make GRADE=1ghz`` the 1 GHz grade in ``build/1ghz``.
+
+What differs between the grades:
+
+- the ``core_clk`` period in the SDC files (1.111 ns and 1.0 ns), and with it
+  the reset and crossing bounds and the scan ports' functional delays;
+- the Liberty views: the arcs come from each grade's own layout, which keeps
+  the outline but places, sizes and routes the cells anew;
+- the netlist, the GDS and the SPEF, for the same reason;
+- the idle power of twelve instances, since the clock trunk toggles faster.
+
+What does not differ: the port budgets outside the block (the block's own
+share of each core port path is 111 ps shorter at 1 GHz), the ring and scan
+clocks, the reset and link rules below, the register map and the port
+traces.
+
 Clocks
 ------
 
 =============  ==========  ==========  ======================================
 clock          functional  scan shift  notes
 =============  ==========  ==========  ======================================
-``core_clk``   1.111 ns    10 ns       all ports except the ring and scan
+``core_clk``   1.111 ns,   10 ns       all ports except the ring and scan;
+               1.0 ns at               the period is the grade's
+               1 GHz
 ``ring_clk``   4.0 ns      10 ns       ring ports, asynchronous to
                                        ``core_clk``
 =============  ==========  ==========  ======================================
@@ -213,8 +238,11 @@ register ring       south  1.6 ns       1.6 ns        2.365 ns
 scan (shift mode)   south  4.0 ns       4.0 ns        5.965 ns
 ==================  =====  ===========  ============  =============
 
-In functional mode the scan ports may be held or gated, and where they are
-timed their external delay is 555 ps.
+At 1 GHz the external delays are the same and the block's share of every core
+port path is 111 ps shorter (for example 565 ps for setup and 415 ps for the
+dispatch outputs). In functional mode the scan ports may be held or gated,
+and where they are timed their external delay is half a core period: 555 ps
+at 900 MHz and 500 ps at 1 GHz.
 
 Power
 -----
@@ -248,14 +276,16 @@ activity sign-off counts each SRAM at its Liberty power plus the flat 4 mW that 
 Hand-off views
 --------------
 
-Each revision of the block is handed off as one folder of views, written
-from that revision's routed database. ``make handoff-base`` builds the base
-revision's views from ``build/flow`` and ``make handoff-eco`` the ECO
-revision's from ``build/eco/flow`` (the make variables ``HANDOFF_DB_base``
-and ``HANDOFF_DB_eco``). ``make handoff`` builds both. The target takes the
-database as it stands and never reruns the layout. The views are written to
-``build/handoff/base`` and ``build/handoff/eco`` and are not kept in the
-repository.
+Each revision of the block is handed off at each grade as one folder of
+views, written from that revision's routed database. ``make handoff-base``
+builds the base revision's views from ``build/flow`` and ``make handoff-eco``
+the ECO revision's from ``build/eco/flow`` (the make variables
+``HANDOFF_DB_base`` and ``HANDOFF_DB_eco``); with ``GRADE=1ghz`` they read
+``build/1ghz/flow`` and ``build/1ghz/eco/flow``. ``make handoff`` builds all
+four and then compares the LEF of each revision at both grades, which must be
+the same file. The target takes the databases as they stand and never reruns
+the layout. The views are written to ``build/handoff/<revision>`` and
+``build/1ghz/handoff/<revision>`` and are not kept in the repository.
 
 =====================  ====================================================
 file                   content

@@ -25,9 +25,11 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 proc build_core {area} {
-    global row_height site_width core_width_over_height core_margin tap_distance tap_cell macro_halo core_limit
+    global row_height site_width core_width_over_height core_margin tap_distance tap_cell macro_halo core_limit \
+        core_size
     set height [expr {$row_height * round(sqrt($area / $core_width_over_height) / $row_height)}]
     set width [expr {$site_width * 8 * round($height * $core_width_over_height / ($site_width * 8))}]
+    if {[llength $core_size]} { lassign $core_size width height }
 
     # The outline was fixed at RTL freeze, so a larger netlist starts above the target utilization instead.
     lassign $core_limit width_limit height_limit

@@ -13,7 +13,7 @@ export FLOW_NETLIST = $(SYNTH_NETLIST)
 design_field = $(shell python3 -c 'import json, sys; d = json.load(open("$(DESIGN_JSON)")); print(" ".join(d.get("$(1)") or []))' 2>/dev/null)
 RTL_FILES := $(call design_field,files)
 
-FLOW_COMMON := flow/settings.tcl flow/common.tcl
+FLOW_COMMON := flow/settings.tcl flow/common.tcl constraints/grade.tcl
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/macros.tcl flow/pdn.tcl flow/pins.tcl flow/scan.tcl
 
 # SYNTHESIS
@@ -23,7 +23,7 @@ $(SYNTH_DIR)/files.f: $(DESIGN_JSON)
 	python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); \
 	print("\n".join(["+incdir+" + i for i in d.get("inc") or []] + ["+define+" + x for x in d.get("defines") or []] + d["files"]))' > $@
 
-$(SYNTH_NETLIST): $(SYNTH_DIR)/files.f $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl
+$(SYNTH_NETLIST): $(SYNTH_DIR)/files.f $(RTL_FILES) $(FUNC_SDC) constraints/grade.tcl tools/synth.tcl
 	$(call synthesize,$(FLOW_TOP),$(SYNTH_DIR)/files.f,$(FUNC_SDC),$(SYNTH_DIR))
 	cat $(SYNTH_DIR)/counts.txt
 
@@ -32,9 +32,19 @@ synth: $(SYNTH_NETLIST)
 # FLOORPLAN AND PLACEMENT
 
 # Each stage reads the one before it from $(FLOW_DIR) and saves a database and a DEF.
-$(FLOW_DIR)/1_floorplan.odb: $(SYNTH_NETLIST) $(FUNC_SDC) $(FLOW_COMMON) $(FLOORPLAN_SCRIPTS)
+$(FLOW_DIR)/1_floorplan.odb: $(SYNTH_NETLIST) $(FUNC_SDC) $(FLOW_COMMON) $(FLOORPLAN_SCRIPTS) $(PINS_FROM)
 	mkdir -p $(FLOW_DIR)
 	$(call layout,flow/floorplan.tcl,$(FLOW_DIR)/1_floorplan.log)
+
+# A grade that keeps the 900 MHz abstract takes its pins from that grade's floorplan, which its own make
+# brings up to date first.
+ifneq ($(PINS_FROM),)
+$(PINS_FROM): FORCE
+	$(MAKE) --no-print-directory GRADE=900mhz FLOW_DIR=$(patsubst %/,%,$(dir $(PINS_FROM))) $(PINS_FROM:.def=.odb)
+endif
+
+FORCE:
+.PHONY: FORCE
 
 $(FLOW_DIR)/2_scan.odb: $(FLOW_DIR)/1_floorplan.odb flow/scan_stitch.tcl flow/scan.tcl
 	$(call layout,flow/scan_stitch.tcl,$(FLOW_DIR)/2_scan.log)
@@ -129,7 +139,7 @@ PICTURE_STAGE ?= 4_detail
 picture: $(FLOW_DIR)/$(PICTURE_STAGE).odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/$(PICTURE_STAGE).def PICTURE_PNG=$(FLOW_DIR)/picture.png \
 		openroad -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
-	convert $(FLOW_DIR)/picture.png -colors 32 doc/rpc_placed.png
+	convert $(FLOW_DIR)/picture.png -colors 32 $(PICTURE_DOC)
 
 # SIGN-OFF
 

@@ -143,6 +143,8 @@ switch $grade {
         set port_buffers_in_regions 0
         set repair_area_per_period {}
         set queue_back_density 0
+        set core_size {}
+        set pins_from {}
     }
     1ghz {
         # The enable is timed from the clock edge: at half of 1000 ps the tree to the ring registers missed
@@ -157,6 +159,12 @@ switch $grade {
         set repair_area_per_period 10
         # The first global route overflowed on M4 under the lower back-to-back queue pair (run 035).
         set queue_back_density 50
+        # The outline, pins and abstract are release 1.0's, so the core is its size and not the one that
+        # 54% of this grade's smaller netlist would give (174.10 x 116.10 um).
+        set core_size {174.528 116.37}
+        # The pin placer's result follows the netlist, so the pins are copied from the 900 MHz floorplan,
+        # whose DEF make names in PINS_FROM.
+        set pins_from $::env(PINS_FROM)
     }
 }
 
