@@ -1,14 +1,16 @@
 include = "signoff/rpc_1ghz.limits.toml"
 design = "build/1ghz/eco/design.json"
 
-# The base that the ECO starts from: its routed DEF is the start of the frozen table.
+# The base that the ECO starts from: its routed DEF is the start of the frozen table. Another ECO layout
+# folder is judged with -D flow=FOLDER.
 [vars]
 base = "build/1ghz/flow/final"
+flow = "build/1ghz/eco/flow"
 
 [files]
 synth = "build/1ghz/eco/synth/rpc_top.v"
-def = "build/1ghz/eco/flow/final.def"
-gds = "build/1ghz/eco/flow/final.gds"
+def = "$flow/final.def"
+gds = "$flow/final.gds"
 
 # FROZEN AGAINST THE BASE
 
