@@ -22,13 +22,13 @@ corners, clocks (port register skew 17.3 ps), sdc, constrained and exceptions.
    ECO   fail setup/func/SS: -0.038253 ns (at least 0), u_quad_port.data_q[0][16]$_DFF_P_/QN to
          u_dispatch_port.lanes_q[51]$_SDFF_PP0_/D; 21 of 20861 endpoints miss, by 0.3018 ns in all
 
-================================ ============ ============
-slack (ps)                       base         ECO
-================================ ============ ============
-setup, func SS / TT / FF         -27.9 / +142.5 / +202.6  see below
-setup, shift SS                  +214.6       not read
-hold, worst (FF)                 +14.0        +14.0
-================================ ============ ============
+================================ ========================= ============
+slack (ps)                       base                      ECO
+================================ ========================= ============
+setup, func SS / TT / FF         -27.9 / +142.5 / +202.6   -38.3 at SS
+setup, shift SS                  +214.6                    not read
+hold, worst (FF)                 +14.0                     +14.0
+================================ ========================= ============
 
 Failing endpoints by class
 --------------------------
@@ -36,21 +36,21 @@ Failing endpoints by class
 ``flow/slack_classes.py`` sorts every setup endpoint of ``timing/func/SS/sta.tsv`` into the classes of
 the plan. The loop class counts paths whose start and end are both loop registers.
 
-========================================= ========= ======== ======= ======== ======== ======= ========
-class                                     base                            ECO
------------------------------------------ ---------------------------------- ---------------------------
-\                                         endpoints worst ps failing TNS ps   worst ps failing TNS ps
-========================================= ========= ======== ======= ======== ======== ======= ========
-retire-tag broadcast into the scoreboard  12,608    -27.9    5       -76.7    -28.7    5       -77.6
-queue and staging SRAM reads and writes   917       +68.5    0       0        +68.5    0       0
-dispatch lane                             609       +44.6    0       0        -38.3    16      -224.2
-hub ports                                 522       +50.0    0       0        +50.2    0       0
-other port paths                          2,883     +15.7    0       0        +11.8    0       0
-decision loop                             714       +149.1   0       0        +37.5    0       0
-ring domain                               196       +1383.3  0       0        +1383.3  0       0
-crossings between the clocks              143       +214.6   0       0        +215.4   0       0
-other internal paths                      3,420     +23.6    0       0        +20.7    0       0
-========================================= ========= ======== ======= ======== ======== ======= ========
+========================================= ========= ========= ======= ======== ========= ======= ========
+class                                     endpoints base (ps) failing TNS (ps) ECO (ps)  failing TNS (ps)
+========================================= ========= ========= ======= ======== ========= ======= ========
+retire-tag broadcast into the scoreboard  12,608    -27.9     5       -76.7    -28.7     5       -77.6
+queue and staging SRAM reads and writes   917       +68.5     0       0        +68.5     0       0
+dispatch lane                             609       +44.6     0       0        -38.3     16      -224.2
+hub ports                                 522       +50.0     0       0        +50.2     0       0
+other port paths                          2,883     +15.7     0       0        +11.8     0       0
+decision loop                             714       +149.1    0       0        +37.5     0       0
+ring domain                               196       +1383.3   0       0        +1383.3   0       0
+crossings between the clocks              143       +214.6    0       0        +215.4    0       0
+other internal paths                      3,420     +23.6     0       0        +20.7     0       0
+========================================= ========= ========= ======= ======== ========= ======= ========
+
+The endpoint counts are the base's; the slack columns give the worst path of each class.
 
 The worst paths of the two failing classes:
 

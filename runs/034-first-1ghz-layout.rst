@@ -5,15 +5,15 @@ The released RTL was synthesized and laid out at 1 GHz (``make GRADE=1ghz groute
 threads) with every flow setting as at 900 MHz. Synthesis read the same constraints with the 1000 ps
 period; the 900 MHz netlist, rebuilt beside it from the same commit, was byte for byte run 031's.
 
-============================== ================ ================
-figure                         900 MHz (031)    1 GHz
-============================== ================ ================
-cells after synthesis          51,030           50,423
-registers                      9,994            9,994
-synthesis area (um2)           10,056.7         10,035.6
-estimate of the layout         missed by 47 ps  missed by 47 ps
-RVT / LVT / SLVT               68.5 / 30.1 / 1.4%  66.2 / 31.4 / 2.5%
-============================== ================ ================
+============================== ==================== ====================
+figure                         900 MHz (031)        1 GHz
+============================== ==================== ====================
+cells after synthesis          51,030               50,423
+registers                      9,994                9,994
+synthesis area (um2)           10,056.7             10,035.6
+estimate of the layout         missed by 47 ps      missed by 47 ps
+RVT / LVT / SLVT               68.5 / 30.1 / 1.4%   66.2 / 31.4 / 2.5%
+============================== ==================== ====================
 
 The layout met setup with its margins after placement and ran to the global route:
 

@@ -6,22 +6,22 @@ to the global route with 4 threads, with its settings in a trial file (``FLOW_TR
 judged on the overflow check and on the flow's slack by path group after repair. None was routed in
 detail but e5, to see how far the routed slack moves from the global route's.
 
-===== ================================================== =========== ========== ============== ==========
-trial change against run 034                               overflow    worst      worst sign-off  loop (ps)
-                                                           (tracks)    group (ps) path (ps)
-===== ================================================== =========== ========== ============== ==========
-e1    global placement driven by routability as well      the placement was the same as e2's
-e2    enable delay 444 ps, the 556 ps of 900 MHz          4, 35       +53.5      +49.7          +183.6
-e3    e2, port buffers held at their pins while placing   199, 192    not read   not read       not read
-e4    e2, port buffers join their register's region       1, 0        -40.2      -9.9           +168.5
-e5    e4, enable from the clock edge, repair price 10     1, 0        +111.6     +111.6         +267.5
-e6    e4, enable from the clock edge                      1, 1        +60.0      +60.0          +191.3
-e7    e5, density cap of 50% under the back pair          0, 0        +80.1      +80.1          +213.2
-===== ================================================== =========== ========== ============== ==========
+=====  =================================================  ========  ==========  ==========  =========
+trial  change against run 034                             overflow  group (ps)  timed (ps)  loop (ps)
+=====  =================================================  ========  ==========  ==========  =========
+e1     global placement driven by routability as well     as e2     as e2       as e2       as e2
+e2     enable delay 444 ps, the 556 ps of 900 MHz         4, 35     +53.5       +49.7       +183.6
+e3     e2, port buffers held at their pins while placing  199, 192  not read    not read    not read
+e4     e2, port buffers join their register's region      1, 0      -40.2       -9.9        +168.5
+e5     e4, enable from the clock edge, repair price 10    1, 0      +111.6      +111.6      +267.5
+e6     e4, enable from the clock edge                     1, 1      +60.0       +60.0       +191.3
+e7     e5, density cap of 50% under the back pair         0, 0      +80.1       +80.1       +213.2
+=====  =================================================  ========  ==========  ==========  =========
 
 The overflow pair is the first route and the route after repair; the flow's check needs both at 0.
-"Worst group" is the flow's worst path group, "worst sign-off path" the worst group that sign-off times
-(all but the enable paths).
+"Group" is the flow's worst path group, "timed" the worst group that sign-off times (all
+but the enable paths). These trials ran on the core that 54% of the 1 GHz netlist gives, before run
+036 set release 1.0's.
 
 What each trial showed
 ----------------------
