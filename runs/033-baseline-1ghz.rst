@@ -22,13 +22,13 @@ corners, clocks (port register skew 17.3 ps), sdc, constrained and exceptions.
    ECO   fail setup/func/SS: -0.038253 ns (at least 0), u_quad_port.data_q[0][16]$_DFF_P_/QN to
          u_dispatch_port.lanes_q[51]$_SDFF_PP0_/D; 21 of 20861 endpoints miss, by 0.3018 ns in all
 
-================================ ========================= ============
+================================ ========================= =========================
 slack (ps)                       base                      ECO
-================================ ========================= ============
-setup, func SS / TT / FF         -27.9 / +142.5 / +202.6   -38.3 at SS
-setup, shift SS                  +214.6                    not read
+================================ ========================= =========================
+setup, func SS / TT / FF         -27.9 / +142.5 / +202.6   -38.3 / +142.4 / +202.6
+setup, shift SS                  +214.6                    +215.4
 hold, worst (FF)                 +14.0                     +14.0
-================================ ========================= ============
+================================ ========================= =========================
 
 Failing endpoints by class
 --------------------------
@@ -79,4 +79,4 @@ The ECO adds 16 dispatch-lane misses: the interlock and tile logic that it put i
 and its loop slack falls to 37.5 ps. A 1 GHz ECO therefore needs a 1 GHz base with margin on that
 path, not the 900 MHz one.
 
-Not run here: the other sign-off checks, the own checks and the ECO layout's shift-mode figures.
+Not run here: the other sign-off checks and the own checks.

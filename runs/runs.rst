@@ -62,6 +62,21 @@ run stage reached           WNS (ps)   TNS (ps)  hold (ps) overflow           DR
 031 sign-off ECO (PASS)     +72.7      0         +14.0     --                 0   12,149 (60%)       c5c38d6
 032 release, base (PASS)    +83.1      0         +14.0     --                 0   12,146 (60%)       c5c38d6
 032 release, ECO (PASS)     +72.7      0         +14.0     --                 0   12,149 (60%)       c5c38d6
+033 1 GHz timing, run 031   -27.9      -76.7     +14.0     --                 --  --                 7d4e8d4
+033 1 GHz timing, ECO 031   -38.3      -301.8    +14.0     --                 --  --                 7d4e8d4
+034 1 GHz placement         0          0         not given not run            --  (57%)              7d4e8d4
+034 1 GHz clock tree        -7.1       -159.1    +15.0     not run            --  12,086 (60%)       7d4e8d4
+034 1 GHz groute (FAIL)     -14.2      -920.7    +15.0     2 / 3 tracks       --  12,378 (61%)       7d4e8d4
+035 trial e2 groute (FAIL)  +53.5      0         +15.0     4 / 35 tracks      --  12,192 (60%)       e60f32d
+035 trial e3 groute (FAIL)  not read   not read  not read  199 / 192 tracks   --  12,129 (60%)       e60f32d
+035 trial e4 groute (FAIL)  -40.2      -3,525.1  +15.0     1 / 0 tracks       --  not given          e60f32d
+035 trial e5 routed         +119.0     0         +3.8      1 / 0 tracks       0   12,112 (60%)       e60f32d
+035 trial e6 groute (FAIL)  +60.0      0         +15.0     1 / 1 tracks       --  12,098 (60%)       e60f32d
+035 trial e7 groute         +80.1      0         +15.0     0 / 0              --  not given          07b3b7a
+036 1 GHz, own core (LEF)   +83.8      0         +13.6     0 / 0              0   11,977 (59%)       07b3b7a
+036 1 GHz, placer's pins    +92.3      0         +15.0     1 / 1 tracks       --  not given          e88a052
+036 1 GHz routed            +125.6     0         +4.4      0 / 0              0   12,159 (60%)       e88a052
+036 1 GHz ECO routed        +67.8      0         +4.3      --                 0   --                 e88a052
 === ======================= ========== ========= ========= ================== === ================== =======
 
 WNS is the worst setup slack of any path group, so a positive figure is the margin left. Run 010's
