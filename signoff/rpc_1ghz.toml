@@ -23,6 +23,12 @@ name = "shift"
 sdc = ["constraints/rpc_shift.sdc"]
 vars = { RPC_GRADE = "1ghz" }
 
+# POWER
+
+# The workload runs at the grade's core period; the bench takes it from +period_ns, the first one given.
+[power]
+workload = "test=workload +period_ns=1.0"
+
 # SRAMS
 
 # The kit's views; their Liberty is typical only, so every figure that rests on it is an estimate.
