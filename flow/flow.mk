@@ -1,6 +1,9 @@
 DESIGN_JSON ?= design.json
-SYNTH_DIR ?= $(BUILD)/synth
-FLOW_DIR ?= $(BUILD)/flow
+SYNTH_DIR := $(BUILD)/synth
+
+# The layout folder follows the grade even where a calling make exported another one; a trial names its
+# own on the command line.
+FLOW_DIR := $(BUILD)/flow
 FLOW_TOP := rpc_top
 SYNTH_NETLIST := $(SYNTH_DIR)/$(FLOW_TOP).v
 FUNC_SDC := constraints/rpc_func.sdc
