@@ -702,6 +702,29 @@ Levers and their bounds
 No RTL change was needed, so the 1 GHz grade carries the released RTL and
 its traces.
 
+What the closure spent
+~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off figures of the two base layouts (run 037):
+
+=====================================  ===============  ===============
+figure                                 900 MHz          1 GHz
+=====================================  ===============  ===============
+setup slack at SS                      +83.1 ps         +119.6 ps
+decision loop slack at SS (flow)       +243.6 ps        +248.1 ps
+SLVT share of cells                    6.0%             7.7%
+placed cells                           66,992           65,753
+utilization after routing              59.8%            59.9%
+idle share of full load                11.8%            12.0%
+idle power of twelve instances         21.08 mW         24.32 mW
+IR drop per rail                       2.59%            2.70%
+=====================================  ===============  ===============
+
+The 1 GHz base ends with more setup slack than the 900 MHz one, for 1.7
+points of SLVT share and 0.1 point of utilization, with 1,239 fewer placed
+cells. Every bound keeps room: SLVT at 7.7% of 35%, idle at 12.0% of 15%, IR
+at 2.70% of 3%.
+
 Verification
 ------------
 
