@@ -250,9 +250,10 @@ Power
 The requirements hold static IR drop within 3% per rail (21 mV at 0.7 V) from the chip's supply to
 the cells, with 4 mW for each SRAM, and the drops of the chip's grid and of the block's own grid add.
 Sign-off measures the block's own share from ideal sources on its eight M9 pin shapes of each rail:
-2.59% (18.2 mV) in the base revision (run 023). The chip's grid therefore has 0.41% (2.8 mV) of the
-budget left for its drop down to the block's M9 pins at each instance, which it must show in its own
-analysis. The ECO revision adds 47 cells to the same grid.
+2.59% (18.2 mV) in the 900 MHz base revision and 2.70% (18.9 mV) in the 1 GHz one, whose cells switch
+faster (run 037). The chip's grid therefore has 0.41% (2.8 mV) of the budget left for its drop down to
+the block's M9 pins at each 900 MHz instance and 0.30% (2.1 mV) at each 1 GHz instance, which it must
+show in its own analysis. The ECO revision adds 47 cells to the same grid at 900 MHz and 95 at 1 GHz.
 
 The static-screen budget takes the idle power of all twelve instances, so each instance's idle power
 (clock running, no traffic) counts twelve times. In an idle block every register group and SRAM clock
@@ -264,9 +265,13 @@ parasitics, at the typical corner:
 revision         idle, cells    full load,      idle      twelve instances,    run
                                 cells           share     idle cells
 ================ ============== =============== ========= ==================== ========
-base             1.757 mW       14.934 mW       11.8%     21.08 mW             023
-ECO              1.759 mW       14.938 mW       11.8%     21.11 mW             031
+base, 900 MHz    1.757 mW       14.934 mW       11.8%     21.08 mW             037
+ECO, 900 MHz     1.759 mW       14.938 mW       11.8%     21.11 mW             037
+base, 1 GHz      2.027 mW       16.825 mW       12.0%     24.32 mW             037
+ECO, 1 GHz       2.030 mW       16.860 mW       12.0%     24.36 mW             037
 ================ ============== =============== ========= ==================== ========
+
+Each grade's runs are simulated at its own core period.
 
 The limit is 15% of full load. These are standard cells only. The ten SRAMs of one instance add
 1.289 mW of idle power (128.9 uW of leakage each in their Liberty, 15.5 mW for twelve instances) and

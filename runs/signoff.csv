@@ -17,6 +17,24 @@ rpc,setup_slack_ns,0.083081
 rpc,synth_cells,51020
 rpc,timed_endpoints,43802
 rpc,wire_length_um,598636
+rpc_1ghz,bench_cycles,1527
+rpc_1ghz,bench_prims_per_cycle,1
+rpc_1ghz,bench_quads_per_cycle,4
+rpc_1ghz,bench_window_end_ns,1289.1
+rpc_1ghz,bench_window_start_ns,397.2
+rpc_1ghz,cell_area_um2,8403.12
+rpc_1ghz,core_area_um2,20309.8
+rpc_1ghz,die_area_um2,21585.2
+rpc_1ghz,excepted_endpoints,488
+rpc_1ghz,exceptions,14
+rpc_1ghz,hold_slack_ns,0.012831
+rpc_1ghz,max_delays_ns,1
+rpc_1ghz,period_ns,1
+rpc_1ghz,power_mw,86.2864
+rpc_1ghz,setup_slack_ns,0.119611
+rpc_1ghz,synth_cells,50413
+rpc_1ghz,timed_endpoints,43802
+rpc_1ghz,wire_length_um,595209
 rpc_eco,bench_cycles,1527
 rpc_eco,bench_prims_per_cycle,1
 rpc_eco,bench_quads_per_cycle,4
@@ -36,3 +54,22 @@ rpc_eco,setup_slack_ns,0.072747
 rpc_eco,synth_cells,50657
 rpc_eco,timed_endpoints,43806
 rpc_eco,wire_length_um,599331
+rpc_eco_1ghz,bench_cycles,1527
+rpc_eco_1ghz,bench_prims_per_cycle,1
+rpc_eco_1ghz,bench_quads_per_cycle,4
+rpc_eco_1ghz,bench_window_end_ns,1289.1
+rpc_eco_1ghz,bench_window_start_ns,397.2
+rpc_eco_1ghz,cell_area_um2,8410.63
+rpc_eco_1ghz,core_area_um2,20309.8
+rpc_eco_1ghz,die_area_um2,21585.2
+rpc_eco_1ghz,eco_cells_added_or_moved,104
+rpc_eco_1ghz,excepted_endpoints,488
+rpc_eco_1ghz,exceptions,14
+rpc_eco_1ghz,hold_slack_ns,0.012709
+rpc_eco_1ghz,max_delays_ns,1
+rpc_eco_1ghz,period_ns,1
+rpc_eco_1ghz,power_mw,86.3098
+rpc_eco_1ghz,setup_slack_ns,0.091167
+rpc_eco_1ghz,synth_cells,51011
+rpc_eco_1ghz,timed_endpoints,43806
+rpc_eco_1ghz,wire_length_um,596664
