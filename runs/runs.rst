@@ -81,6 +81,11 @@ run stage reached           WNS (ps)   TNS (ps)  hold (ps) overflow           DR
 037 900 ECO sign-off PASS   +72.7      0         +14.0     --                 0   12,149 (60%)       e60f32d
 037 1 GHz sign-off PASS     +119.6     0         +12.8     0 / 0              0   12,159 (60%)       4398249
 037 1 GHz ECO sign-off PASS +91.2      0         +12.7     --                 0   (60%)              4398249
+038 900 base release PASS   +83.1      0         +14.0     --                 0   12,146 (60%)       e60f32d
+038 900 ECO release PASS    +72.7      0         +14.0     --                 0   12,149 (60%)       e60f32d
+038 1 GHz release PASS      +119.6     0         +12.8     --                 0   12,159 (60%)       4398249
+038 1 GHz ECO release PASS  +91.2      0         +12.7     --                 0   (60%)              4398249
+039 views of four, rebuilt  --         --        --        --                 --  --                 b15bb9a
 === ======================= ========== ========= ========= ================== === ================== =======
 
 WNS is the worst setup slack of any path group, so a positive figure is the margin left. Run 010's

@@ -7,83 +7,101 @@ dispatch and counts every quad through shading and blending. On a preemption
 request it halts the quad stream at a quad boundary, records the walk state,
 drains shading and blending, and streams its context to the memory hub over
 AXI4-Stream; a restore streams it back and the walk resumes at the next quad.
-The block is flat, in ASAP7 at 900 MHz, with eight queue SRAMs and two staging
-SRAMs. The chip carries twelve instances.
+The block is flat, in ASAP7, with eight queue SRAMs and two staging SRAMs, and
+is built in two speed grades from the same RTL, outline, pins and abstract:
+900 MHz and 1 GHz at SS (0.63 V, 100 C). The chip carries twelve instances.
 
 It comes in two revisions with the same ports, pins, outline, clock tree and
 SRAMs. The **base** revision halts every primitive at the next quad boundary.
 The **ECO** revision lets a primitive that carries the interlock bit run on
 to the end of its 8x8 tile; it is the base layout with a functional ECO of
-56 cells added and moved (`eco/rtl.patch`, `make eco`).
+56 cells added and moved at 900 MHz and 104 at 1 GHz (`eco/rtl.patch`,
+`make eco`).
 `doc/integration.rst` says which to pick.
 
-![routed layout](doc/rpc_placed.png)
+![routed layout, 900 MHz](doc/rpc_placed.png)
 
-The routed base layout of run 031 (`make picture PICTURE_STAGE=final`): the
-eight queue SRAMs in the north-west,
-the staging pair in the south-east corner, the decision loop's registers in
-the shaded region at the lower west edge and the dispatch lane registers in
-the shaded region at the east edge, with the clock wiring drawn. Die
-178.85 x 120.69 um (21,585 um2, outline goal 21,686 um2), 54% utilization at
-the start and 59.8% after routing.
+The routed 900 MHz base layout of run 031 (`make picture PICTURE_STAGE=final`):
+the eight queue SRAMs in the north-west, the staging pair in the south-east
+corner, the decision loop's registers in the shaded region at the lower west
+edge and the dispatch lane registers in the shaded region at the east edge,
+with the clock wiring drawn. Die 178.85 x 120.69 um (21,585 um2, outline goal
+21,686 um2), 54% utilization at the start and 59.8% after routing.
 
-## Status: release 1.0
+![routed layout, 1 GHz](doc/rpc_placed_1ghz.png)
 
-Release 1.0 is commit `c5c38d6`. On a clean checkout of it, `make signoff`
-rebuilt both revisions from the RTL to GDS and gave **SIGNOFF PASS** at level
-`rpc` (base) and at level `rpc_eco` (ECO), with every own check and the trace
-comparison of both revisions passing (run 031). The release bars, `signoff run
-... --release`, then passed on both configurations on the same build (run 032).
-The hand-off views of both revisions were built and checked (run 030).
-Commits after `c5c38d6` add run records and documents, and defaults in the
-Makefile for the install folders of the stock flow and the kits; none changes
-the design, its constraints or the flow's scripts.
+The routed 1 GHz base layout of run 037 (`make GRADE=1ghz picture
+PICTURE_STAGE=final`), on the same die, pins and SRAM places: 53.9%
+utilization at the start and 59.9% after routing.
+
+## Status: release 1.1
+
+Release 1.1 is commit `b15bb9a`. It adds the 1 GHz grade of both revisions as a
+drop-in for the same chip floorplan: the 1 GHz abstract is the 900 MHz one,
+byte for byte. On clean checkouts with empty build folders, `make GRADE=1ghz
+signoff` gave **SIGNOFF PASS** at level `rpc_1ghz` (base) and `rpc_eco_1ghz`
+(ECO), and `make signoff` gave SIGNOFF PASS at `rpc` and `rpc_eco` with the
+900 MHz layouts of release 1.0 rebuilt byte for byte (run 037). The release
+bars (`--release`) passed on all four configurations (run 038), and the
+hand-off views of all four were built and checked (run 039). The sign-off runs
+ran on `e60f32d` (900 MHz) and `4398249` (1 GHz); the commits after them
+change make's choice of build folder where one grade's make calls the
+other's, documents and run records, and a rebuild at `b15bb9a` gave the same
+`final.def` for all four layouts (run 039).
+
+Release 1.0 (commit `c5c38d6`, 900 MHz) stays buildable: `make signoff` with
+no grade named rebuilds and signs it off unchanged.
 
 ## Targets and measured results
 
 Figures are sign-off's (`signoff run`) unless the source says otherwise;
-run records are in `runs/`, with the table in `runs/runs.rst`.
+run records are in `runs/`, with the table in `runs/runs.rst`. The 900 MHz
+figures are run 037's, equal to release 1.0's (run 031).
 
-| target | limit | base | ECO | from |
-| --- | --- | --- | --- | --- |
-| core clock, setup at SS (0.63 V, 100 C), func | 1.111 ns | +83.1 ps | +72.7 ps | sign-off slack, run 031 |
-| setup at TT / FF, func | >= 0 | +249.4 / +313.6 ps | +248.9 / +313.6 ps | sign-off slack, run 031 |
-| scan shift at 100 MHz, setup at SS | >= 0 | +325.6 ps | +326.4 ps | sign-off slack, run 031 |
-| ring clock | 4.0 ns | met | met | sign-off slack, run 031 |
-| hold, every corner and mode | >= 0 | +14.0 ps (FF) | +14.0 ps (FF) | sign-off slack, run 031 |
-| decision loop slack at SS, reserve for the ECO | >= 120 ps in the base | +243.6 ps | +179.8 ps | flow report, routed and extracted, runs 023 and 031 |
-| port register skew | <= 30 ps | 17.3 ps | 17.3 ps | sign-off, run 031 |
-| throughput, sustained workload | 4.0 quads, 1.0 primitive a cycle | 4.000 and 1.000 | 4.000 and 1.000 | sign-off bench, run 031 |
-| cells | about 50,000 (ceiling 100,000) | 51,020 after synthesis | the base's, 47 added and 15 removed | sign-off size and frozen, run 031 |
-| die area (outline goal) | <= 21,686 um2 | 21,585 um2 | 21,585 um2 | sign-off goals, run 031 |
-| starting utilization | 54% | 54.0% | frozen | floorplan check, run 031 |
-| global-route overflow | 0 | 0 and 0 tracks | -- (incremental) | flow check, run 031 |
-| routing | M1 to M7 | M2 to M7, 0 router violations, 0 DRC | the same | sign-off, run 031 |
-| static IR drop per rail, 4 mW per SRAM | <= 3% | 2.59% (18.2 mV) | 2.59% (18.2 mV) | sign-off ir, run 031 |
-| SLVT share of cells | <= 35% | 6.0% | 6.1% | `make slvt-check`, run 031 |
-| idle standard-cell power | <= 15% of full load | 11.8% (1.757 of 14.934 mW) | 11.8% (1.759 of 14.938 mW) | `make power-check`, run 031 |
-| idle power of twelve instances, standard cells | counted | 21.08 mW | 21.11 mW | `make power-check`, run 031 |
-| scan shift through all chains | 16 chains | 9,984 flops, 0 failed | 9,985 flops (chain 2 one longer), 0 failed | `make scan-check`, run 031 |
-| no unknown control output after reset | 0 | 0 of 13 | 0 of 13 | `make xprop-check`, run 031 |
-| port traces against the first passing RTL | identical | 12 of 12 equal | 10 identical, 2 differ as the interlock rule explains | `make traces`, `make eco-traces`, run 031 |
-| ECO size | <= 300 cells added or moved | -- | 47 added, 9 moved (56) | sign-off goals, run 031 |
-| ECO frozen: ports, clock tree, pins, pin order, outline | kept | -- | kept, new flop's clock pin the one exception | sign-off frozen, run 031 |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | sign-off, run 031 |
-| coverage | 90% lines and branches | 99.8% and 99.3% | 99.8% and 99.3% | sign-off, run 031 |
+| target | limit (900 MHz / 1 GHz) | 900 MHz base | 900 MHz ECO | 1 GHz base | 1 GHz ECO | from |
+| --- | --- | --- | --- | --- | --- | --- |
+| core clock, setup at SS (0.63 V, 100 C), func | 1.111 / 1.0 ns | +83.1 ps | +72.7 ps | +119.6 ps | +91.2 ps | sign-off slack, run 037 |
+| setup at TT / FF, func | >= 0 | +249.4 / +313.6 ps | +248.9 / +313.6 ps | +204.5 / +247.5 ps | +204.6 / +247.3 ps | sign-off slack, run 037 |
+| scan shift at 100 MHz, setup at SS | >= 0 | +325.6 ps | +326.4 ps | +265.4 ps | +265.4 ps | sign-off slack, run 037 |
+| ring clock (250 MHz), worst setup at SS / hold at FF | >= 0 | +1383.3 / +15.4 ps | +1383.3 / +15.4 ps | +1456.0 / +13.8 ps | +1456.2 / +13.8 ps | sign-off timing, `flow/slack_classes.py`, run 037 |
+| hold, every corner and mode | >= 0 | +14.0 ps (FF) | +14.0 ps (FF) | +12.8 ps (FF) | +12.7 ps (FF) | sign-off slack, run 037 |
+| decision loop slack at SS, reserve for the ECO | >= 120 ps in the base | +243.6 ps | +179.8 ps | +248.1 ps | +156.6 ps | flow report, routed and extracted, runs 031 and 036 |
+| port register skew | <= 30 ps | 17.3 ps | 17.3 ps | 20.3 ps | 20.4 ps | sign-off, run 037 |
+| throughput, sustained workload | 4.0 quads, 1.0 primitive a cycle | 4.000 and 1.000 | 4.000 and 1.000 | 4.000 and 1.000 | 4.000 and 1.000 | sign-off bench, run 037 |
+| cells | about 50,000 (ceiling 100,000) | 51,020 after synthesis | the base's, 47 added and 15 removed | 50,413 after synthesis | the base's, 95 added and 13 removed | sign-off size and frozen, run 037 |
+| die area (outline goal) | <= 21,686 um2 | 21,585 um2 | 21,585 um2 | 21,585 um2 | 21,585 um2 | sign-off goals, run 037 |
+| utilization at the start / after routing | 54% | 54.0% / 59.8% | frozen / 59.8% | 53.9% / 59.9% | frozen / 59.9% | floorplan check and sign-off, run 037 |
+| global-route overflow | 0 | 0 and 0 tracks | -- (incremental) | 0 and 0 tracks | -- (incremental) | flow check, run 037 |
+| routing | M1 to M7 | M2 to M7, 0 router violations, 0 DRC | the same | the same | the same | sign-off, run 037 |
+| static IR drop per rail, 4 mW per SRAM | <= 3% | 2.59% (18.2 mV) | 2.59% (18.2 mV) | 2.70% (18.9 mV) | 2.70% (18.9 mV) | sign-off ir, run 037 |
+| SLVT share of cells | <= 35% | 6.0% | 6.1% | 7.7% | 7.8% | `make slvt-check`, run 037 |
+| idle standard-cell power | <= 15% of full load | 11.8% (1.757 of 14.934 mW) | 11.8% (1.759 of 14.938 mW) | 12.0% (2.027 of 16.825 mW) | 12.0% (2.030 of 16.860 mW) | `make power-check`, run 037 |
+| idle power of twelve instances, standard cells | counted | 21.08 mW | 21.11 mW | 24.32 mW | 24.36 mW | `make power-check`, run 037 |
+| scan shift through all chains | 16 chains | 9,984 flops, 0 failed | 9,985 flops (chain 2 one longer), 0 failed | 9,984 flops, 0 failed | 9,985 flops (chain 2 one longer), 0 failed | `make scan-check`, run 037 |
+| no unknown control output after reset | 0 | 0 of 13 | 0 of 13 | 0 of 13 | 0 of 13 | `make xprop-check`, run 037 |
+| port traces against the first passing RTL | identical | 12 of 12 equal | 10 identical, 2 differ as the interlock rule explains | 12 of 12 equal | 10 identical, 2 differ as the interlock rule explains | `make traces`, `make eco-traces`, run 037 |
+| ECO size | <= 300 cells added or moved | -- | 47 added, 9 moved (56) | -- | 95 added, 9 moved (104) | sign-off goals, run 037 |
+| ECO frozen: ports, clock tree, pins, pin order, outline | kept | -- | kept, new flop's clock pin the one exception | -- | kept, new flop's clock pin the one exception | sign-off frozen, run 037 |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | sign-off, run 037 |
+| coverage | 90% lines and branches | 99.8% and 99.3% | 99.8% and 99.3% | 99.8% and 99.3% | 99.8% and 99.3% | sign-off, run 037 |
 
 Power and SRAM timing rest on the SRAMs' typical-only Liberty and are
-estimates.
+estimates. The 1 GHz power figures come from the workload run at 1.0 ns.
 
 ## Open items and known weaknesses
 
-- `signoff/pending` is empty: no item of either revision is open.
+- `signoff/pending` is empty and the project keeps no `tb/pending`: no item of
+  either revision at either grade is open.
 - The mutant draws leave four survivors in the scoreboard's slot logic, which
   no test reaches; they stand as listed weaknesses of the testbench in
   `doc/plan.rst` ("Known weaknesses"), with the reason for each.
 - The ECO spends the decision loop's reserve: the loop keeps +243.6 ps at SS
-  in the base and +179.8 ps after the ECO (flow report), against the 120 ps
-  that the plan reserved for it, so a second change in the loop would need its
-  own timing work.
+  in the 900 MHz base and +179.8 ps after the ECO, and +248.1 ps and +156.6 ps
+  at 1 GHz (flow report), against the 120 ps that the plan reserved for it, so
+  a second change in the loop would need its own timing work.
+- At 1 GHz the block's own IR drop is 2.70% of the 3% per rail, so the chip's
+  grid has 0.30% left down to the block's pins, against 0.41% at 900 MHz
+  (`doc/integration.rst`).
 - The ECO revision asks one more rule of the rasterizer: for interlocked
   primitives, the lanes of one primitive in a group never span two tiles
   (`doc/interface.rst`).
@@ -101,10 +119,10 @@ estimates.
 | `tb/` | self-checking testbench and transaction-level reference model |
 | `model/` | Murphi models of the message protocol and of the decision stage |
 | `eco/` | the ECO revision's RTL and testbench patches, and its make rules |
-| `constraints/` | SDC by mode (`func`, `shift`) |
+| `constraints/` | SDC by mode (`func`, `shift`), and the core period of each speed grade |
 | `flow/` | floorplan, macro and pin placement, power grid, scan, placement, clock tree, routing, ECO, hand-off and GDS scripts |
 | `tools/` | everything that names a particular tool: make calls, synthesis script, versions |
-| `signoff/` | sign-off configurations of both revisions, locked limits, pending items |
+| `signoff/` | sign-off configurations of both revisions at both grades, locked limits, pending items |
 | `tests/` | port-trace harness and recorded traces, own checks (scan shift, unknown outputs, SLVT share, idle power) and their bad inputs |
 | `runs/` | run table, run records and `signoff.csv` |
 
@@ -119,10 +137,15 @@ The test command, which CI runs, is
     make ci
 
 It runs `signoff` on the lock, design description, testbench, coverage and
-mutants; synthesis through global placement with the flow's checks; the
-equivalence check of that netlist against the RTL; the early sign-off check of
-the placed design; the floorplan and scan check; and the port-trace comparison
-against the first passing RTL.
+mutants, and the port-trace comparison against the first passing RTL; then,
+for each grade, synthesis through global placement with the flow's checks, the
+equivalence check of that netlist against the RTL, the early sign-off check of
+the placed design and the floorplan and scan check.
+
+`GRADE=1ghz` on any target builds and checks the 1 GHz grade in `build/1ghz`;
+without it, make builds the 900 MHz grade in `build`. The grade's core period
+is in `constraints/grade.tcl` and its flow settings at the end of
+`flow/settings.tcl`.
 
 `make signoff` rebuilds both revisions from a clean checkout to GDS (the base
 from the RTL, the ECO on the base's routed database) and runs the whole
@@ -130,13 +153,20 @@ sign-off of `signoff/rpc.toml` with the base's port traces, floorplan check and
 own checks (`make own-checks`), then the whole sign-off of
 `signoff/rpc_eco.toml` with the trace comparison of both revisions (`make
 eco-traces`) and the own checks on the ECO layout. It took 68 minutes
-on 8 cores (run 031). A release then runs the release bars on both
-configurations, whose record check compares the figures with the ones that
-`make signoff` wrote to `runs/signoff.csv`:
+on 8 cores (run 031). `make GRADE=1ghz signoff` does the same at 1 GHz in
+`build/1ghz`, with `signoff/rpc_1ghz.toml` and `signoff/rpc_eco_1ghz.toml`
+(run 037). A release then runs the release bars on each configuration, whose
+record check compares the figures with the ones that the sign-off wrote to
+`runs/signoff.csv`:
 
     signoff run signoff/rpc.toml --release -j 8 --out build/signoff/release-base
     signoff run signoff/rpc_eco.toml --release -j 8 --out build/signoff/release-eco
+    signoff run signoff/rpc_1ghz.toml --release -j 8 --out build/1ghz/signoff/release-base
+    signoff run signoff/rpc_eco_1ghz.toml --release -j 8 --out build/1ghz/signoff/release-eco
 
 Other targets: `make gds` (base to GDS), `make eco` (the ECO layout),
-`make handoff` (both revisions' views, `doc/integration.rst`), `make synth`,
-`make place`, `make model` (Murphi, outside CI), `make traces-record`.
+`make handoff` (the views of both revisions at both grades, with the check that
+each revision's LEF is the same at both; `doc/integration.rst`), `make synth`,
+`make place`, `make model` (Murphi, outside CI), `make traces-record`, and
+`make eco-traces-doc`, which writes the ECO trace comparison into
+`doc/eco_traces.rst` (`make signoff` writes it under the build folder only).
