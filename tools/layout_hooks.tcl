@@ -11,6 +11,6 @@ proc detailed_route_options {seconds} {
 }
 
 # Repair may spend more area for each share of the period, and runs its longer rounds.
-proc repair_settings {area_per_period} {
-    set_opt_config -area_per_period $area_per_period -effort high
+proc repair_settings {area_price} {
+    set_opt_config -area_per_period $area_price -effort high
 }
