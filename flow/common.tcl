@@ -4,7 +4,7 @@ set_thread_count $threads
 # Options that only the layout tool in use takes come from its hooks; without them none are given.
 proc clock_tree_options {max_skew} { return {} }
 proc detailed_route_options {seconds} { return {} }
-proc repair_settings {area_per_period} {}
+proc repair_settings {area_price} {}
 if {[info exists ::env(LAYOUT_HOOKS)]} { source $::env(LAYOUT_HOOKS) }
 
 proc read_libraries {{corners slow}} {
@@ -33,7 +33,7 @@ proc load_stage {name {corners slow}} {
     read_libraries $corners
     read_db $::flow_dir/$name.odb
     read_constraints
-    if {$::repair_area_per_period ne ""} { repair_settings $::repair_area_per_period }
+    if {$::repair_area_price ne ""} { repair_settings $::repair_area_price }
 }
 
 proc save_stage {name} {

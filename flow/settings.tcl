@@ -141,7 +141,7 @@ switch $grade {
     900mhz {
         set scan_enable_delay [expr {$core_period / 2}]
         set port_buffers_in_regions 0
-        set repair_area_per_period {}
+        set repair_area_price {}
         set queue_back_density 0
         set core_size {}
         set pins_from {}
@@ -154,9 +154,10 @@ switch $grade {
         # Left outside the loop region, the 128 walk-state port buffers crowded the rows above its
         # north-west corner and overflowed the global route by 35 tracks there (run 035).
         set port_buffers_in_regions 1
-        # Repair stopped with 1,017 ends missing and 6,940 um2 free (RSZ-9933); the idle power and the
-        # SLVT share leave room for more area.
-        set repair_area_per_period 10
+        # Repair gave up with 1,017 ends missing while 6,940 um2 stood free (run 035); the idle power and
+        # the SLVT share leave room for more area, so repair may give ten shares of area for one of the
+        # period.
+        set repair_area_price 10
         # The first global route overflowed on M4 under the lower back-to-back queue pair (run 035).
         set queue_back_density 50
         # The outline, pins and abstract are release 1.0's, so the core is its size and not the one that

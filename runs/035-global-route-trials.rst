@@ -36,8 +36,8 @@ What each trial showed
   the west edge and the lower-left queue SRAM, which overflowed by 192 tracks along its length.
 - e4: with each buffer in the region of the register it serves (329 buffers joined the loop region),
   the region filled evenly at 20 to 35% and the overflow fell to one track, then none. The enable
-  tree missed by 40 ps and the free-slot count by 9.9 ps; repair stopped at RSZ-9933, "further steps
-  gained less than they cost", with 6,940 um2 free.
+  tree missed by 40 ps and the free-slot count by 9.9 ps; repair gave up, as not worth the area,
+  with 6,940 um2 free.
 - e5: timing the enable from the clock edge took its paths out of repair, and the repair price of 10
   (more area for each share of the period, with the longer rounds) met every group by +111.6 ps at the
   global route. Routed and extracted without the overflow check, its worst group kept +119.0 ps, the
