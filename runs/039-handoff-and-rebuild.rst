@@ -26,6 +26,11 @@ The layouts
 All four are the signed-off layouts, byte for byte. The sign-off configurations, constraints, RTL and
 testbench are the same at ``e60f32d``, ``4398249`` and ``b15bb9a``.
 
+The same rebuild and ``make handoff`` ran once more on a clean checkout of ``efdd467``, after the 1 GHz
+repair setting took a name of the project's own (``repair_area_price``); from 12:26 to 12:38 UTC with
+6 threads, it gave the same four ``final.def`` files, 40 of 40 checks on each of the four views, and
+the same LEF (``7e4407f7``) for both revisions at both grades. ``efdd467`` is release 1.1.
+
 Views
 -----
 

@@ -36,7 +36,7 @@ utilization at the start and 59.9% after routing.
 
 ## Status: release 1.1
 
-Release 1.1 is commit `b15bb9a`. It adds the 1 GHz grade of both revisions as a
+Release 1.1 is commit `efdd467`. It adds the 1 GHz grade of both revisions as a
 drop-in for the same chip floorplan: the 1 GHz abstract is the 900 MHz one,
 byte for byte. On clean checkouts with empty build folders, `make GRADE=1ghz
 signoff` gave **SIGNOFF PASS** at level `rpc_1ghz` (base) and `rpc_eco_1ghz`
@@ -46,8 +46,9 @@ bars (`--release`) passed on all four configurations (run 038), and the
 hand-off views of all four were built and checked (run 039). The sign-off runs
 ran on `e60f32d` (900 MHz) and `4398249` (1 GHz); the commits after them
 change make's choice of build folder where one grade's make calls the
-other's, documents and run records, and a rebuild at `b15bb9a` gave the same
-`final.def` for all four layouts (run 039).
+other's, the name of one 1 GHz setting, documents and run records, and a
+rebuild at `efdd467` gave the same `final.def` for all four layouts and the
+same views (run 039).
 
 Release 1.0 (commit `c5c38d6`, 900 MHz) stays buildable: `make signoff` with
 no grade named rebuilds and signs it off unchanged.
