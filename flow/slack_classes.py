@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Setup or hold endpoints of a sign-off timing run, by the plan's path classes."""
 import argparse
 import fnmatch
 import sys
