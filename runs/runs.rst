@@ -77,6 +77,7 @@ run stage reached           WNS (ps)   TNS (ps)  hold (ps) overflow           DR
 036 1 GHz, placer's pins    +92.3      0         +15.0     1 / 1 tracks       --  not given          e88a052
 036 1 GHz routed            +125.6     0         +4.4      0 / 0              0   12,159 (60%)       e88a052
 036 1 GHz ECO routed        +67.8      0         +4.3      --                 0   --                 e88a052
+037 1 GHz power FAIL, stop  --         --        --        0 / 0              --  --                 867fed4
 037 900 base sign-off PASS  +83.1      0         +14.0     0 / 0              0   12,146 (60%)       e60f32d
 037 900 ECO sign-off PASS   +72.7      0         +14.0     --                 0   12,149 (60%)       e60f32d
 037 1 GHz sign-off PASS     +119.6     0         +12.8     0 / 0              0   12,159 (60%)       4398249
