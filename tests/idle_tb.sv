@@ -27,50 +27,32 @@ module idle_tb;
     forever #(RING_PERIOD / 2) ring_clk = ~ring_clk;
   end
 
-  // PORTS
+  // INPUTS
   // Every partner is ready and nothing is offered.
   logic         setup_valid      = 1'b0;
   logic [511:0] setup_data       = '0;
-  logic         setup_ready;
-  logic         rast_prim_valid;
-  logic [511:0] rast_prim_data;
-  logic [7:0]   rast_prim_tag;
-  logic         rast_prim_resume;
-  logic [127:0] rast_resume_data;
   logic         rast_prim_ready  = 1'b1;
   logic [199:0] rast_quad_data   = '0;
   logic [127:0] rast_walk_data   = '0;
-  logic         rast_halt;
   logic         rast_halt_ack    = 1'b0;
-  logic [1:0]   rast_credit;
-  logic [199:0] disp_quad_data;
   logic         disp_credit      = 1'b0;
   logic [3:0]   ret_shade_valid  = '0;
   logic [31:0]  ret_shade_tag    = '0;
   logic [3:0]   ret_blend_valid  = '0;
   logic [31:0]  ret_blend_tag    = '0;
-  logic         hub_tx_tvalid;
-  logic [127:0] hub_tx_tdata;
-  logic         hub_tx_tlast;
   logic         hub_tx_tready    = 1'b1;
   logic         hub_rx_tvalid    = 1'b0;
   logic [127:0] hub_rx_tdata     = '0;
   logic         hub_rx_tlast     = 1'b0;
-  logic         hub_rx_tready;
   logic         fe_cmd_valid     = 1'b0;
   logic [1:0]   fe_cmd           = '0;
-  logic         fe_cmd_ready;
-  logic         fe_done_valid;
-  logic [1:0]   fe_done_status;
   logic         ring_in_valid    = 1'b0;
   logic [31:0]  ring_in_data     = '0;
-  logic         ring_out_valid;
-  logic [31:0]  ring_out_data;
   logic         scan_en          = 1'b0;
   logic [15:0]  scan_in          = '0;
-  logic [15:0]  scan_out;
 
-  rpc_top dut (.*);
+  // OUTPUTS AND THE INSTANCE
+  `include "tests/rpc_outputs.svh"
 
   // RESET, START, IDLE
   initial begin

@@ -21,72 +21,71 @@ def top_ports(rtl_path):
     return sorted(set(names))
 
 
-def read_vcd(path, scope, ports, clock):
+class TraceError(Exception):
+    pass
+
+
+def read_cycles(path, scope, ports, clock):
+    """Port values in every cycle, sampled at the rising edges of the clock, in the order of ports."""
     ids = {}
-    path_stack = []
+    stack = []
     state = {}
-    digests = []
     pending = []
+    cycles = []
     clock_id = None
+    by_port = []
     with open(path) as vcd:
         for line in vcd:
             line = line.strip()
             if not line:
                 continue
             if line.startswith("$scope"):
-                path_stack.append(line.split()[2])
-                continue
-            if line.startswith("$upscope"):
-                path_stack.pop()
-                continue
-            if line.startswith("$var"):
+                stack.append(line.split()[2])
+            elif line.startswith("$upscope"):
+                stack.pop()
+            elif line.startswith("$var"):
                 fields = line.split()
-                name = fields[4]
-                if ".".join(path_stack).endswith(scope) and name in ports:
-                    ids.setdefault(fields[3], []).append(name)
-                    if name == clock:
+                if ".".join(stack).endswith(scope) and fields[4] in ports:
+                    ids.setdefault(fields[3], []).append(fields[4])
+                    if fields[4] == clock:
                         clock_id = fields[3]
-                continue
-            if line.startswith("$enddefinitions"):
+            elif line.startswith("$enddefinitions"):
                 missing = set(ports) - {n for names in ids.values() for n in names}
                 if missing:
-                    sys.exit("port_trace: ports missing from the VCD: %s" % " ".join(sorted(missing)))
+                    raise TraceError("ports missing from %s: %s" % (path, " ".join(sorted(missing))))
+                order = {name: ident for ident, names in ids.items() for name in names}
+                by_port = [order[name] for name in ports]
+            elif line.startswith("#"):
+                sample(pending, state, clock_id, by_port, cycles)
+            elif line.startswith("$"):
                 continue
-            if line.startswith("#"):
-                flush(pending, state, ids, ports, clock_id, digests)
-                continue
-            if line.startswith("$"):
-                continue
-            if line[0] in "bBrR":
+            elif line[0] in "bBrR":
                 value, ident = line[1:].split()
+                if ident in ids:
+                    pending.append((ident, value))
             elif line[0] in "01xzXZ":
-                value, ident = line[0], line[1:]
+                if line[1:] in ids:
+                    pending.append((line[1:], line[0]))
             else:
-                sys.exit("port_trace: unparsed VCD line: %s" % line)
-            if ident in ids:
-                pending.append((ident, value))
-    flush(pending, state, ids, ports, clock_id, digests)
-    if clock_id is None or not digests:
-        sys.exit("port_trace: no %s edges found in scope %s" % (clock, scope))
-    return digests
+                raise TraceError("unparsed VCD line in %s: %s" % (path, line))
+    sample(pending, state, clock_id, by_port, cycles)
+    if clock_id is None or not cycles:
+        raise TraceError("no %s edges in scope %s of %s" % (clock, scope, path))
+    return cycles
 
 
-def flush(pending, state, ids, ports, clock_id, digests):
-    rising = any(ident == clock_id and value == "1" for ident, value in pending) and state.get(clock_id) == "0"
+def sample(pending, state, clock_id, by_port, cycles):
+    """The values before the changes of this time step, where they hold a rising edge of the clock."""
+    rising = any(i == clock_id and v == "1" for i, v in pending) and state.get(clock_id) == "0"
     if rising:
-        text = "|".join(state.get(name, "?") for name in ports_by_id(ids, ports))
-        digests.append(hashlib.sha1(text.encode()).hexdigest()[:16])
+        cycles.append(tuple(state.get(ident, "?") for ident in by_port))
     for ident, value in pending:
         state[ident] = value.lstrip("0") or "0"
     pending.clear()
 
 
-def ports_by_id(ids, ports):
-    order = {}
-    for ident, names in ids.items():
-        for name in names:
-            order[name] = ident
-    return [order[name] for name in ports]
+def digest(values):
+    return hashlib.sha1("|".join(values).encode()).hexdigest()[:16]
 
 
 def main():
@@ -101,14 +100,17 @@ def main():
     args = parser.parse_args()
 
     ports = top_ports(args.rtl)
-    digests = read_vcd(args.vcd, args.scope, ports, args.clock)
+    try:
+        digests = [digest(values) for values in read_cycles(args.vcd, args.scope, ports, args.clock)]
+    except TraceError as error:
+        sys.exit("port_trace: %s" % error)
 
     if args.action == "record":
         with gzip.open(args.trace, "wt") as out:
             out.write("# generated by tests/port_trace.py record; %s\n" % args.note)
             out.write("# ports %s\n" % " ".join(ports))
-            for digest in digests:
-                out.write(digest + "\n")
+            for line in digests:
+                out.write(line + "\n")
         print("recorded %d cycles of %d ports into %s" % (len(digests), len(ports), args.trace))
         return 0
 

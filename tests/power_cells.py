@@ -1,10 +1,9 @@
 #!/usr/bin/env python3
-import argparse
 import re
 import sys
 from pathlib import Path
 
-from scan_chains import CONNECTION, KEYWORDS, STATEMENT, Unparsed, cell_template, module_names, read_liberty
+from scan_chains import CONNECTION, KEYWORDS, STATEMENT, Unparsed, cell_arguments, cell_template, read_cells
 
 
 # Each library cell used by the netlist as a module of its own, so that the simulator dumps every cell pin
@@ -24,21 +23,11 @@ def cell_module(name, cell):
 
 
 def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument('--netlist', required=True)
-    parser.add_argument('--lib', nargs='+', required=True)
-    parser.add_argument('--model', nargs='*', default=[], help='files whose modules replace the Liberty models')
-    parser.add_argument('--out', required=True)
-    args = parser.parse_args()
+    args = cell_arguments().parse_args()
     out = Path(args.out)
 
     try:
-        cells = {}
-        for path in args.lib:
-            read_liberty(Path(path), cells)
-        given = set()
-        for path in args.model:
-            given |= module_names(path)
+        cells, given = read_cells(args.lib, args.model)
 
         # Fill, taps and decaps have no signal pins and are left out of the simulation.
         text = Path(args.netlist).read_text()

@@ -236,6 +236,27 @@ def module_names(path):
     return set(re.findall(r'^\s*module\s+(\w+)', Path(path).read_text(), re.M))
 
 
+# The arguments of both netlist scripts, this one and power_cells.py.
+def cell_arguments():
+    parser = argparse.ArgumentParser()
+    parser.add_argument('--netlist', required=True)
+    parser.add_argument('--lib', nargs='+', required=True)
+    parser.add_argument('--model', nargs='*', default=[], help='files whose modules replace the Liberty models')
+    parser.add_argument('--out', required=True)
+    return parser
+
+
+# The library cells by name, and the names of the modules that replace their Liberty models.
+def read_cells(libraries, models):
+    cells = {}
+    for path in libraries:
+        read_liberty(Path(path), cells)
+    given = set()
+    for path in models:
+        given |= module_names(path)
+    return cells, given
+
+
 # CHAINS
 
 def trace(instances, cells, chain_count):
@@ -306,23 +327,14 @@ def trace(instances, cells, chain_count):
 
 
 def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument('--netlist', required=True)
-    parser.add_argument('--lib', nargs='+', required=True)
-    parser.add_argument('--model', nargs='*', default=[], help='files whose modules replace the Liberty models')
+    parser = cell_arguments()
     parser.add_argument('--chains', type=int, default=16)
-    parser.add_argument('--out', required=True)
     args = parser.parse_args()
     out = Path(args.out)
 
     try:
-        cells = {}
-        for path in args.lib:
-            read_liberty(Path(path), cells)
+        cells, given = read_cells(args.lib, args.model)
         text, instances = read_netlist(args.netlist)
-        given = set()
-        for path in args.model:
-            given |= module_names(path)
 
         # FLAT NETLIST
 

@@ -12,7 +12,6 @@ that does not appear, fails.
 
 import argparse
 import gzip
-import hashlib
 import json
 import os
 import subprocess
@@ -20,78 +19,12 @@ import sys
 from multiprocessing import Pool
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from port_trace import top_ports  # noqa: E402
-
-class TraceError(Exception):
-    pass
+from port_trace import TraceError, digest, read_cycles, top_ports  # noqa: E402
 
 
 # Ports that the halt decides in cycle p+3.
 HALT_PORTS = {"rast_halt", "rast_prim_valid", "rast_prim_data", "rast_prim_tag", "rast_prim_resume",
               "rast_resume_data", "disp_quad_data", "rast_credit"}
-
-
-def read_cycles(path, scope, ports, clock):
-    """Port values in every cycle, sampled at the rising edges of the clock."""
-    ids = {}
-    stack = []
-    state = {}
-    pending = []
-    cycles = []
-    clock_id = None
-    with open(path) as vcd:
-        for line in vcd:
-            line = line.strip()
-            if not line:
-                continue
-            if line.startswith("$scope"):
-                stack.append(line.split()[2])
-            elif line.startswith("$upscope"):
-                stack.pop()
-            elif line.startswith("$var"):
-                fields = line.split()
-                if ".".join(stack).endswith(scope) and fields[4] in ports:
-                    ids.setdefault(fields[3], []).append(fields[4])
-                    if fields[4] == clock:
-                        clock_id = fields[3]
-            elif line.startswith("$enddefinitions"):
-                missing = set(ports) - {n for names in ids.values() for n in names}
-                if missing:
-                    raise TraceError("ports missing from %s: %s" % (path, " ".join(sorted(missing))))
-                order = {name: ident for ident, names in ids.items() for name in names}
-                by_port = [order[name] for name in ports]
-            elif line.startswith("#"):
-                sample(pending, state, clock_id, by_port, cycles)
-            elif line.startswith("$"):
-                continue
-            elif line[0] in "bBrR":
-                value, ident = line[1:].split()
-                if ident in ids:
-                    pending.append((ident, value))
-            elif line[0] in "01xzXZ":
-                if line[1:] in ids:
-                    pending.append((line[1:], line[0]))
-            else:
-                raise TraceError("unparsed VCD line in %s: %s" % (path, line))
-    sample(pending, state, clock_id, by_port, cycles)
-    if clock_id is None or not cycles:
-        raise TraceError("no %s edges in scope %s of %s" % (clock, scope, path))
-    return cycles
-
-
-# The same sampling and digest as port_trace.py, so that the base run can be
-# checked against its recorded trace.
-def sample(pending, state, clock_id, by_port, cycles):
-    rising = any(i == clock_id and v == "1" for i, v in pending) and state.get(clock_id) == "0"
-    if rising:
-        cycles.append(tuple(state.get(ident, "?") for ident in by_port))
-    for ident, value in pending:
-        state[ident] = value.lstrip("0") or "0"
-    pending.clear()
-
-
-def digest(values):
-    return hashlib.sha1("|".join(values).encode()).hexdigest()[:16]
 
 
 def number(value):
