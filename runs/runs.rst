@@ -87,6 +87,7 @@ run stage reached           WNS (ps)   TNS (ps)  hold (ps) overflow           DR
 038 1 GHz release PASS      +119.6     0         +12.8     --                 0   12,159 (60%)       4398249
 038 1 GHz ECO release PASS  +91.2      0         +12.7     --                 0   (60%)              4398249
 039 views of four, rebuilt  --         --        --        --                 --  --                 efdd467
+040 own checks, shared code --         --        --        --                 --  --                 fcfab6c
 === ======================= ========== ========= ========= ================== === ================== =======
 
 WNS is the worst setup slack of any path group, so a positive figure is the margin left. Run 010's
