@@ -4,6 +4,7 @@
   "rtl/rpc_pkg.sv",
   "rtl/clock_gate.sv",
   "rtl/sync_bit.sv",
+  "rtl/metal_revision.sv",
   "rtl/reset_sync.sv",
   "rtl/queue_ram.sv",
   "rtl/stage_ram.sv",

@@ -45,7 +45,7 @@ done
 sed -i 's/^      \$$finish;$$/      fork #20 $$finish; join_none/' $(1)/tb/rpc_tb.sv
 test $$(grep -c 'fork #20 .finish; join_none' $(1)/tb/rpc_tb.sv) = 1 || { echo "no stop to put off in rpc_tb.sv"; exit 1; }
 verilator --binary --timing --trace --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --x-initial 0 --x-assign 0 \
-	-j 4 --Mdir $(1)/obj --top-module trace_top -o sim tests/icg_model.sv $(2) macros/fakeregfile_128x64.v \
+	-j 4 --Mdir $(1)/obj --top-module trace_top -o sim tests/icg_model.sv tests/tie_model.sv $(2) macros/fakeregfile_128x64.v \
 	macros/fakeram_256x64.v $$(cat $(1)/tb/files.f) tests/trace_top.sv > $(1)/build.log 2>&1 \
 	|| { tail -20 $(1)/build.log; exit 1; }
 endef

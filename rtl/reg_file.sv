@@ -56,6 +56,13 @@ module reg_file
 
   assign core_ack = ack_q;
 
+  // REVISION FIELD
+  logic [3:0] metal_revision_bits;
+
+  metal_revision u_revision (
+    .revision (metal_revision_bits)
+  );
+
   // REGISTERS
   logic [15:0] err_tag_q;
   logic [15:0] err_walk_q;
@@ -74,7 +81,7 @@ module reg_file
     known      = 1'b1;
     writable   = 1'b0;
     case (ring_addr)
-      REG_ID:            read_value = BLOCK_ID;
+      REG_ID:            read_value = {BLOCK_ID[15:4], metal_revision_bits};
       REG_STATE:         read_value = {13'd0, state};
       REG_QUEUE_COUNT:   read_value = {8'd0, queue_count};
       REG_FREE_SLOTS:    read_value = {8'd0, free_count};

@@ -46,7 +46,7 @@ XPROP_RTL ?= $(shell cat rtl/files.f)
 
 xprop-check:
 	rm -rf $(XPROP_DIR) && mkdir -p $(XPROP_DIR)
-	$(call simulate,xprop_tb,tests/icg_model.sv $(XPROP_RTL) macros/fakeram_256x64.v macros/fakeregfile_128x64.v \
+	$(call simulate,xprop_tb,tests/icg_model.sv tests/tie_model.sv $(XPROP_RTL) macros/fakeram_256x64.v macros/fakeregfile_128x64.v \
 		tests/xprop_tb.sv,$(XPROP_DIR)/sim.log)
 	grep '^xprop' $(XPROP_DIR)/sim.log
 
