@@ -59,6 +59,16 @@ read_sdc -read_dir /opt/signoff $sdc
 set gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"]
 if {[llength $gates]} { set_dont_touch $gates }
 
+# The revision field's tie cells stay, the unconnected ones too, and each bit's net keeps its tie cell as its
+# driver, so that the read logic is built from the net and not from its constant.
+set revision_cells [get_cells -hierarchical -filter "ref_name =~ TIE*" *u_revision*]
+set revision_nets [get_nets -hierarchical *metal_revision_bits*]
+if {[llength $revision_cells] != 8 || [llength $revision_nets] != 4} {
+    error "revision field: [llength $revision_cells] tie cells and [llength $revision_nets] nets, 8 and 4 expected"
+}
+set_dont_touch $revision_cells
+set_dont_touch $revision_nets
+
 # BUILD
 
 synthesize -effort high -stages $out_dir/stages
