@@ -492,6 +492,44 @@ interlock and t the cycle of the group named:
      - outputs forced at the assertion, EMPTY after the release, latch clear
      - none
 
+Metal revision
+~~~~~~~~~~~~~~
+
+The metal revision changes only the error counters and the low bits of
+``ID``. It is made in the metal and via layers of a layout that carries
+spare cells, from either the base or the ECO revision, and everything else
+stays as in the revision that it starts from.
+
+An access to ``ERR_TAG``, ``ERR_WALK``, ``ERR_STREAM`` or ``ERR_CMD`` that
+reaches the core domain clears the counter, whether it reads or writes. A
+read returns the count as it stood before that cycle, and the counter is
+cleared in the same core cycle. The events of that cycle are kept, so after
+the cycle the counter holds them: the number of tag errors of the cycle for
+``ERR_TAG`` (up to eight), and 1 or 0 for the others. Saturation at 16'hFFFF
+is unchanged, and the clear applies to a saturated counter too.
+
+For verification, let access k of one counter reach the core domain in
+cycle a(k), and let E(k) be the number of its events in cycles a(k-1)+1 to
+a(k)-1, with a(0) the last reset or the first cycle of the test. Access k
+of a counter that stayed below 16'hFFFF returns the events of cycle a(k-1)
+plus E(k). Every event is therefore returned by exactly one read below
+saturation, and a write returns the data written but clears the counter in
+the same way.
+
+- A read that the ring node answers with code 1 or 2 never reaches the core
+  domain and clears nothing.
+- A read that has reached the core domain clears the counter even if its
+  response is lost. A ring reset that drops the response, or a core reset
+  that turns it into code 2, leaves the counter cleared (the core reset
+  clears it anyway).
+- An access to any other register clears nothing.
+
+Bits 3:0 of ``ID`` give the metal revision. They read 0 in the base and the
+ECO revision, so ``ID`` reads 16'h5250 there, and 1 in the metal revision,
+where ``ID`` reads 16'h5251. Bits 15:4 and the stream header's magic do not
+change. Software that reads ``ID`` therefore knows which counter rule
+applies: for a metal revision of 1 a read clears, for 0 only a write does.
+
 Save stream
 ~~~~~~~~~~~
 
@@ -617,7 +655,8 @@ counter. An event in the same cycle as the clearing write is lost.
 =======  =================  ====  ======  =========================================
 address  name               acc   reset   content
 =======  =================  ====  ======  =========================================
-8'h00    ``ID``             RO    5250    block identity
+8'h00    ``ID``             RO    5250    block identity, bits 3:0 metal
+                                          revision (see Metal revision)
 8'h01    ``STATE``          RO    0       bits 2:0 state code
 8'h02    ``QUEUE_COUNT``    RO    0       records held in the queue, including
                                           issued records whose walk is not done
