@@ -39,6 +39,37 @@ judge [expr {abs($ratio - $core_width_over_height) <= 0.02}] \
     [format "core %.2f x %.2f um, width over height %.3f, target %.2f" \
         [microns [$core dx]] [microns [$core dy]] $ratio $core_width_over_height]
 
+# ABSTRACT
+
+# Die, core and every signal pin's layer and box equal the committed pin table, so the pin order and the
+# abstract follow.
+set table [abstract_table $pin_table]
+set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+judge [expr {$die_box eq [dict get $table die] && $core_box eq [dict get $table core]}] \
+    "die $die_box and core $core_box against the pin table's [dict get $table die] and [dict get $table core]"
+set differ {}
+set listed 0
+foreach {name layer x1 y1 x2 y2} [dict get $table pins] {
+    incr listed
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        lappend differ "$name missing"
+        continue
+    }
+    set shapes {}
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    if {$shapes ne [list [list $layer $x1 $y1 $x2 $y2]]} { lappend differ "$name $shapes" }
+}
+set ports 0
+foreach bterm [$block getBTerms] { if {[$bterm getSigType] eq "SIGNAL"} { incr ports } }
+judge [expr {![llength $differ] && $listed == $ports}] \
+    "signal pins as the pin table's: $listed listed, $ports ports, [llength $differ] differ [lrange $differ 0 2]"
+
 # MACROS
 
 # Queue SRAMs in the western half and upper three quarters, staging SRAMs in the southern third. A queue

@@ -100,6 +100,34 @@ proc loop_setup_margin {margin} {
         $margin [llength $pins] $sdc]
 }
 
+# The abstract table: die and core as {x1 y1 x2 y2} in database units, and the signal pins as a flat list of
+# name, layer and box. The table's units must be the database's.
+proc abstract_table {path} {
+    set channel [open $path]
+    set lines [split [read $channel] \n]
+    close $channel
+    set table [dict create pins {}]
+    foreach line $lines {
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        set fields [split $line \t]
+        switch [lindex $fields 0] {
+            units {
+                if {[lindex $fields 1] != [[ord::get_db_tech] getDbUnitsPerMicron]} {
+                    error "abstract table $path: [lindex $fields 1] units per um, the database has [[ord::get_db_tech] getDbUnitsPerMicron]"
+                }
+                dict set table units [lindex $fields 1]
+            }
+            die - core { dict set table [lindex $fields 0] [lrange $fields 1 4] }
+            pin { dict lappend table pins {*}[lrange $fields 1 6] }
+            default { error "abstract table $path: unread line: $line" }
+        }
+    }
+    foreach key {units die core} { if {![dict exists $table $key]} { error "abstract table $path: no $key line" } }
+    return $table
+}
+
+proc abstract_pins {path} { dict get [abstract_table $path] pins }
+
 # Instances of the masters that match, in dictionary order of their names.
 proc insts_of {pattern} {
     set found {}

@@ -26,18 +26,26 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 proc build_core {area} {
     global row_height site_width core_width_over_height core_margin tap_distance tap_cell macro_halo core_limit \
-        core_size
+        pin_table
     set height [expr {$row_height * round(sqrt($area / $core_width_over_height) / $row_height)}]
     set width [expr {$site_width * 8 * round($height * $core_width_over_height / ($site_width * 8))}]
-    if {[llength $core_size]} { lassign $core_size width height }
 
     # The outline was fixed at RTL freeze, so a larger netlist starts above the target utilization instead.
     lassign $core_limit width_limit height_limit
     set width [expr {min($width, $width_limit)}]
     set height [expr {min($height, $height_limit)}]
-    initialize_floorplan -site asap7sc7p5t \
-        -die_area [list 0 0 [expr {$width + 2 * $core_margin}] [expr {$height + 2 * $core_margin}]] \
-        -core_area [list $core_margin $core_margin [expr {$core_margin + $width}] [expr {$core_margin + $height}]]
+    set die [list 0 0 [expr {$width + 2 * $core_margin}] [expr {$height + 2 * $core_margin}]]
+    set core [list $core_margin $core_margin [expr {$core_margin + $width}] [expr {$core_margin + $height}]]
+
+    # With a pin table, die and core are the table's, whatever the netlist's area.
+    if {$pin_table ne ""} {
+        set table [abstract_table $pin_table]
+        set die [lmap value [dict get $table die] { microns $value }]
+        set core [lmap value [dict get $table core] { microns $value }]
+        set width [expr {[lindex $core 2] - [lindex $core 0]}]
+        set height [expr {[lindex $core 3] - [lindex $core 1]}]
+    }
+    initialize_floorplan -site asap7sc7p5t -die_area $die -core_area $core
     uplevel #0 source flow/macros.tcl
     tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
         -halo_width_x $macro_halo -halo_width_y $macro_halo

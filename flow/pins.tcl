@@ -87,30 +87,22 @@ pin_group bottom $fe_west $ring_west $fe_pins
 pin_group bottom $ring_west $hub_west $ring_pins
 pin_group bottom $hub_west [expr {$die_width - $edge_margin}] $hub_pins
 
-# Where the grade keeps another grade's abstract, every signal pin takes the layer, shape and place that it
-# has in that grade's floorplan DEF, and the pin placer is not run.
-if {$pins_from ne ""} {
-    set channel [open $pins_from]
-    set text [read $channel]
-    close $channel
-    regexp {UNITS DISTANCE MICRONS (\d+)} $text -> def_units
-    set scale [expr {[[ord::get_db_tech] getDbUnitsPerMicron] / double($def_units)}]
-    set section [string range $text [string first "\nPINS " $text] [string first "\nEND PINS" $text]]
-    set pattern {- (\S+) \+ NET \S+ \+ DIRECTION \S+ \+ USE SIGNAL\s+\+ PORT\s+\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ PLACED \( (-?\d+) (-?\d+) \) N ;}
+# Both grades keep release 1.1's abstract: every signal pin takes the layer and box that the committed pin table
+# gives, and the pin placer runs only where no table is named (to make a new one after a change of the ports).
+if {$pin_table ne ""} {
     set copied 0
-    foreach {match name layer x1 y1 x2 y2 x y} [regexp -all -inline -- $pattern $section] {
-        set bterm [$block findBTerm [string map {\\ {}} $name]]
-        if {$bterm eq "NULL"} { error "pins: $name of $pins_from is not a port" }
+    foreach {name layer x1 y1 x2 y2} [abstract_pins $pin_table] {
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} { error "pins: $name of $pin_table is not a port" }
         set pin [odb::dbBPin_create $bterm]
-        odb::dbBox_create $pin [[ord::get_db_tech] findLayer $layer] [expr {round(($x + $x1) * $scale)}] \
-            [expr {round(($y + $y1) * $scale)}] [expr {round(($x + $x2) * $scale)}] [expr {round(($y + $y2) * $scale)}]
+        odb::dbBox_create $pin [[ord::get_db_tech] findLayer $layer] $x1 $y1 $x2 $y2
         $pin setPlacementStatus PLACED
         incr copied
     }
     set ports 0
     foreach bterm [$block getBTerms] { if {[$bterm getSigType] eq "SIGNAL"} { incr ports } }
-    if {$copied != $ports} { error "pins: $copied pins in $pins_from for $ports signal ports" }
-    puts "pins: $copied taken from $pins_from"
+    if {$copied != $ports} { error "pins: $copied pins in $pin_table for $ports signal ports" }
+    puts "pins: $copied taken from $pin_table"
 } else {
     place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -corner_avoidance $edge_margin
 }
