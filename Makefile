@@ -13,19 +13,23 @@ BUILD := build
 CONFIG := signoff/rpc.toml
 ECO_CONFIG := signoff/rpc_eco.toml
 PICTURE_DOC := doc/rpc_placed.png
-PINS_FROM :=
 else ifeq ($(GRADE),1ghz)
 BUILD := build/1ghz
 CONFIG := signoff/rpc_1ghz.toml
 ECO_CONFIG := signoff/rpc_eco_1ghz.toml
 PICTURE_DOC := doc/rpc_placed_1ghz.png
-PINS_FROM := build/flow/1_floorplan.def
 else
 $(error GRADE is 900mhz or 1ghz, not $(GRADE))
 endif
 export RPC_GRADE := $(GRADE)
-export PINS_FROM
 CORE_PERIOD_NS := $(shell echo 'source constraints/grade.tcl; puts [expr {$$core_period / 1000.0}]' | RPC_GRADE=$(GRADE) tclsh)
+
+# A layout built with a trial file of flow settings is never signed off.
+ifneq ($(strip $(FLOW_TRIAL)),)
+ifneq ($(filter signoff signoff-base,$(MAKECMDGOALS)),)
+$(error FLOW_TRIAL names $(FLOW_TRIAL): a layout with trial settings is not signed off)
+endif
+endif
 
 # The stock flow and the kits lie where the machine installs them, unless the environment says otherwise.
 FLOW_HOME ?= /opt/orfs/flow
@@ -40,6 +44,7 @@ include flow/handoff.mk
 include model/model.mk
 include tests/checks.mk
 include eco/eco.mk
+include metal/metal.mk
 include flow/eco.mk
 
 # FUNCTION
@@ -55,7 +60,8 @@ bench-only:
 
 TRACE_DIR := $(BUILD)/traces
 
-$(TRACE_DIR)/sim: $(shell cat rtl/files.f tb/files.f) macros/fakeregfile_128x64.v macros/fakeram_256x64.v tests/trace_top.sv
+$(TRACE_DIR)/sim: $(shell cat rtl/files.f tb/files.f) macros/fakeregfile_128x64.v macros/fakeram_256x64.v tests/trace_top.sv \
+	tests/icg_model.sv tests/tie_model.sv
 	bash tests/trace_build.sh $(TRACE_DIR)
 
 traces: $(TRACE_DIR)/sim

@@ -21,13 +21,22 @@ set_wire_rc -clock -layer $clock_wire_layer
 
 # LOOP BRANCH
 
-# The loop registers on the root net, and the clock gates that clock loop registers alone, move to one buffer
-# at the centre of the loop region. The tree builder keeps it and builds the branch below it with the rest of
-# the tree, so that every loop path shares the clock path down to this buffer and its derate counts only below.
+# The loop registers on the root net, the spare flops in the loop region, and the clock gates that clock loop
+# registers alone, move to one buffer at the centre of the loop region. The tree builder keeps it and builds the
+# branch below it with the rest of the tree, so that every loop path shares the clock path down to this buffer
+# and its derate counts only below.
 set root [[$block findBTerm core_clk] getNet]
 set sinks {}
 set gates {}
+set box [lindex [[$block findRegion loop_cluster] getBoundaries] 0]
 foreach inst [$block getInsts] {
+    if {[string match ${spare_prefix}*_flop [$inst getName]]} {
+        lassign [$inst getLocation] x y
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+            lappend sinks [$inst findITerm CLK]
+        }
+        continue
+    }
     if {![loop_register $inst]} continue
     set iterm [$inst findITerm CLK]
     if {[$iterm getNet] eq $root} {
@@ -52,7 +61,6 @@ foreach iterm $sinks {
     $iterm disconnect
     $iterm connect $branch_net
 }
-set box [lindex [[$block findRegion loop_cluster] getBoundaries] 0]
 $branch setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 $branch setPlacementStatus PLACED
 detailed_placement

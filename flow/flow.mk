@@ -35,21 +35,11 @@ synth: $(SYNTH_NETLIST)
 # FLOORPLAN AND PLACEMENT
 
 # Each stage reads the one before it from $(FLOW_DIR) and saves a database and a DEF.
-$(FLOW_DIR)/1_floorplan.odb: $(SYNTH_NETLIST) $(FUNC_SDC) $(FLOW_COMMON) $(FLOORPLAN_SCRIPTS) $(PINS_FROM)
+$(FLOW_DIR)/1_floorplan.odb: $(SYNTH_NETLIST) $(FUNC_SDC) $(FLOW_COMMON) $(FLOORPLAN_SCRIPTS) flow/pin_table.tsv
 	mkdir -p $(FLOW_DIR)
 	$(call layout,flow/floorplan.tcl,$(FLOW_DIR)/1_floorplan.log)
 
-# A grade that keeps the 900 MHz abstract takes its pins from that grade's floorplan, which its own make
-# brings up to date first.
-ifneq ($(PINS_FROM),)
-$(PINS_FROM): FORCE
-	$(MAKE) --no-print-directory GRADE=900mhz FLOW_DIR=$(patsubst %/,%,$(dir $(PINS_FROM))) $(PINS_FROM:.def=.odb)
-endif
-
-FORCE:
-.PHONY: FORCE
-
-$(FLOW_DIR)/2_scan.odb: $(FLOW_DIR)/1_floorplan.odb flow/scan_stitch.tcl flow/scan.tcl
+$(FLOW_DIR)/2_scan.odb: $(FLOW_DIR)/1_floorplan.odb flow/scan_stitch.tcl flow/scan.tcl flow/spares.tcl
 	$(call layout,flow/scan_stitch.tcl,$(FLOW_DIR)/2_scan.log)
 
 $(FLOW_DIR)/3_global.odb: $(FLOW_DIR)/2_scan.odb flow/global_place.tcl

@@ -60,6 +60,10 @@ set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set macro_halo 1.08                  ;# rows kept clear around every SRAM
 
+# Die, core and signal pins of release 1.1's 900 MHz floorplan, kept by both grades so that the abstract does
+# not follow the netlist. An empty name sizes the core from the netlist and runs the pin placer.
+set pin_table flow/pin_table.tsv
+
 # ROUTING
 
 set signal_layers M2-M7
@@ -96,6 +100,24 @@ set ring_chain 15                    ;# scan_in[15] and scan_out[15] run in the 
 # Register leaf names inside the synchronizer and reset-synchronizer wrappers; they stay out of the chains.
 set chain_excluded {*.first_q$* *.second_q$*}
 
+# SPARE CELLS
+
+# Spare gates stand in groups, each with a tie cell that holds every input low, on a grid over the core and
+# at the places where late changes are likely. A group holds the gates that the interlock ECOs added most
+# (runs 031 and 036) and buffers of two drives for the cells that they resized. Groups in the loop region
+# are SLVT like the loop's late paths, the others LVT; the hold cell is RVT everywhere, as repair chose it.
+set spare_prefix spare_
+set spare_cells {
+    inv1 INVx1 inv2 INVx2 buf2 BUFx2 buf4 BUFx4 hold HB1xp67 nand2 NAND2xp5 nor2 NOR2xp33 aoi21 AOI21xp5
+    oai21 OAI21xp5 ao21 AO21x1 aoi22 AOI22xp5 xor2 XOR2xp5 and2 AND2x2 or2 OR2x2
+}
+set spare_pitch 20.0                 ;# um between grid groups
+set spare_hot_units {u_halt_unit 2 u_reg_file 4 u_scoreboard 4}
+set spare_loop_groups 6
+set spare_block_width 2.0           ;# um, the width of a group's block of rows
+set spare_flops 30                   ;# two for each core chain
+set spare_loop_flops 2               ;# loop region groups with a flop; every group by unit has one
+
 # CLOCK TREE
 
 # LVT buffers, the flavour of the flops.
@@ -113,17 +135,27 @@ set hold_margin 15
 set setup_margin_route 30
 set loop_margin_route 130
 
-# Reserves by layer. M2 and M3 keep the platform's quarter, since every cell pin is on M1 and is reached
-# through V1 on M2 and V2 on M3. Above M3 no cell has a pin, and the vias that land on a layer take under 4%
-# of its tracks (counted on the routed layout of run 015), so M4, M5 and M7 keep 0.15 for them, for the SRAM
-# pins on M4 and for the wire ends that global routing does not see. M6 keeps 0.10 because it is the only
-# horizontal layer over the SRAMs, which block M1 to M4, and no via lands on it there.
-set layer_adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.15 M6 0.10 M7 0.15}
+# Reserves by layer. M2 and M3 keep a little under the platform's quarter, since every cell pin is on M1 and
+# is reached through V1 on M2 and V2 on M3. With the quarter, single gcells of the scoreboard's slot logic
+# stayed one to four tracks over once the spares were placed (runs 041 and 042); with 0.22 both grades route
+# globally without overflow and detailed routing leaves no violation (run 043). Above M3 no cell has a pin, and the vias that land on a layer take
+# under 4% of its tracks (counted on the routed layout of run 015), so M4, M5 and M7 keep 0.15 for them, for
+# the SRAM pins on M4 and for the wire ends that global routing does not see. M6 keeps 0.10 because it is the
+# only horizontal layer over the SRAMs, which block M1 to M4, and no via lands on it there.
+set layer_adjustments {M2 0.22 M3 0.22 M4 0.15 M5 0.15 M6 0.10 M7 0.15}
 
 # DETAILED ROUTE AND FILL
 
 set route_time_limit 3600
 set fill_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}
+
+# METAL CHANGE
+
+# The metal revision's nets are routed on M2 to M4 alone, so that its masks are those of M1 to M4 and V1 to V3
+# (M1 and V1 only where a spare's pin is reached).
+set metal_layers M2-M4
+set metal_slack_floor 150            ;# ps of setup slack at SS that a net keeps for a patch gate to load it
+set metal_tap_distance 5.0           ;# um from a weak or late driver beyond which a spare buffer taps its net
 
 # ECO
 
@@ -133,41 +165,35 @@ set fill_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}
 set eco_free_rounds [expr {[info exists ::env(ECO_FREE_ROUNDS)] ? $::env(ECO_FREE_ROUNDS) : 2}]
 set eco_setup_margin 15
 
-# SETTINGS BY GRADE
+# TIMING AND CONGESTION
 
 # The flow times scan_en as a free input on core_clk (see read_constraints). It is held in every functional
-# mode and shifts at 100 MHz, so its delay only sizes the enable's buffer tree.
-switch $grade {
-    900mhz {
-        set scan_enable_delay [expr {$core_period / 2}]
-        set port_buffers_in_regions 0
-        set repair_area_price {}
-        set queue_back_density 0
-        set core_size {}
-        set pins_from {}
-    }
-    1ghz {
-        # The enable is timed from the clock edge: at half of 1000 ps the tree to the ring registers missed
-        # the core-to-ring bound by 14 to 40 ps (runs 034 and 035), a path that no mode times, and repair
-        # spent its rounds there. Shift mode gives the enable 6 ns inside the block.
-        set scan_enable_delay 0
-        # Left outside the loop region, the 128 walk-state port buffers crowded the rows above its
-        # north-west corner and overflowed the global route by 35 tracks there (run 035).
-        set port_buffers_in_regions 1
-        # Repair gave up with 1,017 ends missing while 6,940 um2 stood free (run 035); the idle power and
-        # the SLVT share leave room for more area, so repair may give ten shares of area for one of the
-        # period.
-        set repair_area_price 10
-        # The first global route overflowed on M4 under the lower back-to-back queue pair (run 035).
-        set queue_back_density 50
-        # The outline, pins and abstract are release 1.0's, so the core is its size and not the one that
-        # 54% of this grade's smaller netlist would give (174.10 x 116.10 um).
-        set core_size {174.528 116.37}
-        # The pin placer's result follows the netlist, so the pins are copied from the 900 MHz floorplan,
-        # whose DEF make names in PINS_FROM.
-        set pins_from $::env(PINS_FROM)
-    }
-}
+# mode and shifts at 100 MHz, so its delay only sizes the enable's buffer tree. It is timed from the clock
+# edge: at half of 1000 ps the tree to the ring registers missed the core-to-ring bound by 14 to 40 ps (runs
+# 034 and 035), a path that no mode times, and repair spent its rounds there. Shift mode gives the enable 6 ns
+# inside the block.
+set scan_enable_delay 0
 
-# A trial run may replace any setting above from a file of its own.
-if {[info exists ::env(FLOW_TRIAL)]} { source $::env(FLOW_TRIAL) }
+# Left outside the loop region, the 128 walk-state port buffers crowded the rows above its north-west corner
+# and overflowed the global route by 35 tracks there (run 035).
+set port_buffers_in_regions 1
+
+# At 1 GHz repair gave up with 1,017 ends missing while 6,940 um2 stood free (run 035); the idle power and the
+# SLVT share leave room for more area, so repair may give ten shares of area for one of the period. At 900 MHz
+# the area that this buys filled the staging SRAM's west edge and left a track of overflow there, which the
+# grade's own repair without a price did not (run 044), so 900 MHz keeps it.
+set repair_area_price [expr {$grade eq "1ghz" ? 10 : ""}]
+
+# The first global route overflowed on M4 under the lower back-to-back queue pair (run 035).
+set queue_back_density 50
+
+# A trial run may replace any setting above from a file of its own. Every stage that reads one says so in its
+# log, with the file's lines, and make refuses to sign off while one is named.
+if {[info exists ::env(FLOW_TRIAL)]} {
+    set channel [open $::env(FLOW_TRIAL)]
+    set trial_lines [split [read $channel] \n]
+    close $channel
+    puts "FLOW TRIAL: settings replaced from $::env(FLOW_TRIAL)"
+    foreach line $trial_lines { if {[string trim $line] ne ""} { puts "FLOW TRIAL: $line" } }
+    source $::env(FLOW_TRIAL)
+}
