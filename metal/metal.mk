@@ -1,0 +1,73 @@
+# METAL REVISION SOURCES
+
+# The metal revision's RTL change applies to both revisions' RTL; each has its own testbench patch.
+METAL_DIR := $(BUILD)/metal
+ECO_METAL_DIR := $(BUILD)/eco-metal
+
+metal-sources:
+	$(call patched_sources,$(METAL_DIR)/src,metal/rtl.patch metal/tb.patch)
+
+eco-metal-sources:
+	$(call patched_sources,$(ECO_METAL_DIR)/src,$(ECO_PATCHES) metal/rtl.patch metal/tb_eco.patch)
+
+.PHONY: metal-sources eco-metal-sources
+
+# SYNTHESIS
+
+# The netlist that equivalence compares the metal layout with, synthesized afresh from the patched copy.
+$(METAL_DIR)/synth/files.f: metal-sources
+$(ECO_METAL_DIR)/synth/files.f: eco-metal-sources
+
+%/synth/files.f:
+	mkdir -p $(dir $@)
+	python3 -c 'import json; d = json.load(open("$*/design.json")); \
+	print("\n".join(["+incdir+" + i for i in d.get("inc") or []] + ["+define+" + x for x in d.get("defines") or []] + d["files"]))' > $@
+
+%/synth/$(FLOW_TOP).v: %/synth/files.f $(FUNC_SDC) tools/synth.tcl
+	$(call synthesize,$(FLOW_TOP),$*/synth/files.f,$(FUNC_SDC),$*/synth)
+	cat $*/synth/counts.txt
+
+metal-synth: $(METAL_DIR)/synth/$(FLOW_TOP).v $(ECO_METAL_DIR)/synth/$(FLOW_TOP).v
+
+.PHONY: metal-synth
+
+# LAYOUT
+
+# $(call metal_layout,METAL_FOLDER,START): the metal change on a routed layout START (without its suffix),
+# whose .odb and .def are only read. The patch rewires spares and writes the netlist; the changed nets are then
+# routed alone with every other wire held, and their wiring is spliced into the patched DEF.
+define metal_layout
+$(1)/flow/patched.odb: $(1)/synth/$(FLOW_TOP).v $(2).odb flow/metal_patch.tcl flow/eco_match.tcl $(FLOW_COMMON)
+	mkdir -p $(1)/flow/reports
+	FLOW_DIR=$(1)/flow FLOW_NETLIST=$(1)/synth/$(FLOW_TOP).v METAL_START=$(2) \
+		$$(call layout,flow/metal_patch.tcl,$(1)/flow/metal_patch.log)
+	grep '^metal:' $(1)/flow/metal_patch.log
+
+$(1)/flow/scratch.def: $(1)/flow/patched.odb flow/metal_route.py
+	python3 flow/metal_route.py hold $(1)/flow/patched.def --changed $(1)/flow/changed_nets.txt \
+		--widths $(WIRE_WIDTHS) --out $$@
+
+$(1)/flow/final.def: $(1)/flow/scratch.def flow/metal_route.tcl
+	FLOW_DIR=$(1)/flow $$(call layout,flow/metal_route.tcl,$(1)/flow/metal_route.log)
+	python3 flow/metal_route.py splice $(1)/flow/patched.def --routed $(1)/flow/scratch_routed.def \
+		--changed $(1)/flow/changed_nets.txt --out $$@
+
+$(1)/flow/final.odb: $(1)/flow/final.def flow/metal_final.tcl
+	FLOW_DIR=$(1)/flow $$(call layout,flow/metal_final.tcl,$(1)/flow/final.log)
+
+$(1)/flow/final.gds: $(1)/flow/final.odb flow/gds.py
+	klayout -zz -r flow/gds.py -rd def_file=$(1)/flow/final.def -rd out=$$@ -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+		-rd lefs="$(GDS_LEFS)" -rd gds="$(GDS_CELLS)" -rd allow_empty='fake.*' > $(1)/flow/gds.log 2>&1 \
+		|| { tail -20 $(1)/flow/gds.log; exit 1; }
+endef
+
+# Default wire widths of the kit's routing layers, for the held wiring.
+WIRE_WIDTHS := M1=18,M2=18,M3=18,M4=24,M5=24,M6=32,M7=32,M8=40,M9=40
+
+$(eval $(call metal_layout,$(METAL_DIR),$(FLOW_DIR)/final))
+$(eval $(call metal_layout,$(ECO_METAL_DIR),$(ECO_FLOW_DIR)/final))
+
+metal: $(METAL_DIR)/flow/final.gds
+eco-metal: $(ECO_METAL_DIR)/flow/final.gds
+
+.PHONY: metal eco-metal
