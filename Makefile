@@ -12,11 +12,15 @@ ifeq ($(GRADE),900mhz)
 BUILD := build
 CONFIG := signoff/rpc.toml
 ECO_CONFIG := signoff/rpc_eco.toml
+METAL_CONFIG := signoff/rpc_metal.toml
+ECO_METAL_CONFIG := signoff/rpc_eco_metal.toml
 PICTURE_DOC := doc/rpc_placed.png
 else ifeq ($(GRADE),1ghz)
 BUILD := build/1ghz
 CONFIG := signoff/rpc_1ghz.toml
 ECO_CONFIG := signoff/rpc_eco_1ghz.toml
+METAL_CONFIG := signoff/rpc_metal_1ghz.toml
+ECO_METAL_CONFIG := signoff/rpc_eco_metal_1ghz.toml
 PICTURE_DOC := doc/rpc_placed_1ghz.png
 else
 $(error GRADE is 900mhz or 1ghz, not $(GRADE))
@@ -40,12 +44,12 @@ all: place
 
 include tools/tools.mk
 include flow/flow.mk
-include flow/handoff.mk
 include model/model.mk
 include tests/checks.mk
 include eco/eco.mk
-include metal/metal.mk
 include flow/eco.mk
+include metal/metal.mk
+include flow/handoff.mk
 
 # FUNCTION
 
@@ -80,20 +84,31 @@ ci-layout: ci-flow check-floorplan equivalence-check early
 
 .PHONY: all bench bench-only traces traces-record ci ci-layout
 
-# SIGN-OFF OF BOTH REVISIONS
+# SIGN-OFF OF ALL REVISIONS
 
 ECO_CHECKS = CHECK_LAYOUT_DIR=$(ECO_FLOW_DIR) CHECK_DIR=$(BUILD)/checks-eco POWER_DIR=$(BUILD)/power-eco \
 	XPROP_RTL="$(ECO_TRACE_RTL)"
+METAL_CHECKS = CHECK_LAYOUT_DIR=$(METAL_DIR)/flow CHECK_DIR=$(BUILD)/checks-metal POWER_DIR=$(BUILD)/power-metal \
+	XPROP_RTL="$(addprefix $(METAL_DIR)/src/,$(shell cat rtl/files.f))"
+ECO_METAL_CHECKS = CHECK_LAYOUT_DIR=$(ECO_METAL_DIR)/flow CHECK_DIR=$(BUILD)/checks-eco-metal \
+	POWER_DIR=$(BUILD)/power-eco-metal XPROP_RTL="$(addprefix $(ECO_METAL_DIR)/src/,$(shell cat rtl/files.f))"
 
-# The base is rebuilt to GDS and the ECO is made again on it. Each whole sign-off then runs in turn, the
-# base's with its own checks, the ECO's with the comparison of both revisions' port traces and the own
-# checks on the ECO layout. Every step runs even if one before it failed, and the target fails if any did.
-signoff: $(FLOW_DIR)/final.gds $(ECO_FLOW_DIR)/final.gds
+# The base is rebuilt to GDS, the ECO is made again on it, and the metal change is made on both. Each whole
+# sign-off then runs in turn: the base's with its own checks, the ECO's with the comparison of the two
+# revisions' port traces, and each metal revision's with its own checks, after which the metal revisions'
+# traces are compared with their starts'. Every step runs even if one before it failed, and the target fails
+# if any did.
+signoff: $(FLOW_DIR)/final.gds $(ECO_FLOW_DIR)/final.gds $(METAL_DIR)/flow/final.gds $(ECO_METAL_DIR)/flow/final.gds
 	status=0; \
 	$(MAKE) --no-print-directory signoff-base || status=1; \
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/eco --record || status=1; \
 	$(MAKE) --no-print-directory eco-traces || status=1; \
 	$(MAKE) --no-print-directory own-checks $(ECO_CHECKS) || status=1; \
+	signoff run $(METAL_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/metal --record || status=1; \
+	$(MAKE) --no-print-directory own-checks $(METAL_CHECKS) || status=1; \
+	signoff run $(ECO_METAL_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/eco-metal --record || status=1; \
+	$(MAKE) --no-print-directory own-checks $(ECO_METAL_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory metal-traces || status=1; \
 	exit $$status
 
 .PHONY: signoff

@@ -6,7 +6,9 @@ HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/handoff-work
 HANDOFF_DB_base ?= $(FLOW_DIR)
 HANDOFF_DB_eco ?= $(BUILD)/eco/flow
-HANDOFF_REVISIONS := base eco
+HANDOFF_DB_metal ?= $(METAL_DIR)/flow
+HANDOFF_DB_eco-metal ?= $(ECO_METAL_DIR)/flow
+HANDOFF_REVISIONS := base eco metal eco-metal
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_THREADS ?= 4
 
@@ -64,13 +66,16 @@ $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_revision,$(revisio
 
 handoff-grade: $(addprefix handoff-,$(HANDOFF_REVISIONS))
 
-# Both revisions at both grades. The grades share one abstract, so their LEFs must be the same file.
+# Every revision at both grades. All share one abstract, so every LEF must be release 1.1's file, whose md5
+# stands in flow/release_lef.md5 (the base LEF of run 039, built at commit efdd467).
 handoff:
 	$(MAKE) --no-print-directory GRADE=900mhz handoff-grade
 	$(MAKE) --no-print-directory GRADE=1ghz handoff-grade
 	for revision in $(HANDOFF_REVISIONS); do \
 		cmp build/handoff/$$revision/$(FLOW_TOP).lef build/1ghz/handoff/$$revision/$(FLOW_TOP).lef || exit 1; \
-		echo "$$revision: the LEF of both grades is the same"; \
+		test "$$(md5sum < build/handoff/$$revision/$(FLOW_TOP).lef | cut -d' ' -f1)" = "$$(cat flow/release_lef.md5)" \
+			|| { echo "$$revision: the LEF is not release 1.1's"; exit 1; }; \
+		echo "$$revision: the LEF of both grades is release 1.1's"; \
 	done
 
 .PHONY: handoff handoff-grade $(addprefix handoff-,$(HANDOFF_REVISIONS))

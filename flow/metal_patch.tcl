@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/metal_settings.tcl
 source flow/eco_match.tcl
 interp recursionlimit {} 20000
 
@@ -43,8 +44,14 @@ proc simulate_db {} {
     eco::index_db
 }
 
+# A trial (METAL_TRIAL set) records the pins that no spare fixes and goes on without them.
+set trial [info exists ::env(METAL_TRIAL)]
+set unfixed {}
+
 proc differing_pins {} {
-    eco::differences "" $::inserted_ports 1
+    lmap item [eco::differences "" $::inserted_ports 1] {
+        expr {[dict exists $::unfixed [join [lrange $item 0 1] /]] ? [continue] : $item}
+    }
 }
 
 eco::load_cells
@@ -55,7 +62,8 @@ eco::mark_new_sources _cut
 eco::simulate new
 eco::simulate db
 set differences [eco::differences "" $inserted_ports 1]
-if {[llength $eco::missing]} { error "metal: registers that the layout lacks: $eco::missing" }
+
+
 puts "metal: state inputs that differ at the start: [llength $differences]"
 
 # EDITS
@@ -387,6 +395,29 @@ proc nearest_copy {word support point} {
     return $best
 }
 
+# The highest routing layer of a net's wiring, by its number (0 for an unrouted net). A net that the patch
+# changes is routed again on the metal layers alone, so a net whose wiring reaches above them is never changed.
+proc net_top {net} {
+    if {[info exists ::top_of($net)]} { return $::top_of($net) }
+    set top 0
+    set db_net [$::block findNet [eco::db_name $net]]
+    set wire [expr {$db_net eq "NULL" ? "NULL" : [$db_net getWire]}]
+    if {$wire ne "NULL"} {
+        set shapes [odb::dbWireShapeItr]
+        $shapes begin $wire
+        set shape [odb::dbShape]
+        while {[$shapes next $shape]} {
+            set layer [expr {[$shape isVia] ? [[$shape getTechVia] getTopLayer] : [$shape getTechLayer]}]
+            if {[regexp {^M(\d+)$} [$layer getName] -> number]} { set top [expr {max($top, $number)}] }
+        }
+    }
+    set ::top_of($net) $top
+}
+
+proc touchable {net} {
+    expr {[net_top $net] <= [string range [lindex [split $::metal_layers -] 1] 1 end]}
+}
+
 # The setup slack at SS at a net's driver, before the patch.
 proc driver_slack {net} {
     lassign $eco::db_driver($net) inst pin
@@ -409,7 +440,7 @@ proc near_net {net point} {
     foreach copy [lsort -unique [concat [list $net] [expr {[info exists eco::by_sig($key)] ? $eco::by_sig($key) : {}}]]] {
         if {$eco::db_sig($copy) != $eco::db_sig($net) || $eco::db_support($copy) != $eco::db_support($net)} continue
         lassign $eco::db_driver($copy) inst pin
-        if {$inst eq "port" || ($copy ne $net && [regexp {^HB|xp\d} $eco::db_master($inst)])} continue
+        if {$inst eq "port" || ($copy ne $net && [regexp {^HB|xp\d} $eco::db_master($inst)]) || ![touchable $copy]} continue
         lassign [[$::block findInst [eco::db_name $inst]] getLocation] dx dy
         set slack [driver_slack $copy]
         set distance [expr {abs($dx - $x) + abs($dy - $y)}]
@@ -419,7 +450,8 @@ proc near_net {net point} {
             set best_score $score
         }
     }
-    expr {$best eq "" ? $net : $best}
+    if {$best eq ""} { error "metal: no copy of $net may be changed on the metal layers" }
+    return $best
 }
 set keep_nets {}
 
@@ -435,7 +467,9 @@ proc tap_net {net point} {
     set far [expr {abs($dx - $x) + abs($dy - $y) > [dbu $::metal_tap_distance]}]
     set weak [expr {[regexp {^HB|xp\d} $eco::db_master($inst)] || [driver_slack $net] < $::metal_slack_floor}]
     if {!$far || !$weak} { return $net }
-    if {[dict exists $::tapped $net]} { return [dict get $::tapped $net] }
+    if {[dict exists $::tapped $net] && [$::block findNet [eco::db_name [dict get $::tapped $net]]] ne "NULL"} {
+        return [dict get $::tapped $net]
+    }
     set buffered [use_spare buf4 [list $net] [list $dx $dy]]
     dict set ::tapped $net $buffered
     return $buffered
@@ -475,9 +509,18 @@ proc make_gate {gate point} {
 }
 set built {}
 
+# Pool nets are those that the patch may load: nets on the metal layers, or with a copy there.
 proc fill_pool {nets} {
     array unset ::pool_sig
-    foreach net $nets { if {[info exists eco::db_sig($net)]} { set ::pool_sig($net) $eco::db_sig($net) } }
+    foreach net $nets {
+        if {![info exists eco::db_sig($net)]} continue
+        if {![touchable $net]} {
+            set key [eco::sig_key $eco::db_sig($net)]
+            set copies [expr {[info exists eco::by_sig($key)] ? $eco::by_sig($key) : {}}]
+            if {![llength [lmap copy $copies { expr {$eco::db_sig($copy) == $eco::db_sig($net) && [touchable $copy] ? $copy : [continue]} }]]} continue
+        }
+        set ::pool_sig($net) $eco::db_sig($net)
+    }
     lsort [array names ::pool_sig]
 }
 
@@ -503,6 +546,33 @@ proc downstream {net cone} {
     return $found
 }
 
+# NEW REGISTERS
+
+# A register that the layout lacks takes the spare flop nearest the cells of its unit, under the register's
+# name, so that both netlists give it the same patterns. Its data input then differs like any other.
+foreach name $eco::missing {
+    set unit [lindex [split $name .] 0]
+    set x 0
+    set y 0
+    set count 0
+    foreach inst [$block getInsts] {
+        if {![string match $unit.* [$inst getName]]} continue
+        lassign [$inst getLocation] ix iy
+        incr x $ix
+        incr y $iy
+        incr count
+    }
+    if {!$count} { error "metal: no placed cell of $unit for the new register $name" }
+    set flop [nearest_spare flop [list [expr {$x / $count}] [expr {$y / $count}]]]
+    puts "metal: new register $name takes [$flop getName]"
+    dict set used_spares [$flop getName] flop
+    $flop rename [eco::db_name $name]
+}
+if {[llength $eco::missing]} {
+    simulate_db
+    set differences [eco::differences "" $inserted_ports 1]
+}
+
 # REVISION FIELD
 
 # Each bit of the revision field takes the tie cell that drives it in the new netlist.
@@ -513,7 +583,10 @@ foreach bit {0 1 2 3} {
     if {$new_inst eq $db_inst} continue
     set old [[$block findInst [eco::db_name $db_inst]] findITerm $db_pin]
     $old disconnect
-    [[$block findInst [eco::db_name $new_inst]] findITerm $new_pin] connect [net_of $net]
+    set new [[$block findInst [eco::db_name $new_inst]] findITerm $new_pin]
+    set unread [$new getNet]
+    $new connect [net_of $net]
+    if {$unread ne "NULL" && ![llength [$unread getITerms]] && ![llength [$unread getBTerms]]} { odb::dbNet_destroy $unread }
     dict set changed_nets $net 1
     puts "metal: revision bit $bit moves from $db_inst to $new_inst"
 }
@@ -539,6 +612,7 @@ proc rectify {group} {
     set cone [cone_nets $nets $::cone_depth]
     set options {}
     foreach n [dict keys $cone] {
+        if {![touchable $n]} continue
         set fixed 0
         set ones 0
         set zeros 0
@@ -604,7 +678,13 @@ while {[llength $left] && $rounds < 40} {
     set done 0
     foreach option $options {
         set mark [llength $edits]
-        lassign [apply_option $option $cone $group] target moved
+        if {[catch {apply_option $option $cone $group} result]} {
+            puts "metal: option [lindex $option 3] not taken: $result"
+            undo_to $mark
+            simulate_db
+            continue
+        }
+        lassign $result target moved
         simulate_db
         set now [differing_pins]
         set before [lmap item $left { lrange $item 0 1 }]
@@ -626,6 +706,7 @@ while {[llength $left] && $rounds < 40} {
     # A pin of its own: the new word from the pin's present net and the group's cone.
     lassign [lindex $group 0] inst pin new_net
     set current [dict get $eco::db_pins($inst) $pin]
+    if {![touchable $current]} { error "metal: the net at $inst/$pin runs above the metal layers" }
     dict set keep_nets $current 1
     set support $eco::new_support($new_net)
     set pool [fill_pool [lmap net [concat [dict keys $cone] [dict values $built]] {
@@ -639,6 +720,12 @@ while {[llength $left] && $rounds < 40} {
         puts "metal: $inst/$pin -> $target by [lrange $gate 1 end]"
     } else {
         set pair [find_residual_pair $eco::new_sig($new_net) $current $pool]
+        if {$pair eq "" && $trial} {
+            puts "metal: no one or two spares give $inst/$pin from its cone; left as it is in the trial"
+            dict set unfixed $inst/$pin 1
+            set left [differing_pins]
+            continue
+        }
         if {$pair eq ""} { error "metal: no one or two spares give $inst/$pin from its cone" }
         lassign $pair cost outer inner
         set middle [make_gate $inner [centre_of [lindex $inner 2]]]
@@ -659,6 +746,7 @@ simulate_db
 set left [differing_pins]
 puts "metal: state inputs that differ on a second set of patterns: [llength $left]"
 if {[llength $left]} { error "metal: [llength $left] state inputs differ on the second patterns: [lrange $left 0 4]" }
+if {[dict size $unfixed]} { puts "metal: trial: [dict size $unfixed] state inputs left as they were: [dict keys $unfixed]" }
 
 # REPORT
 
@@ -666,6 +754,8 @@ set counts {}
 dict for {name label} $used_spares { dict incr counts $label }
 puts "metal: $start_count state inputs changed, spares used: $counts"
 puts "metal: nets changed: [dict size $changed_nets]"
+# Nets of changes taken back are gone or as they were; only nets that stand are listed.
+set changed_nets [dict filter $changed_nets script {name value} { expr {[$block findNet [eco::db_name $name]] ne "NULL"} }]
 set channel [open $flow_dir/changed_nets.txt w]
 puts $channel [join [lsort [dict keys $changed_nets]] \n]
 close $channel

@@ -54,7 +54,7 @@ def split_net(text):
     return head, [item.strip() for item in items if item.strip()]
 
 
-def special_item(item, width_of, rule):
+def special_item(item, width_of, rule, margin=None):
     """One regular routing item (a layer, points, vias and patches) as special wiring statements."""
     match = re.match(r'(?:\+ (?:ROUTED|FIXED|COVER)|NEW) (\S+)(?: TAPER)?(?: STYLE \d+)?\s*(.*)$', item)
     if not match:
@@ -62,7 +62,9 @@ def special_item(item, width_of, rule):
     layer, rest = match.group(1), match.group(2)
     taper = ' TAPER' in item.split('(')[0]
     width = width_of[layer] if taper or rule is None else rule.get(layer, width_of[layer])
-    half = width // 2
+    grow = margin.get(layer, 0) if margin else 0
+    half = width // 2 + grow
+    width += 2 * grow
     rects = []
     path = []
     tokens = re.findall(r'\([^)]*\)|RECT|MASK \d+|VIRTUAL|\S+', rest)
@@ -74,7 +76,8 @@ def special_item(item, width_of, rule):
             if last is None:
                 raise DefError(f'RECT without a point: {item}')
             numbers = [int(value) for value in tokens[index + 1].strip('()').split()]
-            rects.append((layer, last[0] + numbers[0], last[1] + numbers[1], last[0] + numbers[2], last[1] + numbers[3]))
+            rects.append((layer, last[0] + numbers[0] - grow, last[1] + numbers[1] - grow, last[0] + numbers[2] + grow,
+                          last[1] + numbers[3] + grow))
             index += 2
             continue
         if token.startswith('MASK') or token == 'VIRTUAL':
@@ -85,7 +88,7 @@ def special_item(item, width_of, rule):
                 raise DefError(f'unread point {token}: {item}')
             x = last[0] if point.group(1) == '*' else int(point.group(1))
             y = last[1] if point.group(2) == '*' else int(point.group(2))
-            extension = int(point.group(3)) if point.group(3) else half
+            extension = int(point.group(3)) + grow if point.group(3) else half
             last = (x, y)
             path.append(f'( {x} {y} {extension} )')
         else:
@@ -103,6 +106,7 @@ def hold(args):
     changed = set(line.strip() for line in open(args.changed) if line.strip())
     width_of = dict(item.split('=') for item in args.widths.split(','))
     width_of = {layer: int(value) for layer, value in width_of.items()}
+    pitches = {layer: int(value) for layer, value in (item.split('=') for item in args.pitches.split(','))}
     rules = widths(text)
 
     nets_body, nets_start, nets_end, nets_count = section(text, 'NETS')
@@ -126,10 +130,12 @@ def hold(args):
         rule_match = re.search(r'\+ NONDEFAULTRULE (\S+)', head)
         rule = rules.get(rule_match.group(1)) if rule_match else None
         head = re.sub(r'\s*\+ NONDEFAULTRULE \S+', '', head)
+        # A clock net is held a track wider on each side, so that no changed net runs beside a clock wire.
+        margin = pitches if '+ USE CLOCK' in head else None
         statements = []
         patches = []
         for item in items:
-            wiring, rects = special_item(item, width_of, rule)
+            wiring, rects = special_item(item, width_of, rule, margin)
             statements.extend(wiring)
             patches.extend(rects)
         text_out = head
@@ -179,6 +185,7 @@ def main():
     held.add_argument('def_file')
     held.add_argument('--changed', required=True)
     held.add_argument('--widths', required=True, help='default wire width by layer, as M1=18,M2=18,...')
+    held.add_argument('--pitches', required=True, help='track pitch by layer, by which clock wiring is widened')
     held.add_argument('--out', required=True)
     joined = sub.add_parser('splice')
     joined.add_argument('def_file')

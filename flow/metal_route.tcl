@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/metal_settings.tcl
 
 # Every net but the changed ones is held as special wiring in the scratch DEF, so the router sees them as
 # obstacles and routes the changed nets alone, on the layers that the metal change may use.

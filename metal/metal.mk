@@ -37,7 +37,7 @@ metal-synth: $(METAL_DIR)/synth/$(FLOW_TOP).v $(ECO_METAL_DIR)/synth/$(FLOW_TOP)
 # whose .odb and .def are only read. The patch rewires spares and writes the netlist; the changed nets are then
 # routed alone with every other wire held, and their wiring is spliced into the patched DEF.
 define metal_layout
-$(1)/flow/patched.odb: $(1)/synth/$(FLOW_TOP).v $(2).odb flow/metal_patch.tcl flow/eco_match.tcl $(FLOW_COMMON)
+$(1)/flow/patched.odb: $(1)/synth/$(FLOW_TOP).v $(2).odb flow/metal_patch.tcl flow/metal_settings.tcl flow/eco_match.tcl $(FLOW_COMMON)
 	mkdir -p $(1)/flow/reports
 	FLOW_DIR=$(1)/flow FLOW_NETLIST=$(1)/synth/$(FLOW_TOP).v METAL_START=$(2) \
 		$$(call layout,flow/metal_patch.tcl,$(1)/flow/metal_patch.log)
@@ -45,9 +45,9 @@ $(1)/flow/patched.odb: $(1)/synth/$(FLOW_TOP).v $(2).odb flow/metal_patch.tcl fl
 
 $(1)/flow/scratch.def: $(1)/flow/patched.odb flow/metal_route.py
 	python3 flow/metal_route.py hold $(1)/flow/patched.def --changed $(1)/flow/changed_nets.txt \
-		--widths $(WIRE_WIDTHS) --out $$@
+		--widths $(WIRE_WIDTHS) --pitches $(TRACK_PITCHES) --out $$@
 
-$(1)/flow/final.def: $(1)/flow/scratch.def flow/metal_route.tcl
+$(1)/flow/final.def: $(1)/flow/scratch.def flow/metal_route.tcl flow/metal_settings.tcl
 	FLOW_DIR=$(1)/flow $$(call layout,flow/metal_route.tcl,$(1)/flow/metal_route.log)
 	python3 flow/metal_route.py splice $(1)/flow/patched.def --routed $(1)/flow/scratch_routed.def \
 		--changed $(1)/flow/changed_nets.txt --out $$@
@@ -63,6 +63,7 @@ endef
 
 # Default wire widths of the kit's routing layers, for the held wiring.
 WIRE_WIDTHS := M1=18,M2=18,M3=18,M4=24,M5=24,M6=32,M7=32,M8=40,M9=40
+TRACK_PITCHES := M1=36,M2=36,M3=36,M4=48,M5=48,M6=64,M7=64,M8=80,M9=80
 
 $(eval $(call metal_layout,$(METAL_DIR),$(FLOW_DIR)/final))
 $(eval $(call metal_layout,$(ECO_METAL_DIR),$(ECO_FLOW_DIR)/final))
@@ -71,3 +72,35 @@ metal: $(METAL_DIR)/flow/final.gds
 eco-metal: $(ECO_METAL_DIR)/flow/final.gds
 
 .PHONY: metal eco-metal
+
+# PORT TRACES
+
+# Each metal revision runs the bench runs of its start with its start's testbench: the reference commit's for
+# the base, whose runs must also reproduce their recorded traces, and the ECO revision's for the ECO. That
+# testbench predicts the start and stops at its first failed check, which is the first read of ID, so here a
+# failed check is only printed and the run goes on to the end of its test; only the watchdog stops it. Every
+# cycle of every run is compared, and a difference must be a response to a read of ID or of an error counter.
+define METAL_STOP
+python3 -c 'import sys; path = sys.argv[1]; text = open(path).read(); \
+stop = "      $$error(\"BENCH FAIL\");\n      $$finish;\n"; \
+watchdog = "within %0d us\", limit_us));\n"; \
+assert text.count(stop) == 1 and text.count(watchdog) == 1, "no stop or watchdog to change in " + path; \
+text = text.replace(stop, "").replace(watchdog, watchdog + "    $$finish;\n"); \
+open(path, "w").write(text)' $(1)/tb/rpc_tb.sv
+endef
+
+METAL_TRACE_DIR := $(BUILD)/metal-traces
+
+metal-traces: metal-sources eco-metal-sources eco-sources
+	$(call trace_harness,$(METAL_TRACE_DIR)/base,$(shell cat rtl/files.f),METAL_STOP)
+	$(call trace_harness,$(METAL_TRACE_DIR)/metal,$(addprefix $(METAL_DIR)/src/,$(shell cat rtl/files.f)),METAL_STOP)
+	$(call trace_harness,$(METAL_TRACE_DIR)/eco,$(ECO_TRACE_RTL),METAL_STOP,$(ECO_SRC))
+	$(call trace_harness,$(METAL_TRACE_DIR)/eco-metal,$(addprefix $(ECO_METAL_DIR)/src/,$(shell cat rtl/files.f)),METAL_STOP,$(ECO_SRC))
+	status=0; \
+	python3 tests/metal_traces.py --start-sim $(METAL_TRACE_DIR)/base/obj/sim --metal-sim $(METAL_TRACE_DIR)/metal/obj/sim \
+		--traces tests/cases/traces --out $(METAL_TRACE_DIR)/runs-base || status=1; \
+	python3 tests/metal_traces.py --start-sim $(METAL_TRACE_DIR)/eco/obj/sim --metal-sim $(METAL_TRACE_DIR)/eco-metal/obj/sim \
+		--design $(ECO_DESIGN) --out $(METAL_TRACE_DIR)/runs-eco || status=1; \
+	exit $$status
+
+.PHONY: metal-traces

@@ -1,0 +1,102 @@
+include = "signoff/rpc.limits.toml"
+design = "build/metal/design.json"
+
+# The routed layout that the metal change starts from: its DEF is the start of the frozen table. Another
+# metal layout folder is judged with -D flow=FOLDER.
+[vars]
+start = "build/flow/final"
+flow = "build/metal/flow"
+
+[files]
+synth = "build/metal/synth/rpc_top.v"
+def = "$flow/final.def"
+gds = "$flow/final.gds"
+
+# FROZEN AGAINST THE BASE
+
+# A change in metal and vias alone, on M1 to M6 and V1 to V5; M7, V6 and the supply layers above keep every
+# shape.
+[frozen]
+start = "$start.def"
+keep = ["base_layers", "ports", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["M7", "V6", "M8", "V7", "M9", "V8"]
+reason = "the metal revision rewires spares of the base layout and routes the changed nets on M2 to M6 alone"
+
+# MODES
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rpc_func.sdc"]
+vars = { RPC_GRADE = "900mhz" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rpc_shift.sdc"]
+vars = { RPC_GRADE = "900mhz" }
+
+# SRAMS
+
+# The kit's views; their Liberty is typical only, so every figure that rests on it is an estimate.
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib" }
+model = ["macros/fakeram_256x64.v"]
+
+# SCAN
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into 16 chains after the floorplan; scan_out is tied low in the RTL"
+
+# CROSSINGS
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "outside reset pins, asserted asynchronously and released through reset_sync in their own domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "the same reset pins while shifting; the reset synchronizers are not in any chain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.req_q"]
+to = ["u_reg_file.u_req_sync.first_q"]
+reason = "ring access request, a level held until the acknowledge returns"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.ring_write", "u_ring_node.ring_addr", "u_ring_node.ring_data"]
+gated_by = ["u_reg_file.u_req_sync.second_q"]
+reason = "access word held by the ring node from the request until the acknowledge returns"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_file.ack_q"]
+to = ["u_ring_node.u_ack_sync.first_q"]
+reason = "acknowledge of a ring access, a level held until the request falls"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.second_q"]
+to = ["u_ring_node.u_running_sync.first_q"]
+reason = "core reset state seen by the ring node, which answers accesses with an in-reset error meanwhile"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_file.core_error", "u_reg_file.core_data"]
+gated_by = ["u_ring_node.u_ack_sync.second_q"]
+reason = "read data and error flag held by the register file while it acknowledges"
