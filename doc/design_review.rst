@@ -290,3 +290,164 @@ design,bench,mutants``). A cover marked planned has not run yet.
        nor held and never sets the latch.
      - ECO bench: A, A, an invalid lane and a valid bit on lane 3, then more
        of A in the tile (lane 3 zero at dispatch, the next group passes)
+
+Spare cells and the metal revision
+----------------------------------
+
+The plan for spare cells, the revision field and a change in metal alone was
+reviewed before the work began (rows M1 to M5), and again once the plan and
+the metal revision's rule were written (rows from M6 on). A cover marked
+planned has not run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 34 34 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - M1
+     - high
+     - The 900 MHz core was sized from the netlist and its pins were placed
+       by the pin placer, and the 1 GHz grade copied those pins. Spares of
+       some 20 to 40 um2 push the core from 431 to 432 rows (die 179.28 x
+       120.96 um), so the abstract of both grades changes.
+     - Both grades take release 1.1's die, core and signal pins from one
+       committed pin table (``flow/pin_table.tsv``) written from release
+       1.1's 900 MHz floorplan. The floorplan check compares die, core and
+       every pin with it.
+     - CI floorplan check at both grades; hand-off LEF against release
+       1.1's (planned)
+   * - M2
+     - high
+     - A metal change routed on the routed database moves neighbouring wires
+       and clock trunks, so a layer that the frozen table holds changes, and
+       leaf arrivals shift where hold has +12.7 ps and port skew 20.4 ps.
+     - The changed nets are routed in a session of their own in which every
+       other net is held as special wiring, on M2 to M4 alone, and their
+       wiring is spliced into the patched DEF. Nothing else is rewritten.
+     - Sign-off ``frozen`` (base layers, held layers, clock tree) with hold
+       and skew on the four metal revisions (planned)
+   * - M3
+     - high
+     - The clearing write reaches the core long after the read that software
+       takes before it, so every error in between is lost. Keeping the
+       events of the write's own cycle saves one cycle of that window only.
+     - In the metal revision a read of an error counter returns the count
+       and clears it in the same core cycle, keeping that cycle's events. A
+       write clears in the same way.
+     - Metal testbench run ``counters``: reads in and around event cycles,
+       each event counted once below saturation (planned in sign-off)
+   * - M4
+     - medium
+     - ``make eco`` applies every ``eco/*.patch``, so a metal patch there
+       would enter the ECO revision (``ID`` 16'h5251, trace comparison
+       failing). One testbench patch cannot apply to both testbenches, and
+       the reference testbench stops at its first failed check, the first
+       ``ID`` read.
+     - Metal patches stand in ``metal/``, with a sources rule for each
+       revision. The testbench has one patch on the base and one on top of
+       ``eco/tb.patch``. The trace comparison of a metal revision runs to
+       the end of every trace.
+     - Metal trace comparison over every cycle of the twelve traces
+       (planned)
+   * - M5
+     - medium
+     - The 1 GHz interlock ECO added 95 cells and resized 78. A change in
+       metal can neither resize a cell nor add a buffer that is not a spare,
+       so a spare set sized for 40 gates holds a quarter of such a change.
+     - The spare set is sized from both interlock ECOs, with buffers and a
+       hold cell in every group, and its capacity is measured by making the
+       interlock change from spares alone on the 1 GHz base.
+     - Trial of the interlock change from spares, timed at SS (planned)
+   * - M6
+     - high
+     - A changed net is routed again on the metal layers alone and its old
+       wiring is taken out. A changed net with a segment on a higher layer
+       then changes that layer's mask, so the masks are not those planned.
+     - The change may use M2 to M6, and the patch never changes a net whose
+       wiring reaches above M6, nor loads one (it takes a copy of the net on
+       the metal layers, or another option). M7, V6 and the supply layers
+       keep every shape.
+     - Layer comparison of each metal revision with its start; sign-off
+       ``frozen`` with the held layers (planned)
+   * - M7
+     - medium
+     - If the counters' clock gate stays shut on a read, a read returns the
+       count but the counter is never clocked, and the next read returns
+       the same count.
+     - The patch compares every input of a state cell, clock-gate enables
+       included. On the 1 GHz base the counters' gate enable is rewired
+       together with the counters.
+     - Sign-off equivalence; metal run ``counters``, whose closing read
+       after a quiet span must bring the sum to the events caused
+   * - M8
+     - medium
+     - ``ERR_TAG`` keeps up to eight tag errors when it is cleared, so bits 3
+       to 0 of its next value change. Rare events in the patterns could
+       leave bit 3 untested and unpatched.
+     - Each bit of the error-count register is drawn as 1 in one pattern of
+       eight, so a clear with a count of eight is drawn about once in eight
+       clearing patterns, and the patch fixes bits 0 to 3 one by one. A
+       second set of patterns must find no difference.
+     - Sign-off equivalence against the synthesized metal RTL (planned);
+       metal run ``counters`` (tag bursts)
+   * - M9
+     - medium
+     - The rule gave the cycle in which an access reaches the core, which
+       the ports do not show, said that every event is returned once
+       although a write or a lost response discards some, and said nothing
+       at saturation.
+     - The rule gives the read's value with saturation, names the events
+       that are never returned, and says that an event within four core
+       cycles of the ring node's take may go to that read or the next,
+       with only the sum fixed.
+     - Metal run ``counters`` (window per access, exactly-once sums)
+   * - M10
+     - medium
+     - The note said that an event in the cycle of a clearing write is lost
+       and that the write wins, which the metal revision changes, and gave
+       ``ID`` only as 5250. The plan said that the ring node sees a core
+       reset at once, where the note and the RTL give a two-flop
+       synchronizer.
+     - Both rules are given by revision, with a row for a clearing read, and
+       ``ID`` 16'h5251 for the metal revision. The plan now gives the
+       synchronizer and its three ``ring_clk`` edges.
+     - Metal runs ``reset`` and ``ring``
+   * - M11
+     - medium
+     - New wires beside a clock wire add coupling that sign-off does not
+       time, and the frozen tree cannot be repaired.
+     - In the routing session every clock net is held one track wider on
+       each side, so that no changed net runs on the track next to a clock
+       wire.
+     - Clock arrivals and port skew of each metal revision against its
+       start (planned)
+   * - M12
+     - medium
+     - Redone in metal, the interlock ECO would need 96 buffers and 12 hold
+       cells near the loop region at 1 GHz, where eight groups stand, and a
+       resize turned into a buffer only helps beside the weak cell.
+     - The capacity is measured by making the interlock change from spares
+       alone, and the plan states the set's reach from that trial.
+     - Trial of the interlock change from spares (planned)
+   * - M13
+     - low
+     - The queue SRAM channels hold no spares, and their middles lie over
+       14 um from any group; no spare flop is on ``ring_clk``.
+     - None in this release. The channels are kept for the SRAM inputs'
+       hold buffers and their wires; fixes there are reached from the
+       groups at the channel mouths. A ring-domain fix that needs a flop
+       takes a respin. Both stand as known weaknesses.
+     - none
+   * - M14
+     - low
+     - ``ID`` cannot tell the base from the ECO revision, and the plan gave
+       a 21,686 um2 outline beside a 21,585 um2 die.
+     - The revision field's values are as specified (0 in every layout so
+       far, 1 in the metal revision), so no change. The plan names 21,686
+       um2 as the outline goal and 21,585 um2 as the die.
+     - none
+

@@ -39,6 +39,46 @@ front, where the ECO revision keeps ``rast_halt`` low and passes the next
 group by the interlock rule. The ECO revision's own testbench (``eco/tb.patch``)
 checks it against a reference model with the ECO rule.
 
+Spare cells and the metal revision
+----------------------------------
+
+Every base layout carries 52 groups of spare gates (728 gates, each group
+with a tie cell that holds its inputs low) and 30 spare flops, two in each
+core scan chain, for fixes in metal after the base layers are taped out. The
+ECO revision keeps them. They cost 69.3 um2, 0.34% of the core. The spare
+flops are clocked on leaves of the core tree and shift with their chains,
+and their data inputs are tied low, so they hold 0 in functional mode and
+their scan output feeds only the next flop's scan input. A test program
+that loads and unloads the chains must count them (the chains' lengths are
+in the scan check's report).
+
+Bits 3:0 of ``ID`` are a metal revision field: 0 in the base and the ECO
+revision, 1 in the metal revision. Software reads ``ID`` to learn the
+counter rule:
+
+- revision 0 (``ID`` 16'h5250): a write of any value clears an error
+  counter, and a read leaves it;
+- revision 1 (``ID`` 16'h5251): a read or a write clears the counter in the
+  core cycle in which the access reaches the core domain, and the events of
+  that cycle stay counted. Software that sums successive reads counts every
+  error once, apart from those that a write clears or whose read response
+  the ring drops. Software written for revision 0 that writes after reading
+  still works, and loses only the errors between its read and its write.
+
+The metal revision is made on both the base and the ECO revision, at both
+grades, by ``make metal`` and ``make eco-metal``. It rewires spares and
+reroutes the changed nets on M2 to M6, and keeps every cell, every placement,
+the fill, the pins, the clock tree and every shape on M7 and above. A chip
+that has taped out the base layers of a layout therefore needs new masks of
+M1 to M6 and V1 to V5 alone to move to its metal revision. The metal
+revisions' port traces equal their starts' in every cycle of the twelve
+bench runs but for the responses to reads of ``ID`` and of the error
+counters (``make metal-traces``).
+
+A chip picks the metal revision of the revision that it would otherwise
+use, when its software wants errors counted without loss, and the layout
+without it otherwise. All eight layouts share one abstract.
+
 Speed grades
 ------------
 
@@ -286,9 +326,12 @@ views, written from that revision's routed database. ``make handoff-base``
 builds the base revision's views from ``build/flow`` and ``make handoff-eco``
 the ECO revision's from ``build/eco/flow`` (the make variables
 ``HANDOFF_DB_base`` and ``HANDOFF_DB_eco``); with ``GRADE=1ghz`` they read
-``build/1ghz/flow`` and ``build/1ghz/eco/flow``. ``make handoff`` builds all
-four and then compares the LEF of each revision at both grades, which must be
-the same file. The target takes the databases as they stand and never reruns
+``build/1ghz/flow`` and ``build/1ghz/eco/flow``. ``make handoff-metal`` and
+``make handoff-eco-metal`` build the metal revisions' views from
+``build/metal/flow`` and ``build/eco-metal/flow``. ``make handoff`` builds all
+eight and then compares the LEF of each revision at both grades, which must be
+the same file, and with release 1.1's LEF, whose md5 is kept in
+``flow/release_lef.md5``. The target takes the databases as they stand and never reruns
 the layout. The views are written to ``build/handoff/<revision>`` and
 ``build/1ghz/handoff/<revision>`` and are not kept in the repository.
 

@@ -509,12 +509,17 @@ the cycle the counter holds them: the number of tag errors of the cycle for
 is unchanged, and the clear applies to a saturated counter too.
 
 For verification, let access k of one counter reach the core domain in
-cycle a(k), and let E(k) be the number of its events in cycles a(k-1)+1 to
-a(k)-1, with a(0) the last reset or the first cycle of the test. Access k
-of a counter that stayed below 16'hFFFF returns the events of cycle a(k-1)
-plus E(k). Every event is therefore returned by exactly one read below
-saturation, and a write returns the data written but clears the counter in
-the same way.
+cycle a(k), and let E(k) be the number of its events counted in cycles
+a(k-1)+1 to a(k)-1, with a(0) the last reset. A read k returns the smaller
+of 16'hFFFF and the events counted in cycle a(k-1) plus E(k). A write
+returns the data written and clears the counter in the same way, so the
+events that it clears are never returned, and neither are those of a read
+whose response is lost. Every other event is returned by exactly one read
+while the counter stays below 16'hFFFF. An event is counted a few core
+cycles after it shows at the ports, and an access reaches the core domain a
+few core cycles after the ring node takes the request, so an event within
+four core cycles of the take is returned by that read or by the next: the
+order is free, and only the sum is fixed.
 
 - A read that the ring node answers with code 1 or 2 never reaches the core
   domain and clears nothing.
@@ -650,7 +655,9 @@ Registers
 
 All registers are 16 bits, in the core domain, and reset to the value shown.
 The error counters stop at 16'hFFFF. A write of any value clears an error
-counter. An event in the same cycle as the clearing write is lost.
+counter. In the base and the ECO revision an event in the same cycle as the
+clearing write is lost. The metal revision clears on reads too and keeps
+that cycle's events (see Metal revision), and its ``ID`` reads 16'h5251.
 
 =======  =================  ====  ======  =========================================
 address  name               acc   reset   content
@@ -729,5 +736,10 @@ ring request during a core reset              error response, code 2
 ring request while an access is open          error response, code 1
 ``disp_credit`` in any state                  forwarded two cycles later
 groups in EMPTY, DRAIN, SAVE, RESTORE         held and credited back
-error event and clearing write in one cycle   the write wins
+error event and clearing write in one cycle   the write wins (base and ECO
+                                              revision); the event is kept
+                                              (metal revision)
+error event and clearing read in one cycle    the read returns the count
+                                              before the event, which is
+                                              kept (metal revision)
 ============================================  ====================================

@@ -364,9 +364,9 @@ edge. The clocks must run while a reset is held.
 
 A core reset alone returns the state to EMPTY and clears pointers, scoreboard,
 snapshot, counters and registers. The SRAM contents are not cleared, since the
-pointers make them unused. The ring node sees the core reset through its own
-``reset_sync`` on ``ring_clk``. It therefore sees the assertion at once and
-the release two ``ring_clk`` edges late. While it sees the core in reset it
+pointers make them unused. The ring node sees the core reset through a
+two-flop synchronizer on ``ring_clk`` (``u_running_sync``), so it sees both
+the assertion and the release up to three ``ring_clk`` edges late. While it sees the core in reset it
 answers a request with error code 2 and starts no crossing, and an open
 access is answered with code 2. For up to three ``ring_clk`` cycles after the
 core has left reset the node still answers code 2.
@@ -633,6 +633,128 @@ whole-block cell counts come from two separate syntheses, whose mapping
 varies by a few hundred cells, so only the ``halt_unit`` figures measure the
 change.
 
+Spare cells and metal changes
+-----------------------------
+
+Both grades carry spare gates, spare flops and a revision field that a
+change in metal alone can set, so that a functional fix after the base
+layers are taped out needs new metal and via masks only.
+
+Abstract
+~~~~~~~~
+
+Spares change the netlist, so the outline and pins no longer follow it. Both
+grades take release 1.1's die (178.848 x 120.69 um), core (174.528 x 116.37
+um) and 2,142 signal pins from ``flow/pin_table.tsv``, which
+``flow/pin_table.py`` wrote from release 1.1's 900 MHz floorplan. The pin
+placer runs only where no table is named. The floorplan check compares die,
+core and every pin's layer and box with the table. The design's own cells,
+taps and SRAMs start at 53.9% of the core at 900 MHz and 54.5% at 1 GHz
+(target 54%). The spares add 69.3 um2, 0.34% of the core.
+
+Spare set
+~~~~~~~~~
+
+The set is sized from what the two interlock ECOs added and resized. By kind:
+
+==============================  ==========  ==========
+cells of the interlock ECO      900 MHz     1 GHz
+==============================  ==========  ==========
+buffers                         9           18
+hold cells (HB1)                5           12
+inverters                       6           17
+NAND and NOR                    8           20
+AOI, OAI and O2A1O1I            13          13
+AND, OR, AO and OA              5           14
+flops                           1           1
+added in all                    47          95
+resized                         39          78
+==============================  ==========  ==========
+
+A change in metal cannot resize a cell, so a resized driver becomes a spare
+buffer after the weak cell, and a group carries buffers of two drives. Each
+group holds one each of INVx1, INVx2, BUFx2, BUFx4, HB1xp67, NAND2xp5,
+NOR2xp33, AOI21xp5, OAI21xp5, AO21x1, AOI22xp5, XOR2xp5, AND2x2 and OR2x2,
+with one TIELOx1 that holds every input low. The XOR covers the parity and
+compare fixes that the RTL's counters and tags invite. A group takes about
+4.2 um of row, placed as three rows of about 2 um.
+
+==================================  ======  =================================
+place                               groups  flavour, flops
+==================================  ======  =================================
+grid of 20 um, clear of SRAM halos  36      LVT, 18 of them with a flop
+and pin channels
+loop region, two rows of three      6       SLVT, 2 with a flop
+halt unit, by its placed cells      2       SLVT, each with a flop
+register file                       4       LVT, each with a flop
+scoreboard                          4       LVT, each with a flop
+==================================  ======  =================================
+
+That gives 52 groups, 728 gates, 52 tie cells and 30 flops. The hold cell is
+RVT everywhere, as repair chooses it. Every place is within about 14 um of a
+group, and the loop region, where the interlock change went, holds eight
+groups. Names follow ``spare_gNN_KIND_LABEL``, with the tie cell
+``..._tie``, its net ``..._low`` and the flop ``..._flop``, so that scripts
+find a spare of a function by name.
+
+Spare flops are SDFHx1 on the core clock's root net with their data input
+on the group's tie. They are placed before the scan stitch, which puts them
+into the chains by place (two more flops in each core chain), and the clock
+tree gives each a leaf. Flops in the loop region join the loop branch. Spare
+gates, tie cells and the revision cells are marked don't-touch, so repair
+neither sizes nor removes them; spare flops are left free, because the tree
+builder stops on a don't-touch sink.
+
+All spares are created after the first, quick global placement, at fixed
+sites, so that the placement that follows places the design around them and
+legalization never moves them. We did not add them to the routed base as a
+stage of their own. Spare flops must sit on existing clock leaves and in
+existing chains, which a routed base could only give by rerouting clock and
+scan nets, and spare gates would need free sites that the base's fill has
+taken, so that every group would move fill and reroute the nets around it.
+
+Revision field
+~~~~~~~~~~~~~~
+
+Bits 3:0 of ``ID`` come from ``rtl/metal_revision.sv``. Each bit has a
+TIELOx1 and a TIEHIx1 side by side, and the bit's net runs from the low one.
+Synthesis keeps all eight cells and the four nets, so the read logic is built
+from the nets. A metal revision moves a bit's net from one tie's output to
+the other's, which needs M1 and V1 at the two cells only.
+
+Metal change
+~~~~~~~~~~~~
+
+The metal revision (``metal/rtl.patch``) changes the four error counters and
+bit 0 of ``ID``. No tool computes the patch, so ``flow/metal_patch.tcl``
+finds it on the routed database:
+
+- Both netlists are simulated on the same 2,048 random patterns for every
+  register output. The held ring address is drawn mostly as one of the
+  error counters' addresses and the error events rarely, because uniform
+  patterns would reach the counters' clear once in 256.
+- The revision bits take the tie cell that drives them in the new netlist.
+- For each register whose next state differs, the stage looks for the net
+  in its fan-in cone whose loads, given one new function, make the most of
+  its bits equal, where that function is a pool net, a constant or one or
+  two spare gates. For the counters this is the shared clear, rebuilt by a
+  spare from two nets of the old decode.
+- Bits that still differ (the event bit of each counter, which the clear
+  must keep) get one or two spares in front of their data input.
+- A patch gate reads a net from its nearest copy whose driver keeps 150 ps
+  of setup slack, and through a spare BUFx4 beside a weak or late driver.
+- Every change is checked on all state inputs, and taken back if another
+  input differs. A second set of patterns must find no difference, and
+  sign-off's equivalence check against the synthesized metal RTL is the
+  proof.
+
+The changed nets are then routed alone: every other net of the routed DEF
+becomes special wiring in a scratch DEF, the router routes the changed nets
+on M2 to M4, and their wiring replaces theirs in the patched DEF
+(``flow/metal_route.py``). Cells, placement, fill, pins and every other wire
+stay as they were, so a metal revision needs the masks of M1 to M4 and V1
+to V3 only.
+
 Speed grades
 ------------
 
@@ -643,8 +765,8 @@ constraints take the core period from ``constraints/grade.tcl``. The reset
 and crossing bounds are one core period and the scan ports' functional
 budgets half of one, so they follow it. The other port budgets keep their
 absolute values, so the block's own share of each core port path is 111 ps
-shorter at 1 GHz. Flow settings that differ between the grades stand in one
-block for each grade at the end of ``flow/settings.tcl``.
+shorter at 1 GHz. Both grades share their flow settings but one, repair's
+price of area, which 900 MHz leaves off (runs 043 and 044).
 
 Closing at 1 GHz
 ~~~~~~~~~~~~~~~~
@@ -818,7 +940,8 @@ the 67-to-1 window read into ``head_q``.
   comes before the read.
 - The order array stores slot numbers in ``SLOT_W`` bits, since every
   pushed tag is a slot. This takes back the area of the pointer, which
-  alone had grown the die past the 21,686 um2 outline.
+  alone had grown the die past the outline goal of 21,686 um2 (the die is
+  21,585 um2).
 
 ========================  ==================================================
 check                     result (run 020)
