@@ -149,14 +149,6 @@ set layer_adjustments {M2 0.22 M3 0.22 M4 0.15 M5 0.15 M6 0.10 M7 0.15}
 set route_time_limit 3600
 set fill_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}
 
-# METAL CHANGE
-
-# The metal revision's nets are routed on M2 to M4 alone, so that its masks are those of M1 to M4 and V1 to V3
-# (M1 and V1 only where a spare's pin is reached).
-set metal_layers M2-M4
-set metal_slack_floor 150            ;# ps of setup slack at SS that a net keeps for a patch gate to load it
-set metal_tap_distance 5.0           ;# um from a weak or late driver beyond which a spare buffer taps its net
-
 # ECO
 
 # Repair on the ECO frees the logic of paths that still fail after the first round, up to this many
