@@ -82,9 +82,12 @@ SLVT share       ``slvt_over.def`` has 4 SLVT of 10 standard   40.0%, FAIL. Coun
 SLVT share       no DEF in the flow folder                     ``no layout DEF to check``, and make stops
 ================ ============================================= ===============================================
 
+The scan case's script reads the flow settings, which name the grade since the grade-aware flow (run
+033), so the command below gives ``RPC_GRADE``; this run itself ran it before there were grades.
+
 .. code-block:: text
 
-   $ SCAN_DEF=build/checks/scan/layout.def SCAN_BAD_DEF=build/checks/bad/scan_enable_cut.def \
+   $ RPC_GRADE=900mhz SCAN_DEF=build/checks/scan/layout.def SCAN_BAD_DEF=build/checks/bad/scan_enable_cut.def \
        openroad -no_splash -exit tests/cases/scan_enable_cut.tcl
    $ make scan-check CHECK_DEF=build/checks/bad/scan_enable_cut.def
        8    660        0        -1     348  FAIL
