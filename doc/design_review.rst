@@ -361,7 +361,7 @@ planned has not run yet.
      - The spare set is sized from both interlock ECOs, with buffers and a
        hold cell in every group, and its capacity is measured by making the
        interlock change from spares alone on the 1 GHz base.
-     - Trial of the interlock change from spares, timed at SS (planned)
+     - Run 048, the interlock change from spares timed at SS
    * - M6
      - high
      - A changed net is routed again on the metal layers alone and its old
@@ -431,8 +431,10 @@ planned has not run yet.
        cells near the loop region at 1 GHz, where eight groups stand, and a
        resize turned into a buffer only helps beside the weak cell.
      - The capacity is measured by making the interlock change from spares
-       alone, and the plan states the set's reach from that trial.
-     - Trial of the interlock change from spares (planned)
+       alone, and the plan states the set's reach from that trial: fixes of
+       the metal revision's kind anywhere, not a change in the 1 GHz loop.
+     - Run 048: 130 of 153 cells from spares, 23 of other functions, a
+       median of 19.9 um away, the loop over 1 ns short
    * - M13
      - low
      - The queue SRAM channels hold no spares, and their middles lie over

@@ -713,6 +713,19 @@ existing chains, which a routed base could only give by rerouting clock and
 scan nets, and spare gates would need free sites that the base's fill has
 taken, so that every group would move fill and reroute the nets around it.
 
+Capacity
+~~~~~~~~
+
+We measured the set's reach by making the 1 GHz interlock ECO from spares
+alone (run 048). The set gave 130 of its 153 added cells by function, and
+23 cells of other functions (NAND3, NOR3 and NOR4, OA21, O2A1O1I and a few
+more) had none. The spares lay a median of 19.9 um and up to 84.2 um from
+where the ECO had put its cells, and none of the 80 resized cells could be
+resized, so the loop missed at SS by over a nanosecond in the placement
+estimate. The set therefore carries fixes of the metal revision's kind: a
+few tens of gates and a flop or two, in logic with slack, anywhere in the
+core. A change in the decision loop at 1 GHz needs new base layers.
+
 Revision field
 ~~~~~~~~~~~~~~
 
