@@ -88,6 +88,16 @@ run stage reached           WNS (ps)   TNS (ps)  hold (ps) overflow           DR
 038 1 GHz ECO release PASS  +91.2      0         +12.7     --                 0   (60%)              4398249
 039 views of four, rebuilt  --         --        --        --                 --  --                 efdd467
 040 own checks, shared code --         --        --        --                 --  --                 fcfab6c
+041 1 GHz spares, groute    --         --        --        5, then 1 / 0      --  --                 cb1e257
+041 900 spares, groute      --         --        --        2 / 2 tracks       --  --                 cb1e257
+042 900, 1.1 settings       --         --        --        0 / 4 tracks       --  --                 cb1e257
+043 1 GHz M2 M3 0.22, route 0          0         +13.8     0 / 0              0   (61%)              cb1e257
+043 900 M2 M3 0.22, groute  --         --        --        1 / 0              --  --                 cb1e257
+044 900 no area price       +0 (flow)  0         +13.9     0 / 0              0   12,182 (60%)       cb1e257
+045 900 base sign-off       +108.6     0         +13.3     0 / 0              0   (60.0%)            cb1e257
+045 1 GHz base sign-off     +74.6      0         +13.1     0 / 0              0   (60.5%)            cb1e257
+047 1 GHz metal, developed  0 (flow)   0         +13.4     --                 0   --                 427270b
+048 1 GHz spare trial       -1243.8    -218660   -47.0     --                 7   --                 ef5e566
 === ======================= ========== ========= ========= ================== === ================== =======
 
 WNS is the worst setup slack of any path group, so a positive figure is the margin left. Run 010's
