@@ -388,10 +388,11 @@ planned has not run yet.
      - ``ERR_TAG`` keeps up to eight tag errors when it is cleared, so bits 3
        to 0 of its next value change. Rare events in the patterns could
        leave bit 3 untested and unpatched.
-     - Each bit of the error-count register is drawn as 1 in one pattern of
-       eight, so a clear with a count of eight is drawn about once in eight
-       clearing patterns, and the patch fixes bits 0 to 3 one by one. A
-       second set of patterns must find no difference.
+     - The patterns come in two halves, one with rare events for the clock
+       gate and one with frequent events and counters near 16'hFFFF, and
+       three sets are worked through in turn before a fourth must find no
+       difference. After a first version with one set, sign-off's
+       equivalence found three counters' event bits wrong (run 049).
      - Sign-off equivalence against the synthesized metal RTL (planned);
        metal run ``counters`` (tag bursts)
    * - M9

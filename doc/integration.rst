@@ -21,8 +21,9 @@ tree and SRAMs. They differ only in the halt decision.
 - The ECO revision lets a primitive whose record carries the interlock bit
   run on to the end of its 8x8 tile before ``rast_halt`` rises, and halts
   every other primitive as the base does. It is the base layout with the ECO
-  of ``eco/rtl.patch`` added by ``make eco``: 47 cells added and 9 moved, one
-  new flop on an existing clock leaf and scan chain (chain 2, now 661 flops).
+  of ``eco/rtl.patch`` added by ``make eco``: on the layouts with spares, 72
+  cells added and 15 moved at 900 MHz and 153 and 18 at 1 GHz, with one new
+  flop on an existing clock leaf and scan chain.
 
 A chip picks the ECO revision when its rasterizer implements rasterizer
 ordered views and relies on the interlock bit, and the base revision

@@ -742,10 +742,13 @@ The metal revision (``metal/rtl.patch``) changes the four error counters and
 bit 0 of ``ID``. No tool computes the patch, so ``flow/metal_patch.tcl``
 finds it on the routed database:
 
-- Both netlists are simulated on the same 2,048 random patterns for every
+- Both netlists are simulated on the same 4,096 random patterns for every
   register output. The held ring address is drawn mostly as one of the
-  error counters' addresses and the error events rarely, because uniform
-  patterns would reach the counters' clear once in 256.
+  error counters' addresses, because uniform patterns would reach the
+  counters' clear once in 256. In half the patterns error events are rare,
+  for the counters' clock gate; in the other half events are frequent and a
+  counter stands at 16'hFFFE or 16'hFFFF in every second pattern, so that a
+  clear, an event and saturation meet.
 - The revision bits take the tie cell that drives them in the new netlist.
 - For each register whose next state differs, the stage looks for the net
   in its fan-in cone whose loads, given one new function, make the most of
@@ -757,9 +760,11 @@ finds it on the routed database:
 - A patch gate reads a net from its nearest copy whose driver keeps 150 ps
   of setup slack, and through a spare BUFx4 beside a weak or late driver.
 - Every change is checked on all state inputs, and taken back if another
-  input differs. A second set of patterns must find no difference, and
-  sign-off's equivalence check against the synthesized metal RTL is the
-  proof.
+  input differs. Three sets of patterns are worked through in turn, each
+  fixing what the one before missed, and a fourth must find no difference.
+  Sign-off's equivalence check against the synthesized metal RTL is the
+  proof: after one set of 2,048 patterns it found the event bit of three
+  counters wrong, in cases that those patterns had not drawn.
 
 The changed nets are then routed alone: every other net of the routed DEF
 becomes special wiring in a scratch DEF, the router routes the changed nets

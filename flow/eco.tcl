@@ -4,6 +4,12 @@ source flow/eco_match.tcl
 set ::clock_tree_built 1
 interp recursionlimit {} 20000
 
+# 8,192 patterns a net. With 2,048 the 900 MHz ECO on the base with spares copied the offer's valid
+# registers' cones from nets that matched on every pattern and still differed from the new netlist, which
+# sign-off's equivalence check found (run 046).
+set eco::words 128
+set eco::mask [expr {(1 << (64 * $eco::words)) - 1}]
+
 set base $::env(ECO_BASE)
 set inserted_ports {scan_out*}       ;# the scan chains' ends, tied low in the RTL
 

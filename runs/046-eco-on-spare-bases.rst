@@ -39,3 +39,24 @@ Every check but ``record`` passed, frozen included (ports, clock tree, pins, pin
 unchanged; 171 cells added or moved). Setup at SS +78.5 ps, hold at FF +13.1 ps, port skew 19.1 ps, IR
 drop 2.70%. Own checks on it: the scan shift passed on 16 chains of 10,015 flops, no control output was
 unknown, SLVT 8.3%, idle 12.4% of full load (25.26 mW for twelve instances).
+
+The 900 MHz ECO failed sign-off
+-------------------------------
+
+The whole sign-off of the first 900 MHz ECO layout failed three checks besides ``record``:
+
+.. code-block:: text
+
+   FAIL  equiv   fail registers: 2 of 10012 registers' next states differ from the synthesised netlist:
+                 u_prim_queue.read_valid_q, u_prim_queue.skid_valid_q
+   FAIL  rtl     (the same two registers against the RTL)
+   FAIL  gatesim final/test=preempt,seed=1: BENCH FAIL preempt: core cycle 67, ...: offered record
+                 63866a2600000008..., expected the next record 6943580400000009...
+
+The ECO rewires the data inputs of the offer's two valid registers, since the ECO's halt timing reaches
+the offer's withdrawal. Its matching, on 2,048 patterns, had built them from nets that matched the new
+netlist on every pattern and differ where the patterns never went. The metal stage's pattern engine saw
+no difference either, on 4,096 patterns. ``flow/eco.tcl`` now simulates 8,192 patterns a net. The ECO
+made again with it added 72 cells and moved 15 (87 of the 300), kept +100.0 ps in the loop, and
+sign-off's equivalence check passed (``--only equiv``). The 1 GHz ECO of this run passed with 2,048
+patterns and stands; the release makes it again with the new setting.
