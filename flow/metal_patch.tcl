@@ -25,15 +25,40 @@ read_spef $start.spef
 # inverse of the bit. Each register gets the same word on both sides.
 set mostly_low {u_ring_node.ring_addr?[3-7]?* u_retire_port.error_count* u_halt_unit.walk_error*}
 set mostly_high {u_ring_node.ring_addr?2?*}
+set events {u_retire_port.error_count* u_halt_unit.walk_error*}
+
+# A counter of the register file stands at 16'hFFFE or 16'hFFFF in some patterns, since uniform words would
+# reach its saturation once in 65,536: bits 15 to 1 take one shared word of the counter. The patterns come
+# in two halves. In the first, error events are rare and a counter is near full in one pattern of eight, for
+# the clock gate's enable; in the second, events come in half the patterns and a counter is near full in
+# half, so that a clear, an event and saturation meet often enough to be seen.
+set near_full {u_reg_file.err_tag_q u_reg_file.err_walk_q u_reg_file.err_stream_q u_reg_file.err_cmd_q}
+set eco::words 64
+set eco::mask [expr {(1 << (64 * $eco::words)) - 1}]
+set second_half [expr {$eco::mask ^ ((1 << (32 * $eco::words)) - 1)}]
 rename eco::pattern eco::uniform_pattern
+
 proc eco::pattern {name} {
     variable mask
     set word [uniform_pattern "$::pattern_seed $name"]
     if {![string match */QN $name]} { return $word }
     set rare [expr {$word & [uniform_pattern "$::pattern_seed $name/1"] & [uniform_pattern "$::pattern_seed $name/2"]}]
     set plain [string map {\\ ""} $name]
-    foreach pattern $::mostly_low { if {[string match $pattern $plain]} { return [expr {~$rare & $mask}] } }
+    set event 0
+    foreach pattern $::events { if {[string match $pattern $plain]} { set event 1 } }
+    foreach pattern $::mostly_low {
+        if {![string match $pattern $plain]} continue
+        set low [expr {~$rare & $mask}]
+        return [expr {$event ? ($low & ~$::second_half) | ($word & $::second_half) : $low}]
+    }
     foreach pattern $::mostly_high { if {[string match $pattern $plain]} { return $rare } }
+    foreach counter $::near_full {
+        if {![regexp "^[string map {. \\.} $counter]\\\[(\\d+)\\\]" $plain -> bit] || $bit == 0} continue
+        set half [uniform_pattern "$::pattern_seed $counter"]
+        set eighth [expr {$half & [uniform_pattern "$::pattern_seed $counter/1"] & [uniform_pattern "$::pattern_seed $counter/2"]}]
+        set full [expr {($eighth & ~$::second_half) | ($half & $::second_half)}]
+        return [expr {$word & ~$full & $mask}]
+    }
     return $word
 }
 set pattern_seed 1
@@ -490,8 +515,7 @@ proc make_gate {gate point} {
     if {$label eq "inv1" && [info exists eco::db_sig([lindex $inputs 0])]} {
         set net [lindex $inputs 0]
         set inverse [nearest_copy [expr {~$eco::db_sig($net) & $eco::mask}] $eco::db_support($net) $point]
-        if {$inverse ne ""} {
-            set inverse [near_net $inverse $point]
+        if {$inverse ne "" && ![catch {near_net $inverse $point} inverse]} {
             lassign $eco::db_driver($inverse) driver
             if {![regexp {^HB|xp\d} $eco::db_master($driver)] && [driver_slack $inverse] >= $::metal_slack_floor} {
                 return $inverse
@@ -509,16 +533,25 @@ proc make_gate {gate point} {
 }
 set built {}
 
-# Pool nets are those that the patch may load: nets on the metal layers, or with a copy there.
+# Pool nets are those that the patch may load: nets on the metal layers, or with a copy there that near_net
+# would take.
+proc usable {net} {
+    if {[touchable $net]} { return 1 }
+    set key [eco::sig_key $eco::db_sig($net)]
+    if {![info exists eco::by_sig($key)]} { return 0 }
+    foreach copy $eco::by_sig($key) {
+        if {$eco::db_sig($copy) != $eco::db_sig($net) || $eco::db_support($copy) != $eco::db_support($net)} continue
+        lassign $eco::db_driver($copy) inst
+        if {$inst eq "port" || [regexp {^HB|xp\d} $eco::db_master($inst)]} continue
+        if {[touchable $copy]} { return 1 }
+    }
+    return 0
+}
+
 proc fill_pool {nets} {
     array unset ::pool_sig
     foreach net $nets {
-        if {![info exists eco::db_sig($net)]} continue
-        if {![touchable $net]} {
-            set key [eco::sig_key $eco::db_sig($net)]
-            set copies [expr {[info exists eco::by_sig($key)] ? $eco::by_sig($key) : {}}]
-            if {![llength [lmap copy $copies { expr {$eco::db_sig($copy) == $eco::db_sig($net) && [touchable $copy] ? $copy : [continue]} }]]} continue
-        }
+        if {![info exists eco::db_sig($net)] || ![usable $net]} continue
         set ::pool_sig($net) $eco::db_sig($net)
     }
     lsort [array names ::pool_sig]
@@ -633,6 +666,10 @@ proc rectify {group} {
             set zeros [expr {$zeros | (($word ^ $f1) & ~($word ^ $f0) & $eco::mask)}]
         }
         if {!$fixed || ($ones & $zeros)} continue
+
+        # A new word that few patterns constrain matches many nets by chance (run 049), so such an
+        # option is not taken.
+        if {[eco::count_ones [expr {$ones | $zeros}]] < $::metal_least_care} continue
         set below [downstream $n $cone]
         set pool [fill_pool [lmap net [dict keys $cone] { expr {[dict exists $below $net] ? [continue] : $net} }]]
         set gate [find_gate $ones [expr {$ones | $zeros}] $pool]
@@ -663,89 +700,91 @@ proc apply_option {option cone group} {
     return [list $target [llength $loads]]
 }
 
-simulate_db
-set left [differing_pins]
-set start_count [llength $left]
+# Each set of patterns is worked through until no state input differs, and the next set then checks the
+# patch: a difference that one set missed, where a clear, an event and a full counter meet, shows in another
+# and is fixed there. The last set must find none.
+set start_count 0
 set rounds 0
-while {[llength $left] && $rounds < 40} {
-    incr rounds
-    set groups {}
-    foreach item $left { dict lappend groups [register_group [lindex $item 0]] $item }
-    set largest ""
-    dict for {name items} $groups { if {$largest eq "" || [llength $items] > [llength [dict get $groups $largest]]} { set largest $name } }
-    set group [dict get $groups $largest]
-    lassign [rectify $group] cone options
-    set done 0
-    foreach option $options {
-        set mark [llength $edits]
-        if {[catch {apply_option $option $cone $group} result]} {
-            puts "metal: option [lindex $option 3] not taken: $result"
-            undo_to $mark
-            simulate_db
-            continue
-        }
-        lassign $result target moved
-        simulate_db
-        set now [differing_pins]
-        set before [lmap item $left { lrange $item 0 1 }]
-        set worse [lmap item $now { expr {[lrange $item 0 1] in $before ? [continue] : $item} }]
-        if {[llength $worse] || [llength $now] >= [llength $left]} {
-            undo_to $mark
-            simulate_db
-            continue
-        }
-        lassign $option fixed cost depth n gate care
-        puts [format "metal: %s: net %s (depth %d) -> %s by %s, %d loads moved, %d of %d pins fixed, %d care patterns" \
-            $largest $n $depth $target [lrange $gate 1 end] $moved $fixed [llength $group] $care]
-        set left $now
-        set done 1
-        break
-    }
-    if {$done} continue
-
-    # A pin of its own: the new word from the pin's present net and the group's cone.
-    lassign [lindex $group 0] inst pin new_net
-    set current [dict get $eco::db_pins($inst) $pin]
-    if {![touchable $current]} { error "metal: the net at $inst/$pin runs above the metal layers" }
-    dict set keep_nets $current 1
-    set support $eco::new_support($new_net)
-    set pool [fill_pool [lmap net [concat [dict keys $cone] [dict values $built]] {
-        expr {[info exists eco::db_support($net)] && ($eco::db_support($net) & ~$support) == 0 ? $net : [continue]}
-    }]]
-    if {![info exists ::pool_sig($current)]} { set ::pool_sig($current) $eco::db_sig($current) }
-    puts "metal: $inst/$pin, a pool of [llength $pool] nets"
-    set gate [find_residual $eco::new_sig($new_net) $eco::mask $current $pool]
-    if {$gate ne ""} {
-        set target [make_gate $gate [centre_of [lindex $gate 2]]]
-        puts "metal: $inst/$pin -> $target by [lrange $gate 1 end]"
-    } else {
-        set pair [find_residual_pair $eco::new_sig($new_net) $current $pool]
-        if {$pair eq "" && $trial} {
-            puts "metal: no one or two spares give $inst/$pin from its cone; left as it is in the trial"
-            dict set unfixed $inst/$pin 1
-            set left [differing_pins]
-            continue
-        }
-        if {$pair eq ""} { error "metal: no one or two spares give $inst/$pin from its cone" }
-        lassign $pair cost outer inner
-        set middle [make_gate $inner [centre_of [lindex $inner 2]]]
-        set outer [lreplace $outer 2 2 [list $current $middle]]
-        set target [make_gate $outer [centre_of [list $current $middle]]]
-        puts "metal: $inst/$pin -> $target by [lrange $outer 1 end], $middle by [lrange $inner 1 end]"
-    }
-    move_pin $inst $pin $target
+foreach pattern_seed {1 2 3 4} {
+    eco::simulate new
     simulate_db
     set left [differing_pins]
-}
-if {[llength $left]} { error "metal: [llength $left] state inputs still differ after $rounds rounds" }
+    if {$pattern_seed == 1} { set start_count [llength $left] }
+    puts "metal: patterns $pattern_seed, state inputs that differ: [llength $left]"
+    if {$pattern_seed == 4} break
+    while {[llength $left] && $rounds < 40} {
+        incr rounds
+        set groups {}
+        foreach item $left { dict lappend groups [register_group [lindex $item 0]] $item }
+        set largest ""
+        dict for {name items} $groups { if {$largest eq "" || [llength $items] > [llength [dict get $groups $largest]]} { set largest $name } }
+        set group [dict get $groups $largest]
+        lassign [rectify $group] cone options
+        set done 0
+        foreach option $options {
+            set mark [llength $edits]
+            if {[catch {apply_option $option $cone $group} result]} {
+                puts "metal: option [lindex $option 3] not taken: $result"
+                undo_to $mark
+                simulate_db
+                continue
+            }
+            lassign $result target moved
+            simulate_db
+            set now [differing_pins]
+            set before [lmap item $left { lrange $item 0 1 }]
+            set worse [lmap item $now { expr {[lrange $item 0 1] in $before ? [continue] : $item} }]
+            if {[llength $worse] || [llength $now] >= [llength $left]} {
+                undo_to $mark
+                simulate_db
+                continue
+            }
+            lassign $option fixed cost depth n gate care
+            puts [format "metal: %s: net %s (depth %d) -> %s by %s, %d loads moved, %d of %d pins fixed, %d care patterns" \
+                $largest $n $depth $target [lrange $gate 1 end] $moved $fixed [llength $group] $care]
+            set left $now
+            set done 1
+            break
+        }
+        if {$done} continue
 
-# A second set of patterns must find no difference either.
-set pattern_seed 2
-eco::simulate new
-simulate_db
-set left [differing_pins]
-puts "metal: state inputs that differ on a second set of patterns: [llength $left]"
-if {[llength $left]} { error "metal: [llength $left] state inputs differ on the second patterns: [lrange $left 0 4]" }
+        # A pin of its own: the new word from the pin's present net and the group's cone.
+        lassign [lindex $group 0] inst pin new_net
+        set current [dict get $eco::db_pins($inst) $pin]
+        if {![touchable $current]} { error "metal: the net at $inst/$pin runs above the metal layers" }
+        dict set keep_nets $current 1
+        set support $eco::new_support($new_net)
+        set pool [fill_pool [lmap net [concat [dict keys $cone] [dict values $built]] {
+            expr {[info exists eco::db_support($net)] && ($eco::db_support($net) & ~$support) == 0 ? $net : [continue]}
+        }]]
+        if {![info exists ::pool_sig($current)]} { set ::pool_sig($current) $eco::db_sig($current) }
+        puts "metal: $inst/$pin, a pool of [llength $pool] nets"
+        set gate [find_residual $eco::new_sig($new_net) $eco::mask $current $pool]
+        if {$gate ne ""} {
+            set target [make_gate $gate [centre_of [lindex $gate 2]]]
+            puts "metal: $inst/$pin -> $target by [lrange $gate 1 end]"
+        } else {
+            set pair [find_residual_pair $eco::new_sig($new_net) $current $pool]
+            if {$pair eq "" && $trial} {
+                puts "metal: no one or two spares give $inst/$pin from its cone; left as it is in the trial"
+                dict set unfixed $inst/$pin 1
+                set left [differing_pins]
+                continue
+            }
+            if {$pair eq ""} { error "metal: no one or two spares give $inst/$pin from its cone" }
+            lassign $pair cost outer inner
+            set middle [make_gate $inner [centre_of [lindex $inner 2]]]
+            set outer [lreplace $outer 2 2 [list $current $middle]]
+            set target [make_gate $outer [centre_of [list $current $middle]]]
+            puts "metal: $inst/$pin -> $target by [lrange $outer 1 end], $middle by [lrange $inner 1 end]"
+        }
+        move_pin $inst $pin $target
+        simulate_db
+        set left [differing_pins]
+    }
+    if {[llength $left]} { error "metal: [llength $left] state inputs still differ after $rounds rounds" }
+}
+if {[llength $left]} { error "metal: [llength $left] state inputs differ on the last patterns: [lrange $left 0 4]" }
 if {[dict size $unfixed]} { puts "metal: trial: [dict size $unfixed] state inputs left as they were: [dict keys $unfixed]" }
 
 # REPORT

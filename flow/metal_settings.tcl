@@ -4,3 +4,4 @@
 set metal_layers M2-M6
 set metal_slack_floor 150            ;# ps of setup slack at SS that a net keeps for a patch gate to load it
 set metal_tap_distance 5.0           ;# um from a weak or late driver beyond which a spare buffer taps its net
+set metal_least_care 100             ;# patterns that must constrain a rewired net's new word
