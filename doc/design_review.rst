@@ -421,11 +421,13 @@ planned has not run yet.
      - medium
      - New wires beside a clock wire add coupling that sign-off does not
        time, and the frozen tree cannot be repaired.
-     - In the routing session every clock net is held one track wider on
-       each side, so that no changed net runs on the track next to a clock
-       wire.
-     - Clock arrivals and port skew of each metal revision against its
-       start (planned)
+     - Tried: every clock net held one track wider in the routing session.
+       The wider shapes overlapped neighbouring held wires, the router could
+       not clear the violations that this made, and on the 900 MHz layouts
+       it left four changed nets touching other nets (run 049). The change
+       is routed with the clock wires as they are, and no fix stands.
+     - Sign-off hold and port skew of each metal revision against its start
+       (run 049); coupling is not timed
    * - M12
      - medium
      - Redone in metal, the interlock ECO would need 96 buffers and 12 hold

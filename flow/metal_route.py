@@ -106,7 +106,8 @@ def hold(args):
     changed = set(line.strip() for line in open(args.changed) if line.strip())
     width_of = dict(item.split('=') for item in args.widths.split(','))
     width_of = {layer: int(value) for layer, value in width_of.items()}
-    pitches = {layer: int(value) for layer, value in (item.split('=') for item in args.pitches.split(','))}
+    pitches = {layer: int(value) for layer, value in (item.split('=') for item in args.pitches.split(','))} \
+        if args.pitches else None
     rules = widths(text)
 
     nets_body, nets_start, nets_end, nets_count = section(text, 'NETS')
@@ -130,8 +131,9 @@ def hold(args):
         rule_match = re.search(r'\+ NONDEFAULTRULE (\S+)', head)
         rule = rules.get(rule_match.group(1)) if rule_match else None
         head = re.sub(r'\s*\+ NONDEFAULTRULE \S+', '', head)
-        # A clock net is held a track wider on each side, so that no changed net runs beside a clock wire.
-        margin = pitches if '+ USE CLOCK' in head else None
+        # With pitches given, a clock net is held a track wider on each side, so that no changed net runs
+        # beside a clock wire.
+        margin = pitches if pitches and '+ USE CLOCK' in head else None
         statements = []
         patches = []
         for item in items:
@@ -185,7 +187,7 @@ def main():
     held.add_argument('def_file')
     held.add_argument('--changed', required=True)
     held.add_argument('--widths', required=True, help='default wire width by layer, as M1=18,M2=18,...')
-    held.add_argument('--pitches', required=True, help='track pitch by layer, by which clock wiring is widened')
+    held.add_argument('--pitches', help='track pitch by layer, by which clock wiring is widened')
     held.add_argument('--out', required=True)
     joined = sub.add_parser('splice')
     joined.add_argument('def_file')

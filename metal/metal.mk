@@ -45,7 +45,7 @@ $(1)/flow/patched.odb: $(1)/synth/$(FLOW_TOP).v $(2).odb flow/metal_patch.tcl fl
 
 $(1)/flow/scratch.def: $(1)/flow/patched.odb flow/metal_route.py
 	python3 flow/metal_route.py hold $(1)/flow/patched.def --changed $(1)/flow/changed_nets.txt \
-		--widths $(WIRE_WIDTHS) --pitches $(TRACK_PITCHES) --out $$@
+		--widths $(WIRE_WIDTHS) --out $$@
 
 $(1)/flow/final.def: $(1)/flow/scratch.def flow/metal_route.tcl flow/metal_settings.tcl
 	FLOW_DIR=$(1)/flow $$(call layout,flow/metal_route.tcl,$(1)/flow/metal_route.log)
@@ -63,7 +63,6 @@ endef
 
 # Default wire widths of the kit's routing layers, for the held wiring.
 WIRE_WIDTHS := M1=18,M2=18,M3=18,M4=24,M5=24,M6=32,M7=32,M8=40,M9=40
-TRACK_PITCHES := M1=36,M2=36,M3=36,M4=48,M5=48,M6=64,M7=64,M8=80,M9=80
 
 $(eval $(call metal_layout,$(METAL_DIR),$(FLOW_DIR)/final))
 $(eval $(call metal_layout,$(ECO_METAL_DIR),$(ECO_FLOW_DIR)/final))

@@ -98,6 +98,14 @@ run stage reached           WNS (ps)   TNS (ps)  hold (ps) overflow           DR
 045 1 GHz base sign-off     +74.6      0         +13.1     0 / 0              0   (60.5%)            cb1e257
 047 1 GHz metal, developed  0 (flow)   0         +13.4     --                 0   --                 427270b
 048 1 GHz spare trial       -1243.8    -218660   -47.0     --                 7   --                 ef5e566
+046 1 GHz ECO sign-off      +78.5      0         +13.1     --                 0   (60.6%)            cb1e257
+046 900 ECO sign-off FAIL   +33.4      0         +13.3     --                 0   --                 cb1e257
+046 900 ECO, 8,192 patterns +32.5      0         +13.3     --                 0   (60.0%)            c37f4d0
+049 1 GHz metal, 1st, equiv 0 (flow)   0         +13.8     --                 0   --                 427270b
+049 1 GHz metal             0 (flow)   0         +13.8     --                 0   --                 424b795
+049 1 GHz ECO metal         0 (flow)   0         +13.4     --                 0   --                 424b795
+049 900 metal, short        --         --        --        --                 1   --                 424b795
+049 900 ECO metal           -64.1      -64.1     +14.1     --                 3   --                 424b795
 === ======================= ========== ========= ========= ================== === ================== =======
 
 WNS is the worst setup slack of any path group, so a positive figure is the margin left. Run 010's

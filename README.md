@@ -53,7 +53,65 @@ same views (run 039).
 Release 1.0 (commit `c5c38d6`, 900 MHz) stays buildable: `make signoff` with
 no grade named rebuilds and signs it off unchanged.
 
-## Targets and measured results
+## Toward release 1.2: spare cells and the metal revision
+
+Release 1.2 is not declared yet. The layouts of releases 1.0 and 1.1 are
+being replaced by ones that carry spare cells: 52 groups of spare gates and
+30 spare flops (69.3 um2, 0.34% of the core), placed fixed before the scan
+stitch, and a revision field in bits 3:0 of `ID` that a change in metal can
+set (`doc/plan.rst`, "Spare cells and metal changes"). Both grades keep
+release 1.1's die, core and 2,142 pins from a committed pin table
+(`flow/pin_table.tsv`). On each base and ECO layout, `make metal` and
+`make eco-metal` then make the metal revision (`metal/rtl.patch`): reads of
+the error counters clear them and keep the clearing cycle's events, and `ID`
+reads 16'h5251 (`doc/interface.rst`, "Metal revision"). The change rewires
+about 25 spares and reroutes about 57 nets on M2 to M6 alone, and keeps
+every cell, placement, fill shape and pin, the clock tree, and every shape
+on M7 and above. Releases 1.0 and 1.1 stay buildable from their commits.
+
+What stands now. The sign-offs below ran without `--record`, so each fails
+its `record` check, which holds a run's figures to release 1.1's recorded
+ones; every other check is given. The base layouts are those of commit
+`cb1e257` (runs 044 and 045), the ECO layouts those of run 046.
+
+| target | limit (900 MHz / 1 GHz) | 900 MHz base | 900 MHz ECO | 1 GHz base | 1 GHz ECO | from |
+| --- | --- | --- | --- | --- | --- | --- |
+| whole sign-off, all but record | pass | pass | pass | pass | pass | runs 045, 046 |
+| core clock, setup at SS, func | 1.111 / 1.0 ns | +108.6 ps | +32.5 ps | +74.6 ps | +78.5 ps | sign-off slack, runs 045, 046 |
+| setup at TT / FF | >= 0 | +261.6 / +324.0 ps | +260.9 / +323.8 ps | +201.1 / +247.0 ps | +200.9 / +246.9 ps | runs 045, 046 |
+| hold at FF | >= 0 | +13.3 ps | +13.3 ps | +13.1 ps | +13.1 ps | runs 045, 046 |
+| decision loop slack at SS | >= 120 ps in the base | +226.4 ps | +100.0 ps | +193.3 ps | +155.0 ps | flow report, runs 044, 046 |
+| port register skew | <= 30 ps | 24.9 ps | 24.9 ps | 18.9 ps | 19.1 ps | runs 045, 046 |
+| global-route overflow | 0 | 0 and 0 tracks | -- | 0 and 0 tracks | -- | flow check, run 044 |
+| IR drop per rail | <= 3% | 2.59% | 2.59% | 2.70% | 2.70% | runs 045, 046 |
+| SLVT share | <= 35% | 2.6% | -- | 8.1% | 8.3% | `make slvt-check`, runs 045, 046 |
+| idle power | <= 15% of full load | 12.5% | -- | 12.4% | 12.4% | `make power-check`, runs 045, 046 |
+| idle power of twelve instances | counted | 22.45 mW | -- | 25.21 mW | 25.26 mW | runs 045, 046 |
+| ECO size | <= 300 cells added or moved | -- | 87 (72 and 15) | -- | 171 (153 and 18) | run 046 |
+| die, core, pins | release 1.1's | equal (2,142 pins) | frozen | equal (2,142 pins) | frozen | CI floorplan check, run 045 |
+| starting utilization of the design's cells, and the spares beside it | 54% | 53.9%, spares 0.34% | -- | 54.5%, spares 0.34% | -- | floorplan check and spare stage, run 044 |
+
+The metal revisions (run 049) stand as follows. On both 1 GHz layouts the
+change rewires 29 spares and routes 70 nets again with no routing
+violation; cells, places, fill, special nets and pins are byte for byte
+their starts', the changed wiring spans M1 to M6 and V1 to V5, and setup
+and hold are met in the flow's timing (hold +13.81 and +13.40 ps, loop
++193.3 and +155.0 ps). Sign-off's equivalence and frozen checks passed on
+the 1 GHz ECO's metal revision; the whole sign-offs of both 1 GHz metal
+revisions are in run 049. At 900 MHz the router left a short beside one
+spare group on the base's metal revision and three end-of-line faults on
+the ECO's, where a dispatch path also misses setup by 64.1 ps in the flow's
+timing, so both 900 MHz metal revisions are open. The port traces of both
+metal revisions differ from their starts' only in responses to reads of
+`ID` and of the error counters (`make metal-traces`).
+
+The spare set's reach was measured by making the 1 GHz interlock ECO from
+spares alone: 130 of its 153 cells found a spare of their function, but a
+median of 19.9 um away, and the loop missed by over a nanosecond (run 048),
+so the set serves fixes of the metal revision's size, not a change in the
+1 GHz loop.
+
+## Targets and measured results (release 1.1)
 
 Figures are sign-off's (`signoff run`) unless the source says otherwise;
 run records are in `runs/`, with the table in `runs/runs.rst`. The 900 MHz
@@ -90,6 +148,26 @@ Power and SRAM timing rest on the SRAMs' typical-only Liberty and are
 estimates. The 1 GHz power figures come from the workload run at 1.0 ns.
 
 ## Open items and known weaknesses
+
+Of the work toward release 1.2:
+
+- The 900 MHz metal revisions are open (run 049): a short between two changed
+  nets on the base's, and three end-of-line faults and a dispatch path 64.1 ps
+  short of setup on the ECO's.
+- The 900 MHz ECO on the base with spares keeps +100.0 ps in the decision
+  loop, against +179.8 ps in release 1.1; the spare groups stand where the
+  ECO's cells went (run 046).
+- At 1 GHz synthesis gives about 3,000 more cells than release 1.1's from RTL
+  that differs only in the revision field; not traced (run 045).
+- No spares stand in the queue SRAMs' channels, and no spare flop is on
+  `ring_clk` (review row M13).
+- The spare set carries fixes of the metal revision's size, not a change in
+  the 1 GHz decision loop (run 048).
+- The trace comparison of the metal revisions and their layouts' sign-offs
+  have not yet run from clean checkouts, and the release bars, hand-off of
+  all eight layouts and `runs/signoff.csv` of release 1.2 are still to come.
+
+Of release 1.1:
 
 - `signoff/pending` is empty and the project keeps no `tb/pending`: no item of
   either revision at either grade is open.
