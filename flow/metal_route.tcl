@@ -5,6 +5,11 @@ source flow/metal_settings.tcl
 # obstacles and routes the changed nets alone, on the layers that the metal change may use.
 read_libraries
 read_def $flow_dir/scratch.def
+
+# A second try may open M1 for the changed nets (METAL_FIRST_LAYER), where the first left violations.
+if {[info exists ::env(METAL_FIRST_LAYER)]} {
+    set metal_layers $::env(METAL_FIRST_LAYER)-[lindex [split $metal_layers -] 1]
+}
 set_routing_layers -signal $metal_layers
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment

@@ -47,8 +47,16 @@ $(1)/flow/scratch.def: $(1)/flow/patched.odb flow/metal_route.py
 	python3 flow/metal_route.py hold $(1)/flow/patched.def --changed $(1)/flow/changed_nets.txt \
 		--widths $(WIRE_WIDTHS) --out $$@
 
+# Where the route on the metal layers leaves violations, mostly at pins of spares side by side, it is made
+# again with M1 open to the changed nets (run 049); M1 is among the changed masks anyway.
 $(1)/flow/final.def: $(1)/flow/scratch.def flow/metal_route.tcl flow/metal_settings.tcl
+	rm -f $(1)/flow/reports/metal_route_drc.rpt
 	FLOW_DIR=$(1)/flow $$(call layout,flow/metal_route.tcl,$(1)/flow/metal_route.log)
+	if grep -qs "violation type" $(1)/flow/reports/metal_route_drc.rpt; then \
+		rm -f $(1)/flow/reports/metal_route_drc.rpt; \
+		FLOW_DIR=$(1)/flow METAL_FIRST_LAYER=M1 $$(call layout,flow/metal_route.tcl,$(1)/flow/metal_route_m1.log); \
+	fi
+	! grep -qs "violation type" $(1)/flow/reports/metal_route_drc.rpt || { echo "metal route: violations left"; exit 1; }
 	python3 flow/metal_route.py splice $(1)/flow/patched.def --routed $(1)/flow/scratch_routed.def \
 		--changed $(1)/flow/changed_nets.txt --out $$@
 
