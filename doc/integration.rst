@@ -68,7 +68,7 @@ counter rule:
 
 The metal revision is made on both the base and the ECO revision, at both
 grades, by ``make metal`` and ``make eco-metal``. It rewires spares and
-reroutes the changed nets on M2 to M6, and keeps every cell, every placement,
+reroutes the changed nets on M1 to M6, and keeps every cell, every placement,
 the fill, the pins, the clock tree and every shape on M7 and above. A chip
 that has taped out the base layers of a layout therefore needs new masks of
 M1 to M6 and V1 to V5 alone to move to its metal revision. The metal

@@ -65,7 +65,7 @@ release 1.1's die, core and 2,142 pins from a committed pin table
 `make eco-metal` then make the metal revision (`metal/rtl.patch`): reads of
 the error counters clear them and keep the clearing cycle's events, and `ID`
 reads 16'h5251 (`doc/interface.rst`, "Metal revision"). The change rewires
-about 25 spares and reroutes about 57 nets on M2 to M6 alone, and keeps
+about 30 spares and reroutes about 70 nets on M1 to M6 alone, and keeps
 every cell, placement, fill shape and pin, the clock tree, and every shape
 on M7 and above. Releases 1.0 and 1.1 stay buildable from their commits.
 
