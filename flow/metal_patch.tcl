@@ -52,6 +52,18 @@ proc eco::pattern {name} {
         return [expr {$event ? ($low & ~$::second_half) | ($word & $::second_half) : $low}]
     }
     foreach pattern $::mostly_high { if {[string match $pattern $plain]} { return $rare } }
+
+    # In the second half a finished restore in RESTORE (state 5) comes in one pattern of four, so that a bad
+    # restore stream, the stream counter's event, meets a clear.
+    set restore [uniform_pattern "$::pattern_seed restore"]
+    if {[regexp {^u_preempt_ctrl\.state_q\[(\d)\]} $plain -> bit]} {
+        set forced [expr {$bit == 1 ? $restore & $::second_half : 0}]
+        set cleared [expr {$bit == 1 ? 0 : $restore & $::second_half}]
+        return [expr {($word | $forced) & ~$cleared & $mask}]
+    }
+    if {[string match u_save_restore.restore_done* $plain]} {
+        return [expr {$word & ~([uniform_pattern "$::pattern_seed restore/done"] & $::second_half) & $mask}]
+    }
     foreach counter $::near_full {
         if {![regexp "^[string map {. \\.} $counter]\\\[(\\d+)\\\]" $plain -> bit] || $bit == 0} continue
         set half [uniform_pattern "$::pattern_seed $counter"]

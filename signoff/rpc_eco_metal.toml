@@ -20,7 +20,7 @@ gds = "$flow/final.gds"
 start = "$start.def"
 keep = ["base_layers", "ports", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["M7", "V6", "M8", "V7", "M9", "V8"]
-reason = "the metal revision rewires spares of the ECO layout and routes the changed nets on M2 to M6 alone"
+reason = "the metal revision rewires spares of the ECO layout and routes the changed nets on M1 to M6 alone"
 
 # MODES
 
