@@ -492,17 +492,19 @@ proc near_net {net point} {
 }
 set keep_nets {}
 
-# A net whose driver is weak or short of slack is read through a spare buffer beside that driver, so that
-# the patch's wire loads the buffer and not the net.
+# A net whose driver is weak, a flop or short of slack is read through a spare buffer beside that driver, so
+# that the patch's wire loads the buffer and not the net. That holds for a data input's present net too: on
+# the 900 MHz base a weak gate and an error-count flop each drove a long wire to a far spare and missed setup
+# by 61 ps (run 049).
 proc tap_net {net point} {
-    if {![info exists eco::db_driver($net)] || [dict exists $::keep_nets $net]} { return $net }
+    if {![info exists eco::db_driver($net)]} { return $net }
     lassign $eco::db_driver($net) inst pin
     if {$inst eq "port"} { return $net }
     set driver [$::block findInst [eco::db_name $inst]]
     lassign [$driver getLocation] dx dy
     lassign $point x y
     set far [expr {abs($dx - $x) + abs($dy - $y) > [dbu $::metal_tap_distance]}]
-    set weak [expr {[regexp {^HB|xp\d} $eco::db_master($inst)] || [driver_slack $net] < $::metal_slack_floor}]
+    set weak [expr {[regexp {^HB|xp\d|^SDF|^DFF} $eco::db_master($inst)] || [driver_slack $net] < $::metal_slack_floor}]
     if {!$far || !$weak} { return $net }
     if {[dict exists $::tapped $net] && [$::block findNet [eco::db_name [dict get $::tapped $net]]] ne "NULL"} {
         return [dict get $::tapped $net]
