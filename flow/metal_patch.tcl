@@ -168,7 +168,7 @@ proc undo_to {mark} {
 # function nearest the cells that it connects.
 set spare_pins {
     and2 {A B} or2 {A B} nand2 {A B} nor2 {A B} xor2 {A B} inv1 {A} ao21 {A1 A2 B} aoi21 {A1 A2 B} oai21 {A1 A2 B}
-    buf4 {A}
+    buf4 {A} buf2 {A}
 }
 
 proc nearest_spare {label point} {
@@ -221,8 +221,8 @@ proc centre_of {nets} {
 }
 
 # A spare of the function takes the given input nets and drives a new net, whose name it returns.
-proc use_spare {label inputs point} {
-    set inst [nearest_spare $label $point]
+proc use_spare {label inputs point {inst ""}} {
+    if {$inst eq ""} { set inst [nearest_spare $label $point] }
     set pins {}
     foreach pin [dict get $::spare_pins $label] source $inputs {
         set iterm [$inst findITerm $pin]
@@ -495,7 +495,9 @@ set keep_nets {}
 # A net whose driver is weak, a flop or short of slack is read through a spare buffer beside that driver, so
 # that the patch's wire loads the buffer and not the net. That holds for a data input's present net too: on
 # the 900 MHz base a weak gate and an error-count flop each drove a long wire to a far spare and missed setup
-# by 61 ps (run 049).
+# by 61 ps (run 049). The nearest BUFx4 or BUFx2 serves, or where those near the register file are used up, an
+# AO21 or AND2 with its inputs joined. A tap farther from the driver than half the wire only lengthens it, so
+# the net is then read as it stands (on the 1 GHz ECO layout such a tap missed setup by 24 ps, run 050).
 proc tap_net {net point} {
     if {![info exists eco::db_driver($net)]} { return $net }
     lassign $eco::db_driver($net) inst pin
@@ -503,28 +505,49 @@ proc tap_net {net point} {
     set driver [$::block findInst [eco::db_name $inst]]
     lassign [$driver getLocation] dx dy
     lassign $point x y
-    set far [expr {abs($dx - $x) + abs($dy - $y) > [dbu $::metal_tap_distance]}]
+    set span [expr {abs($dx - $x) + abs($dy - $y)}]
+    set far [expr {$span > [dbu $::metal_tap_distance]}]
     set weak [expr {[regexp {^HB|xp\d|^SDF|^DFF} $eco::db_master($inst)] || [driver_slack $net] < $::metal_slack_floor}]
     if {!$far || !$weak} { return $net }
     if {[dict exists $::tapped $net] && [$::block findNet [eco::db_name [dict get $::tapped $net]]] ne "NULL"} {
         return [dict get $::tapped $net]
     }
-    set buffered [use_spare buf4 [list $net] [list $dx $dy]]
+    set best ""
+    foreach {label inputs} [list buf4 [list $net] buf2 [list $net] ao21 [list $net $net $net] and2 [list $net $net]] {
+        if {[catch {nearest_spare $label [list $dx $dy]} spare]} continue
+        lassign [$spare getLocation] sx sy
+        set distance [expr {abs($sx - $dx) + abs($sy - $dy)}]
+        set score [expr {[string match buf* $label] ? $distance : $distance + [dbu $::metal_tap_distance]}]
+        if {$best eq "" || $score < [lindex $best 0]} { set best [list $score $distance $spare $label $inputs] }
+    }
+    if {$best eq ""} { return $net }
+    lassign $best score distance spare label inputs
+    set microns [format %.1f [expr {$distance / double([dbu 1])}]]
+    if {2 * $distance > $span} {
+        puts "metal: $net is read as it stands, the nearest spare buffer lies $microns um from its driver"
+        return $net
+    }
+    set buffered [use_spare $label $inputs [list $dx $dy] $spare]
+    puts "metal: $net is tapped by [$spare getName] ($label), $microns um from its driver"
     dict set ::tapped $net $buffered
     return $buffered
 }
 set tapped {}
 
-# A gate that the patch has built already is used again. Inputs come from the nearest copy of their net, and
-# an inverter is left out where a copy of the inverse exists.
+# A gate that the patch has built already is used again. Inputs come from the copy of their net nearest the
+# spare that the gate will take, and are tapped against that spare's place, not the point asked for: on the
+# 1 GHz base a weak gate beside the register file drove an OR2 26 um away untapped and broke the slew limit
+# (run 050). An inverter is left out where a copy of the inverse exists.
 proc make_gate {gate point} {
     lassign $gate cost label inputs
     switch $label {
         zero { return [nearest_low $point] }
         net { return [tap_net [near_net [lindex $inputs 0] $point] $point] }
     }
+    set site $point
+    if {![catch {nearest_spare $label $point} spare]} { set site [$spare getLocation] }
     set inputs [lmap input $inputs {
-        expr {[llength $input] > 1 ? [make_gate $input $point] : [tap_net [near_net $input $point] $point]}
+        expr {[llength $input] > 1 ? [make_gate $input $site] : [tap_net [near_net $input $site] $site]}
     }]
     if {$label eq "inv1" && [info exists eco::db_sig([lindex $inputs 0])]} {
         set net [lindex $inputs 0]
