@@ -726,6 +726,15 @@ estimate. The set therefore carries fixes of the metal revision's kind: a
 few tens of gates and a flop or two, in logic with slack, anywhere in the
 core. A change in the decision loop at 1 GHz needs new base layers.
 
+The metal revision found the register file's four groups too few. Its
+counters' event bits take seven to ten OR2 gates, and the groups there hold
+four, so the rest came from grid groups up to 35 um away, and the BUFx4
+taps near the register file were used up. Read through a tap 56 um from its
+driver, one event bit missed setup by 24 ps at 1 GHz (run 050). The stage
+now takes BUFx2 and joined AO21 and AND2 gates as taps, and all four metal
+layouts meet timing, but a later change in the register file should expect
+to reach grid groups.
+
 Revision field
 ~~~~~~~~~~~~~~
 
@@ -757,8 +766,13 @@ finds it on the routed database:
   spare from two nets of the old decode.
 - Bits that still differ (the event bit of each counter, which the clear
   must keep) get one or two spares in front of their data input.
-- A patch gate reads a net from its nearest copy whose driver keeps 150 ps
-  of setup slack, and through a spare BUFx4 beside a weak or late driver.
+- A patch gate reads a net from the copy nearest the spare that it takes
+  whose driver keeps 150 ps of setup slack. Where that driver is weak, a
+  flop or late and lies more than 5 um from the spare, the net is read
+  through the spare BUFx4 or BUFx2 nearest the driver, or an AO21 or AND2
+  with its inputs joined where no buffer is near. A tap farther from the
+  driver than half the wire would only lengthen it, so the net is then
+  read as it stands (run 050).
 - Every change is checked on all state inputs, and taken back if another
   input differs. Three sets of patterns are worked through in turn, each
   fixing what the one before missed, and a fourth must find no difference.
@@ -768,10 +782,10 @@ finds it on the routed database:
 
 The changed nets are then routed alone: every other net of the routed DEF
 becomes special wiring in a scratch DEF, the router routes the changed nets
-on M2 to M4, and their wiring replaces theirs in the patched DEF
-(``flow/metal_route.py``). Cells, placement, fill, pins and every other wire
-stay as they were, so a metal revision needs the masks of M1 to M4 and V1
-to V3 only.
+on M2 to M6 (again with M1 open where that leaves a violation), and their
+wiring replaces theirs in the patched DEF (``flow/metal_route.py``). Cells,
+placement, fill, pins and every other wire stay as they were, so a metal
+revision needs the masks of M1 to M6 and V1 to V5 only.
 
 Speed grades
 ------------

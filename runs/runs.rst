@@ -106,6 +106,18 @@ run stage reached           WNS (ps)   TNS (ps)  hold (ps) overflow           DR
 049 1 GHz ECO metal         0 (flow)   0         +13.4     --                 0   --                 424b795
 049 900 metal, short        --         --        --        --                 1   --                 424b795
 049 900 ECO metal           -64.1      -64.1     +14.1     --                 3   --                 424b795
+050 900 metal, 1st          0 (flow)   0         +14.1     --                 0   --                 3c373c1
+050 900 metal, 1st, s/e     +25.0      0         +13.3     --                 0   --                 3c373c1
+050 900 ECO metal, 1st      -9.7       -9.7      +14.1     --                 0   --                 3c373c1
+050 1 GHz ECO metal, 1st    -24.3      -24.3     +13.4     --                 0   --                 3c373c1
+050 900 metal, 2nd, trial   0 (flow)   0         +14.0     --                 0   --                 3c373c1
+050 1 GHz metal, 2nd, trial 0 (flow)   0         +13.8     --                 0   --                 3c373c1
+050 900 metal, 3rd          0 (flow)   0         +14.1     --                 0   --                 7f927ba
+050 900 ECO metal, 3rd      0 (flow)   0         +14.1     --                 0   --                 7f927ba
+050 1 GHz metal, 3rd        0 (flow)   0         +13.8     --                 0   --                 7f927ba
+050 1 GHz ECO metal, 3rd    0 (flow)   0         +13.4     --                 0   --                 7f927ba
+050 900 ECO metal, s/e      +32.5      0         +13.3     --                 0   --                 7f927ba
+050 1 GHz ECO metal, s/e    +79.1      0         +13.1     --                 0   --                 7f927ba
 === ======================= ========== ========= ========= ================== === ================== =======
 
 WNS is the worst setup slack of any path group, so a positive figure is the margin left. Run 010's
@@ -113,4 +125,6 @@ sign-off row is sign-off's own extraction and timing at SS and FF. Run 001's sla
 estimate of the layout. The overflow of run 002 is the placer's routing estimate (demand over
 capacity in the most crowded 5% of the die), not a global route. The rows of runs 024 to 027 are
 sign-off's slack check on the ECO layout (setup at SS in the functional mode, hold at FF); their
-commit is the one at which ``make eco`` ran.
+commit is the one at which ``make eco`` ran. The rows of run 050 marked s/e are sign-off's slack and
+electrical checks alone (``--only slack,electrical``), and its rows marked trial ran from the working
+tree on top of the commit given.
