@@ -65,14 +65,15 @@ release 1.1's die, core and 2,142 pins from a committed pin table
 `make eco-metal` then make the metal revision (`metal/rtl.patch`): reads of
 the error counters clear them and keep the clearing cycle's events, and `ID`
 reads 16'h5251 (`doc/interface.rst`, "Metal revision"). The change rewires
-about 30 spares and reroutes about 70 nets on M1 to M6 alone, and keeps
-every cell, placement, fill shape and pin, the clock tree, and every shape
-on M7 and above. Releases 1.0 and 1.1 stay buildable from their commits.
+33 spares at 900 MHz and 37 at 1 GHz and routes 79 nets again on M1 to M6
+alone, and keeps every cell, placement, fill shape and pin, the clock tree,
+and every shape on M7 and above. Releases 1.0 and 1.1 stay buildable from
+their commits.
 
-What stands now. The sign-offs below ran without `--record`, so each fails
-its `record` check, which holds a run's figures to release 1.1's recorded
-ones; every other check is given. The base layouts are those of commit
-`cb1e257` (runs 044 and 045), the ECO layouts those of run 046.
+What stands now. The base and ECO layouts are those of runs 044 and 046,
+built again byte for byte on this machine (run 050). Their sign-offs below
+ran without `--record`, so each failed only its `record` check, which holds a
+run's figures to release 1.1's recorded ones.
 
 | target | limit (900 MHz / 1 GHz) | 900 MHz base | 900 MHz ECO | 1 GHz base | 1 GHz ECO | from |
 | --- | --- | --- | --- | --- | --- | --- |
@@ -84,27 +85,39 @@ ones; every other check is given. The base layouts are those of commit
 | port register skew | <= 30 ps | 24.9 ps | 24.9 ps | 18.9 ps | 19.1 ps | runs 045, 046 |
 | global-route overflow | 0 | 0 and 0 tracks | -- | 0 and 0 tracks | -- | flow check, run 044 |
 | IR drop per rail | <= 3% | 2.59% | 2.59% | 2.70% | 2.70% | runs 045, 046 |
-| SLVT share | <= 35% | 2.6% | -- | 8.1% | 8.3% | `make slvt-check`, runs 045, 046 |
-| idle power | <= 15% of full load | 12.5% | -- | 12.4% | 12.4% | `make power-check`, runs 045, 046 |
-| idle power of twelve instances | counted | 22.45 mW | -- | 25.21 mW | 25.26 mW | runs 045, 046 |
+| SLVT share | <= 35% | 2.6% | 2.7% | 8.1% | 8.3% | `make slvt-check`, runs 045, 046, 051 |
+| idle power | <= 15% of full load | 12.5% | 12.5% | 12.4% | 12.4% | `make power-check`, runs 045, 046, 051 |
+| idle power of twelve instances | counted | 22.45 mW | 22.48 mW | 25.21 mW | 25.26 mW | runs 045, 046, 051 |
 | ECO size | <= 300 cells added or moved | -- | 87 (72 and 15) | -- | 171 (153 and 18) | run 046 |
 | die, core, pins | release 1.1's | equal (2,142 pins) | frozen | equal (2,142 pins) | frozen | CI floorplan check, run 045 |
 | starting utilization of the design's cells, and the spares beside it | 54% | 53.9%, spares 0.34% | -- | 54.5%, spares 0.34% | -- | floorplan check and spare stage, run 044 |
 
-The metal revisions (run 049) stand as follows. On both 1 GHz layouts the
-change rewires 29 spares and routes 70 nets again with no routing
-violation; cells, places, fill, special nets and pins are byte for byte
-their starts', the changed wiring spans M1 to M6 and V1 to V5, and setup
-and hold are met in the flow's timing (hold +13.81 and +13.40 ps, loop
-+193.3 and +155.0 ps). Sign-off's equivalence and frozen checks passed on
-the 1 GHz ECO's metal revision; the whole sign-offs of both 1 GHz metal
-revisions are in run 049. At 900 MHz the router left a short beside one
-spare group on the base's metal revision and three end-of-line faults on
-the ECO's, where a dispatch path also misses setup by 64.1 ps in the flow's
-timing, so both 900 MHz metal revisions are open. The port traces of both
-metal revisions differ from their starts' only in responses to reads of
-`ID` and of the error counters (`make metal-traces`).
+The metal revisions are those of run 050 (`7f927ba`). Their whole
+sign-offs ran one at a time with `--record` in a clean checkout of `7f927ba`
+with an empty build folder, whose eight layouts came out byte for byte as
+run 050's (run 051). The 1 GHz ECO metal revision gave SIGNOFF PASS; the other three
+sign-offs had not ended when this was written.
 
+| target | limit (900 MHz / 1 GHz) | 900 MHz metal | 900 MHz ECO metal | 1 GHz metal | 1 GHz ECO metal | from |
+| --- | --- | --- | --- | --- | --- | --- |
+| whole sign-off, with `--record` | pass | not run yet | not run yet | not run yet | pass | run 051 |
+| core clock, setup at SS, func | 1.111 / 1.0 ns | not run yet | not run yet | not run yet | +79.1 ps | sign-off slack, run 051 |
+| setup at TT / FF | >= 0 | not run yet | not run yet | not run yet | +200.9 / +246.3 ps | run 051 |
+| hold at FF | >= 0 | not run yet | not run yet | not run yet | +13.1 ps | run 051 |
+| port register skew | <= 30 ps | not run yet | not run yet | not run yet | 19.0 ps | run 051 |
+| decision loop slack at SS | the start's | +226.4 ps | +100.0 ps | +193.3 ps | +155.0 ps | flow report, run 050 |
+| IR drop per rail | <= 3% | not run yet | not run yet | not run yet | 2.70% | run 051 |
+| SLVT share | <= 35% | 2.6% | 2.7% | 8.1% | 8.3% | `make slvt-check`, run 051 |
+| idle power | <= 15% of full load | 12.5% | 12.5% | 12.4% | 12.4% | `make power-check`, run 051 |
+| idle power of twelve instances | counted | 22.47 mW | 22.49 mW | 25.22 mW | 25.26 mW | run 051 |
+| spares used | from the base's set | 33 | 33 | 37 | 37 | metal patch stage, run 050 |
+| masks changed | M1 to M6, V1 to V5 | M1 to M6, V1 to V5 | the same | the same | the same | sign-off frozen (M7 and above held), run 051 |
+| port traces against the start | every difference explained | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | `make metal-traces`, run 051 |
+| mutants, all / control | 85% / 70% | not run yet | not run yet | not run yet | 93.3% / 95.0% | run 051 |
+| nets routed again, cells changed | metal and vias only | not run yet | not run yet | not run yet | 79, none (frozen: 0 changes) | sign-off frozen, run 051 |
+
+`make handoff` builds and checks the views of all eight layouts, and the LEF
+of every revision at both grades is release 1.1's byte for byte (run 050).
 The spare set's reach was measured by making the 1 GHz interlock ECO from
 spares alone: 130 of its 153 cells found a spare of their function, but a
 median of 19.9 um away, and the loop missed by over a nanosecond (run 048),
@@ -151,21 +164,37 @@ estimates. The 1 GHz power figures come from the workload run at 1.0 ns.
 
 Of the work toward release 1.2:
 
-- The 900 MHz metal revisions are open (run 049): a short between two changed
-  nets on the base's, and three end-of-line faults and a dispatch path 64.1 ps
-  short of setup on the ECO's.
+- Release 1.2 needs the whole sign-offs of the four base and ECO layouts
+  with `--record` from a clean checkout, `runs/signoff.csv` with their rows,
+  and the release bars (`--release`) on all eight configurations; none of
+  these has run on the layouts with spares. The whole sign-offs of the
+  900 MHz metal revisions and of the 1 GHz base's metal revision had not
+  ended when this was written (run 051).
 - The 900 MHz ECO on the base with spares keeps +100.0 ps in the decision
   loop, against +179.8 ps in release 1.1; the spare groups stand where the
   ECO's cells went (run 046).
 - At 1 GHz synthesis gives about 3,000 more cells than release 1.1's from RTL
   that differs only in the revision field; not traced (run 045).
 - No spares stand in the queue SRAMs' channels, and no spare flop is on
-  `ring_clk` (review row M13).
+  `ring_clk` (review row M13). The register file's four groups hold four
+  OR2 gates, while the counters' event bits take seven to ten, so about half
+  of the metal revision's gates there come from grid groups 20 to 35 um away
+  (run 050).
 - The spare set carries fixes of the metal revision's size, not a change in
   the 1 GHz decision loop (run 048).
-- The trace comparison of the metal revisions and their layouts' sign-offs
-  have not yet run from clean checkouts, and the release bars, hand-off of
-  all eight layouts and `runs/signoff.csv` of release 1.2 are still to come.
+- The metal patch stage does not estimate slew itself. The final stage lists
+  the pins over the limit at SS, and reads slew about 30 ps above sign-off's
+  (run 050).
+- The counter test of the metal revision's testbench: the coverage of a
+  read in the cycle of an `ERR_STREAM` or `ERR_CMD` event rests on the
+  simulation's fixed latencies (only `ERR_TAG` and `ERR_WALK` show it by a
+  split burst); the ring node's take is assumed 22 ns after the trial's
+  `ring_clk` edge, so a change of the ring period could leave offsets out
+  and the coverage goal would then fail; the `ERR_CMD` write coverage is met
+  with the sign-off's seed but not for every seed; the read sent as the core
+  leaves reset was answered with data in every case (no code 2); and in the
+  base's run one of seven ring-reset cuts was seen to clear a counter (five
+  of seven in the ECO's).
 
 Of release 1.1:
 
@@ -226,17 +255,21 @@ without it, make builds the 900 MHz grade in `build`. The grade's core period
 is in `constraints/grade.tcl` and its flow settings at the end of
 `flow/settings.tcl`.
 
-`make signoff` rebuilds both revisions from a clean checkout to GDS (the base
-from the RTL, the ECO on the base's routed database) and runs the whole
-sign-off of `signoff/rpc.toml` with the base's port traces, floorplan check and
-own checks (`make own-checks`), then the whole sign-off of
-`signoff/rpc_eco.toml` with the trace comparison of both revisions (`make
-eco-traces`) and the own checks on the ECO layout. It took 68 minutes
-on 8 cores (run 031). `make GRADE=1ghz signoff` does the same at 1 GHz in
-`build/1ghz`, with `signoff/rpc_1ghz.toml` and `signoff/rpc_eco_1ghz.toml`
-(run 037). A release then runs the release bars on each configuration, whose
+`make signoff` rebuilds the four revisions of a grade from a clean checkout
+to GDS (the base from the RTL, the ECO on the base's routed database, and the
+metal revision on each of them) and runs the whole sign-off of
+`signoff/rpc.toml` with the base's port traces, floorplan check and own
+checks (`make own-checks`), then the whole sign-off of `signoff/rpc_eco.toml`
+with the trace comparison of both revisions (`make eco-traces`) and the own
+checks on the ECO layout, then those of `signoff/rpc_metal.toml` and
+`signoff/rpc_eco_metal.toml`, each with the own checks on its layout, and the
+metal revisions' trace comparison (`make metal-traces`). `make GRADE=1ghz
+signoff` does the same at 1 GHz in `build/1ghz` with the `_1ghz`
+configurations. One whole sign-off took 40 to 47 minutes on 8 jobs (run 051),
+and the two layouts of a release 1.1 grade 68 minutes with their checks (run
+031). A release then runs the release bars on each configuration, whose
 record check compares the figures with the ones that the sign-off wrote to
-`runs/signoff.csv`:
+`runs/signoff.csv`, for example:
 
     signoff run signoff/rpc.toml --release -j 8 --out build/signoff/release-base
     signoff run signoff/rpc_eco.toml --release -j 8 --out build/signoff/release-eco
