@@ -318,15 +318,16 @@ planned has not run yet.
        committed pin table (``flow/pin_table.tsv``) written from release
        1.1's 900 MHz floorplan. The floorplan check compares die, core and
        every pin with it.
-     - CI floorplan check at both grades; hand-off LEF against release
-       1.1's (planned)
+     - CI floorplan check at both grades; ``make handoff``, whose LEF of
+       all eight layouts is release 1.1's (run 050)
    * - M2
      - high
      - A metal change routed on the routed database moves neighbouring wires
        and clock trunks, so a layer that the frozen table holds changes, and
        leaf arrivals shift where hold has +12.7 ps and port skew 20.4 ps.
      - The changed nets are routed in a session of their own in which every
-       other net is held as special wiring, on M2 to M4 alone, and their
+       other net is held as special wiring, on M2 to M6 (with M1 open on a
+       second try where that leaves a violation), and their
        wiring is spliced into the patched DEF. Nothing else is rewritten.
      - Sign-off ``frozen`` (base layers, held layers, clock tree) with hold
        and skew on the four metal revisions (planned)

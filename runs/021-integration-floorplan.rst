@@ -1,5 +1,5 @@
 Run 021: the closed flow on the present RTL, and two floorplan fixes
-===================================================================
+====================================================================
 
 Run 019 closed the flow on the frozen RTL's netlist. Since then the RTL has gained the one-hot FIFO head
 pointer (run 020) and the ECO provisions of ``447b1b4`` (four pass flops, a pop flop and the kept
