@@ -330,7 +330,7 @@ planned has not run yet.
        second try where that leaves a violation), and their
        wiring is spliced into the patched DEF. Nothing else is rewritten.
      - Sign-off ``frozen`` (base layers, held layers, clock tree) with hold
-       and skew on the four metal revisions (planned)
+       and skew on the metal revisions (run 051: passed on 1 GHz ECO metal and 1 GHz metal, 900 MHz metal and 900 MHz ECO metal not ended)
    * - M3
      - high
      - The clearing write reaches the core long after the read that software
@@ -339,8 +339,10 @@ planned has not run yet.
      - In the metal revision a read of an error counter returns the count
        and clears it in the same core cycle, keeping that cycle's events. A
        write clears in the same way.
-     - Metal testbench run ``counters``: reads in and around event cycles,
-       each event counted once below saturation (planned in sign-off)
+     - Metal testbench test ``counters`` (run after ``errors`` in the base
+       and after ``eco`` in the ECO revision): reads in and around event
+       cycles, each event counted once below saturation; sign-off bench and
+       mutants of each metal revision (run 051)
    * - M4
      - medium
      - ``make eco`` applies every ``eco/*.patch``, so a metal patch there
@@ -353,7 +355,7 @@ planned has not run yet.
        ``eco/tb.patch``. The trace comparison of a metal revision runs to
        the end of every trace.
      - Metal trace comparison over every cycle of the twelve traces
-       (planned)
+       (``make metal-traces``, run 051)
    * - M5
      - medium
      - The 1 GHz interlock ECO added 95 cells and resized 78. A change in
@@ -373,7 +375,7 @@ planned has not run yet.
        the metal layers, or another option). M7, V6 and the supply layers
        keep every shape.
      - Layer comparison of each metal revision with its start; sign-off
-       ``frozen`` with the held layers (planned)
+       ``frozen`` with the held layers (run 051: passed on 1 GHz ECO metal and 1 GHz metal, 900 MHz metal and 900 MHz ECO metal not ended)
    * - M7
      - medium
      - If the counters' clock gate stays shut on a read, a read returns the
@@ -382,7 +384,7 @@ planned has not run yet.
      - The patch compares every input of a state cell, clock-gate enables
        included. On the 1 GHz base the counters' gate enable is rewired
        together with the counters.
-     - Sign-off equivalence; metal run ``counters``, whose closing read
+     - Sign-off equivalence; metal test ``counters``, whose closing read
        after a quiet span must bring the sum to the events caused
    * - M8
      - medium
@@ -394,8 +396,8 @@ planned has not run yet.
        three sets are worked through in turn before a fourth must find no
        difference. After a first version with one set, sign-off's
        equivalence found three counters' event bits wrong (run 049).
-     - Sign-off equivalence against the synthesized metal RTL (planned);
-       metal run ``counters`` (tag bursts)
+     - Sign-off equivalence against the synthesized metal RTL (run 051);
+       metal test ``counters`` (tag bursts)
    * - M9
      - medium
      - The rule gave the cycle in which an access reaches the core, which
@@ -406,7 +408,7 @@ planned has not run yet.
        that are never returned, and says that an event within four core
        cycles of the ring node's take may go to that read or the next,
        with only the sum fixed.
-     - Metal run ``counters`` (window per access, exactly-once sums)
+     - Metal test ``counters`` (window per access, exactly-once sums)
    * - M10
      - medium
      - The note said that an event in the cycle of a clearing write is lost

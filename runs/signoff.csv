@@ -73,3 +73,39 @@ rpc_eco_1ghz,setup_slack_ns,0.091167
 rpc_eco_1ghz,synth_cells,51011
 rpc_eco_1ghz,timed_endpoints,43806
 rpc_eco_1ghz,wire_length_um,596664
+rpc_eco_metal_1ghz,bench_cycles,1527
+rpc_eco_metal_1ghz,bench_prims_per_cycle,1
+rpc_eco_metal_1ghz,bench_quads_per_cycle,4
+rpc_eco_metal_1ghz,bench_window_end_ns,1289.1
+rpc_eco_metal_1ghz,bench_window_start_ns,397.2
+rpc_eco_metal_1ghz,cell_area_um2,8551.08
+rpc_eco_metal_1ghz,core_area_um2,20309.8
+rpc_eco_metal_1ghz,die_area_um2,21585.2
+rpc_eco_metal_1ghz,excepted_endpoints,488
+rpc_eco_metal_1ghz,exceptions,14
+rpc_eco_metal_1ghz,hold_slack_ns,0.013141
+rpc_eco_metal_1ghz,max_delays_ns,1
+rpc_eco_metal_1ghz,period_ns,1
+rpc_eco_metal_1ghz,power_mw,86.3251
+rpc_eco_metal_1ghz,setup_slack_ns,0.079079
+rpc_eco_metal_1ghz,synth_cells,50841
+rpc_eco_metal_1ghz,timed_endpoints,43866
+rpc_eco_metal_1ghz,wire_length_um,650958
+rpc_metal_1ghz,bench_cycles,1527
+rpc_metal_1ghz,bench_prims_per_cycle,1
+rpc_metal_1ghz,bench_quads_per_cycle,4
+rpc_metal_1ghz,bench_window_end_ns,1289.1
+rpc_metal_1ghz,bench_window_start_ns,397.2
+rpc_metal_1ghz,cell_area_um2,8537.49
+rpc_metal_1ghz,core_area_um2,20309.8
+rpc_metal_1ghz,die_area_um2,21585.2
+rpc_metal_1ghz,excepted_endpoints,488
+rpc_metal_1ghz,exceptions,14
+rpc_metal_1ghz,hold_slack_ns,0.013138
+rpc_metal_1ghz,max_delays_ns,1
+rpc_metal_1ghz,period_ns,1
+rpc_metal_1ghz,power_mw,86.2772
+rpc_metal_1ghz,setup_slack_ns,0.074337
+rpc_metal_1ghz,synth_cells,50911
+rpc_metal_1ghz,timed_endpoints,43862
+rpc_metal_1ghz,wire_length_um,649729
