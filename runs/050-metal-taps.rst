@@ -67,7 +67,9 @@ and at 900 MHz some AND2 and AO21 gates with joined inputs are taps too. The two
 layouts are the base's hold cells ``hold38993`` and ``hold38994``, which the flow reads at 327.6 and
 321.6 ps and sign-off passed on the base (run 045). On the 900 MHz ECO layout seven pins on one net,
 which feeds ``spare_g44_reg_file_ao21``, read 320.41 ps in the flow, within its 30 ps of pessimism.
-The loop slack is the start's on every layout, since no loop net changed.
+The loop slack equals the start's on every layout.
+In the final DEF of each of the four layouts the changed nets' wiring lies on M1 to M6, with the vias
+VIA12 to VIA56 (V1 to V5) and none other.
 
 Sign-off on the third version
 -----------------------------
