@@ -109,3 +109,21 @@ rpc_metal_1ghz,setup_slack_ns,0.074337
 rpc_metal_1ghz,synth_cells,50911
 rpc_metal_1ghz,timed_endpoints,43862
 rpc_metal_1ghz,wire_length_um,649729
+rpc_metal,bench_cycles,1527
+rpc_metal,bench_prims_per_cycle,1
+rpc_metal,bench_quads_per_cycle,4
+rpc_metal,bench_window_end_ns,1289.1
+rpc_metal,bench_window_start_ns,397.2
+rpc_metal,cell_area_um2,8425.2
+rpc_metal,core_area_um2,20309.8
+rpc_metal,die_area_um2,21585.2
+rpc_metal,excepted_endpoints,488
+rpc_metal,exceptions,14
+rpc_metal,hold_slack_ns,0.013324
+rpc_metal,max_delays_ns,1.111
+rpc_metal,period_ns,1.111
+rpc_metal,power_mw,82.2788
+rpc_metal,setup_slack_ns,0.1054
+rpc_metal,synth_cells,50829
+rpc_metal,timed_endpoints,43862
+rpc_metal,wire_length_um,613044
