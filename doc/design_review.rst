@@ -330,7 +330,7 @@ planned has not run yet.
        second try where that leaves a violation), and their
        wiring is spliced into the patched DEF. Nothing else is rewritten.
      - Sign-off ``frozen`` (base layers, held layers, clock tree) with hold
-       and skew on the metal revisions (run 051: passed on 1 GHz ECO metal, 1 GHz metal and 900 MHz metal, 900 MHz ECO metal not ended)
+       and skew on the metal revisions (run 051: passed on 1 GHz ECO metal, 1 GHz metal, 900 MHz metal and 900 MHz ECO metal)
    * - M3
      - high
      - The clearing write reaches the core long after the read that software
@@ -375,7 +375,7 @@ planned has not run yet.
        the metal layers, or another option). M7, V6 and the supply layers
        keep every shape.
      - Layer comparison of each metal revision with its start; sign-off
-       ``frozen`` with the held layers (run 051: passed on 1 GHz ECO metal, 1 GHz metal and 900 MHz metal, 900 MHz ECO metal not ended)
+       ``frozen`` with the held layers (run 051: passed on 1 GHz ECO metal, 1 GHz metal, 900 MHz metal and 900 MHz ECO metal)
    * - M7
      - medium
      - If the counters' clock gate stays shut on a read, a read returns the

@@ -1054,6 +1054,17 @@ testbench (run 051):
 - 1 GHz metal: 4 of 4 mutants in ``reg_file.sv`` caught; 3 survivors, ``u_scoreboard.g_slot[58].hit[2] stuck at 1 in 'if (hit[l]) begin'`` (scoreboard.sv:492); ``the value after 'if (hit[l]) begin' stuck at 1 in 'if (hit[l]) begin'`` (scoreboard.sv:492); ``'~rst_n | clear' stuck at 1`` (scoreboard.sv:516).
 - 1 GHz ECO metal: 4 of 4 mutants in ``reg_file.sv`` caught; 3 survivors, ``u_scoreboard.g_slot[58].hit[2] stuck at 1 in 'if (hit[l]) begin'`` (scoreboard.sv:492); ``the value after 'if (hit[l]) begin' stuck at 1 in 'if (hit[l]) begin'`` (scoreboard.sv:492); ``'~rst_n | clear' stuck at 1`` (scoreboard.sv:516).
 
+The metal revisions' RTL differs in the register file, so the sign-off
+command draws other mutants. The survivors of those draws lie in the
+scoreboard's slot logic, outside the change. We have not reasoned each
+through as for the base's draws, so they stand as weaknesses of the
+testbench (run 051):
+
+- 900 MHz metal: 4 of 4 mutants in ``reg_file.sv`` caught; 3 survivors, ``u_scoreboard.g_slot[58].hit[2] stuck at 1 in 'if (hit[l]) begin'`` (scoreboard.sv:492); ``the value after 'if (hit[l]) begin' stuck at 1 in 'if (hit[l]) begin'`` (scoreboard.sv:492); ``'~rst_n | clear' stuck at 1`` (scoreboard.sv:516).
+- 900 MHz ECO metal: 4 of 4 mutants in ``reg_file.sv`` caught; 3 survivors, ``u_scoreboard.g_slot[58].hit[2] stuck at 1 in 'if (hit[l]) begin'`` (scoreboard.sv:492); ``the value after 'if (hit[l]) begin' stuck at 1 in 'if (hit[l]) begin'`` (scoreboard.sv:492); ``'~rst_n | clear' stuck at 1`` (scoreboard.sv:516).
+- 1 GHz metal: 4 of 4 mutants in ``reg_file.sv`` caught; 3 survivors, ``u_scoreboard.g_slot[58].hit[2] stuck at 1 in 'if (hit[l]) begin'`` (scoreboard.sv:492); ``the value after 'if (hit[l]) begin' stuck at 1 in 'if (hit[l]) begin'`` (scoreboard.sv:492); ``'~rst_n | clear' stuck at 1`` (scoreboard.sv:516).
+- 1 GHz ECO metal: 4 of 4 mutants in ``reg_file.sv`` caught; 3 survivors, ``u_scoreboard.g_slot[58].hit[2] stuck at 1 in 'if (hit[l]) begin'`` (scoreboard.sv:492); ``the value after 'if (hit[l]) begin' stuck at 1 in 'if (hit[l]) begin'`` (scoreboard.sv:492); ``'~rst_n | clear' stuck at 1`` (scoreboard.sv:516).
+
 Draw 1 is the sign-off command's default draw and draw 2 its ``--seed 2``.
 Both meet the bars (28 and 27 of 30 caught, 18 and 19 of 20 in control
 logic) on the testbench of commit ``fcbedd9``.

@@ -31,27 +31,28 @@ Verdicts
    SIGNOFF PASS rpc_eco_metal_1ghz: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
    SIGNOFF PASS rpc_metal_1ghz: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
    SIGNOFF PASS rpc_metal: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS rpc_eco_metal: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 The record check has no rows of these four configurations to compare with before this run, so it is
 not applicable; the rows that ``--record`` wrote are in ``runs/signoff.csv``.
 
 Sign-off's figures (``report.json``):
 
-============================== ================ ================ ================
-figure                         1 GHz ECO metal  1 GHz metal      900 metal
-============================== ================ ================ ================
-setup at SS, func              +79.1 ps         +74.3 ps         +105.4 ps
-setup at TT / FF               +200.9 / +246.3  +201.1 / +246.4  +261.2 / +323.6
-hold, worst (FF)               +13.1 ps         +13.1 ps         +13.3 ps
-scan shift, setup at SS        +257.3 ps        +259.6 ps        +302.0 ps
-port register skew             19.0 ps          19.0 ps          25.0 ps
-IR drop per rail               2.70%            2.70%            2.59%
-placed cells                   69980            69839            66336
-utilization after routing      60.6%            60.5%            60.0%
-nets routed again              79               79               79
-mutants caught, all / control  93.3% / 95.0%    93.3% / 95.0%    93.3% / 95.0%
-router and DRC violations      0 / 0            0 / 0            0 / 0
-============================== ================ ================ ================
+============================== ================ ================ ================ ================
+figure                         1 GHz ECO metal  1 GHz metal      900 metal        900 ECO metal
+============================== ================ ================ ================ ================
+setup at SS, func              +79.1 ps         +74.3 ps         +105.4 ps        +32.5 ps
+setup at TT / FF               +200.9 / +246.3  +201.1 / +246.4  +261.2 / +323.6  +261.1 / +323.8
+hold, worst (FF)               +13.1 ps         +13.1 ps         +13.3 ps         +13.3 ps
+scan shift, setup at SS        +257.3 ps        +259.6 ps        +302.0 ps        +305.2 ps
+port register skew             19.0 ps          19.0 ps          25.0 ps          25.0 ps
+IR drop per rail               2.70%            2.70%            2.59%            2.59%
+placed cells                   69980            69839            66336            66395
+utilization after routing      60.6%            60.5%            60.0%            60.0%
+nets routed again              79               79               79               79
+mutants caught, all / control  93.3% / 95.0%    93.3% / 95.0%    93.3% / 95.0%    93.3% / 95.0%
+router and DRC violations      0 / 0            0 / 0            0 / 0            0 / 0
+============================== ================ ================ ================ ================
 
 The mutant draws of the metal revisions leave survivors in the scoreboard's slot logic only, outside
 the change. They are not reasoned through as the base's draws are (``doc/plan.rst``, Known weaknesses),
@@ -60,6 +61,7 @@ and stand as weaknesses of the testbench:
 - 1 GHz ECO metal: 3 survivors, rtl/scoreboard.sv:492: u_scoreboard.g_slot[58].hit[2] stuck at 1 in 'if (hit[l]) begin'; rtl/scoreboard.sv:492: the value after 'if (hit[l]) begin' stuck at 1 in 'if (hit[l]) begin'; rtl/scoreboard.sv:516: '~rst_n | clear' stuck at 1.
 - 1 GHz metal: 3 survivors, rtl/scoreboard.sv:492: u_scoreboard.g_slot[58].hit[2] stuck at 1 in 'if (hit[l]) begin'; rtl/scoreboard.sv:492: the value after 'if (hit[l]) begin' stuck at 1 in 'if (hit[l]) begin'; rtl/scoreboard.sv:516: '~rst_n | clear' stuck at 1.
 - 900 metal: 3 survivors, rtl/scoreboard.sv:492: u_scoreboard.g_slot[58].hit[2] stuck at 1 in 'if (hit[l]) begin'; rtl/scoreboard.sv:492: the value after 'if (hit[l]) begin' stuck at 1 in 'if (hit[l]) begin'; rtl/scoreboard.sv:516: '~rst_n | clear' stuck at 1.
+- 900 ECO metal: 3 survivors, rtl/scoreboard.sv:492: u_scoreboard.g_slot[58].hit[2] stuck at 1 in 'if (hit[l]) begin'; rtl/scoreboard.sv:492: the value after 'if (hit[l]) begin' stuck at 1 in 'if (hit[l]) begin'; rtl/scoreboard.sv:516: '~rst_n | clear' stuck at 1.
 
 The frozen check counts one cell removed on each metal revision, with 0 changes in each of its twelve
 items: it is the TIELOx1 of the revision field's bit 0, whose output net the change moves to the
@@ -100,6 +102,5 @@ the other seven are identical; the ECO revision's likewise in four runs, identic
 Not run here
 ------------
 
-The sign-offs of the 900 ECO metal layouts had not ended when this record was written.
 The sign-offs of the four base and ECO layouts with ``--record`` and the release bars of all eight
 configurations did not run in this session.

@@ -121,6 +121,7 @@ run stage reached           WNS (ps)   TNS (ps)  hold (ps) overflow           DR
 051 1 GHz ECO metal, record +79.1      0         +13.1     --                 0   (60.6%)            7f927ba
 051 1 GHz metal, record     +74.3      0         +13.1     --                 0   (60.5%)            7f927ba
 051 900 metal, record       +105.4     0         +13.3     --                 0   (60.0%)            7f927ba
+051 900 ECO metal, record   +32.5      0         +13.3     --                 0   (60.0%)            7f927ba
 === ======================= ========== ========= ========= ================== === ================== =======
 
 WNS is the worst setup slack of any path group, so a positive figure is the margin left. Run 010's

@@ -127,3 +127,21 @@ rpc_metal,setup_slack_ns,0.1054
 rpc_metal,synth_cells,50829
 rpc_metal,timed_endpoints,43862
 rpc_metal,wire_length_um,613044
+rpc_eco_metal,bench_cycles,1527
+rpc_eco_metal,bench_prims_per_cycle,1
+rpc_eco_metal,bench_quads_per_cycle,4
+rpc_eco_metal,bench_window_end_ns,1289.1
+rpc_eco_metal,bench_window_start_ns,397.2
+rpc_eco_metal,cell_area_um2,8430.86
+rpc_eco_metal,core_area_um2,20309.8
+rpc_eco_metal,die_area_um2,21585.2
+rpc_eco_metal,excepted_endpoints,488
+rpc_eco_metal,exceptions,14
+rpc_eco_metal,hold_slack_ns,0.013328
+rpc_eco_metal,max_delays_ns,1.111
+rpc_eco_metal,period_ns,1.111
+rpc_eco_metal,power_mw,82.2822
+rpc_eco_metal,setup_slack_ns,0.032504
+rpc_eco_metal,synth_cells,51140
+rpc_eco_metal,timed_endpoints,43866
+rpc_eco_metal,wire_length_um,613762

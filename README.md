@@ -95,25 +95,25 @@ run's figures to release 1.1's recorded ones.
 The metal revisions are those of run 050 (`7f927ba`). Their whole
 sign-offs ran one at a time with `--record` in a clean checkout of `7f927ba`
 with an empty build folder, whose eight layouts came out byte for byte as
-run 050's (run 051). The 1 GHz ECO metal, 1 GHz metal and 900 MHz metal revisions gave SIGNOFF PASS. The sign-off of the 900 MHz ECO metal revision had not ended when this was written.
+run 050's (run 051). The 1 GHz ECO metal, 1 GHz metal, 900 MHz metal and 900 MHz ECO metal revisions gave SIGNOFF PASS.
 
 | target | limit (900 MHz / 1 GHz) | 900 MHz metal | 900 MHz ECO metal | 1 GHz metal | 1 GHz ECO metal | from |
 | --- | --- | --- | --- | --- | --- | --- |
-| whole sign-off, with `--record` | pass | pass | not ended | pass | pass | run 051 |
-| core clock, setup at SS, func | 1.111 / 1.0 ns | +105.4 ps | not ended | +74.3 ps | +79.1 ps | sign-off slack, run 051 |
-| setup at TT / FF | >= 0 | +261.2 / +323.6 ps | not ended | +201.1 / +246.4 ps | +200.9 / +246.3 ps | run 051 |
-| hold at FF | >= 0 | +13.3 ps | not ended | +13.1 ps | +13.1 ps | run 051 |
-| port register skew | <= 30 ps | 25.0 ps | not ended | 19.0 ps | 19.0 ps | run 051 |
+| whole sign-off, with `--record` | pass | pass | pass | pass | pass | run 051 |
+| core clock, setup at SS, func | 1.111 / 1.0 ns | +105.4 ps | +32.5 ps | +74.3 ps | +79.1 ps | sign-off slack, run 051 |
+| setup at TT / FF | >= 0 | +261.2 / +323.6 ps | +261.1 / +323.8 ps | +201.1 / +246.4 ps | +200.9 / +246.3 ps | run 051 |
+| hold at FF | >= 0 | +13.3 ps | +13.3 ps | +13.1 ps | +13.1 ps | run 051 |
+| port register skew | <= 30 ps | 25.0 ps | 25.0 ps | 19.0 ps | 19.0 ps | run 051 |
 | decision loop slack at SS | the start's | +226.4 ps | +100.0 ps | +193.3 ps | +155.0 ps | flow report, run 050 |
-| IR drop per rail | <= 3% | 2.59% | not ended | 2.70% | 2.70% | run 051 |
+| IR drop per rail | <= 3% | 2.59% | 2.59% | 2.70% | 2.70% | run 051 |
 | SLVT share | <= 35% | 2.6% | 2.7% | 8.1% | 8.3% | `make slvt-check`, run 051 |
 | idle power | <= 15% of full load | 12.5% | 12.5% | 12.4% | 12.4% | `make power-check`, run 051 |
 | idle power of twelve instances | counted | 22.47 mW | 22.49 mW | 25.22 mW | 25.26 mW | run 051 |
 | spares used | from the base's set | 33 | 33 | 37 | 37 | metal patch stage, run 050 |
 | masks changed | M1 to M6, V1 to V5 | M1 to M6, V1 to V5 | the same | the same | the same | sign-off frozen (M7 and above held), run 051 |
 | port traces against the start | every difference explained | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | `make metal-traces`, run 051 |
-| mutants, all / control | 85% / 70% | 93.3% / 95.0% | not ended | 93.3% / 95.0% | 93.3% / 95.0% | run 051 |
-| nets routed again, cells changed | metal and vias only | 79, none (frozen: 0 changes) | not ended | 79, none (frozen: 0 changes) | 79, none (frozen: 0 changes) | sign-off frozen, run 051 |
+| mutants, all / control | 85% / 70% | 93.3% / 95.0% | 93.3% / 95.0% | 93.3% / 95.0% | 93.3% / 95.0% | run 051 |
+| nets routed again, cells changed | metal and vias only | 79, none (frozen: 0 changes) | 79, none (frozen: 0 changes) | 79, none (frozen: 0 changes) | 79, none (frozen: 0 changes) | sign-off frozen, run 051 |
 
 `make handoff` builds and checks the views of all eight layouts, and the LEF
 of every revision at both grades is release 1.1's byte for byte (run 050).
@@ -166,7 +166,7 @@ Of the work toward release 1.2:
 - Release 1.2 needs the whole sign-offs of the four base and ECO layouts
   with `--record` from a clean checkout, `runs/signoff.csv` with their rows,
   and the release bars (`--release`) on all eight configurations; neither has
-  run on the layouts with spares. The whole sign-off of the 900 MHz ECO metal revision had not ended when this was written (run 051).
+  run on the layouts with spares. The four metal revisions passed theirs (run 051).
 - The 900 MHz ECO on the base with spares keeps +100.0 ps in the decision
   loop, against +179.8 ps in release 1.1; the spare groups stand where the
   ECO's cells went (run 046).
