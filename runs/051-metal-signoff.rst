@@ -103,4 +103,4 @@ Not run here
 ------------
 
 The sign-offs of the four base and ECO layouts with ``--record`` and the release bars of all eight
-configurations did not run in this session.
+configurations have not run yet.
