@@ -122,6 +122,8 @@ run stage reached           WNS (ps)   TNS (ps)  hold (ps) overflow           DR
 051 1 GHz metal, record     +74.3      0         +13.1     --                 0   (60.5%)            7f927ba
 051 900 metal, record       +105.4     0         +13.3     --                 0   (60.0%)            7f927ba
 051 900 ECO metal, record   +32.5      0         +13.3     --                 0   (60.0%)            7f927ba
+052 1 GHz synthesis, 1.1    -47 (est.) not given not given not run            --  10,036 (cells)     efdd467
+052 1 GHz synthesis, now    -44 (est.) not given not given not run            --  10,153 (cells)     45b448e
 === ======================= ========== ========= ========= ================== === ================== =======
 
 WNS is the worst setup slack of any path group, so a positive figure is the margin left. Run 010's

@@ -171,7 +171,9 @@ Of the work toward release 1.2:
   loop, against +179.8 ps in release 1.1; the spare groups stand where the
   ECO's cells went (run 046).
 - At 1 GHz synthesis gives about 3,000 more cells than release 1.1's from RTL
-  that differs only in the revision field; not traced (run 045).
+  that differs only in the revision field. Synthesis keeps the better rated
+  of two effort levels' builds, and with the field it keeps the other one:
+  the same logic in more, smaller gates, 1.2% more cell area (run 052).
 - No spares stand in the queue SRAMs' channels, and no spare flop is on
   `ring_clk` (review row M13). The register file's four groups hold four
   OR2 gates, while the counters' event bits take seven to ten, so about half
