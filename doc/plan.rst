@@ -1020,7 +1020,7 @@ the testbench.
 draw   no.   why no test reaches it
 =====  ====  ==============================================================
 1      18,   a slot's ``update`` stuck at 1 (slots 58, 5, 17): the slot
-       22,   reloads the values it holds, and an early free needs a slot
+       23,   reloads the values it holds, and an early free needs a slot
        108   that is walk-done and balanced with no update, which the
              free logic never leaves
 1      95    slot 29's clock gate held open: the slot reloads its values
@@ -1036,34 +1036,24 @@ draw   no.   why no test reaches it
 =====  ====  ==============================================================
 
 The metal revisions' RTL differs in the register file, so the sign-off
-command draws other mutants. The survivors of those draws lie in the
-scoreboard's slot logic, outside the change. We have not reasoned each
-through as for the base's draws, so they stand as weaknesses of the
-testbench (run 051):
+command draws other mutants. All four metal revisions draw the same ones:
+4 of 4 in ``reg_file.sv`` are caught, and 3 survive, all in the
+scoreboard's slot logic outside the change (run 051). Sign-off names the
+logic that each one changes, and each is a mutation that the base's
+draw 1 makes too, reasoned above (in the base's draw of run 053 they are
+numbers 18, 23 and 95):
 
-- 1 GHz metal: 4 of 4 mutants in ``reg_file.sv`` caught; 3 survivors, ``u_scoreboard.g_slot[58].hit[2] stuck at 1 in 'if (hit[l]) begin'`` (scoreboard.sv:492); ``the value after 'if (hit[l]) begin' stuck at 1 in 'if (hit[l]) begin'`` (scoreboard.sv:492); ``'~rst_n | clear' stuck at 1`` (scoreboard.sv:516).
-- 1 GHz ECO metal: 4 of 4 mutants in ``reg_file.sv`` caught; 3 survivors, ``u_scoreboard.g_slot[58].hit[2] stuck at 1 in 'if (hit[l]) begin'`` (scoreboard.sv:492); ``the value after 'if (hit[l]) begin' stuck at 1 in 'if (hit[l]) begin'`` (scoreboard.sv:492); ``'~rst_n | clear' stuck at 1`` (scoreboard.sv:516).
-
-The metal revisions' RTL differs in the register file, so the sign-off
-command draws other mutants. The survivors of those draws lie in the
-scoreboard's slot logic, outside the change. We have not reasoned each
-through as for the base's draws, so they stand as weaknesses of the
-testbench (run 051):
-
-- 900 MHz metal: 4 of 4 mutants in ``reg_file.sv`` caught; 3 survivors, ``u_scoreboard.g_slot[58].hit[2] stuck at 1 in 'if (hit[l]) begin'`` (scoreboard.sv:492); ``the value after 'if (hit[l]) begin' stuck at 1 in 'if (hit[l]) begin'`` (scoreboard.sv:492); ``'~rst_n | clear' stuck at 1`` (scoreboard.sv:516).
-- 1 GHz metal: 4 of 4 mutants in ``reg_file.sv`` caught; 3 survivors, ``u_scoreboard.g_slot[58].hit[2] stuck at 1 in 'if (hit[l]) begin'`` (scoreboard.sv:492); ``the value after 'if (hit[l]) begin' stuck at 1 in 'if (hit[l]) begin'`` (scoreboard.sv:492); ``'~rst_n | clear' stuck at 1`` (scoreboard.sv:516).
-- 1 GHz ECO metal: 4 of 4 mutants in ``reg_file.sv`` caught; 3 survivors, ``u_scoreboard.g_slot[58].hit[2] stuck at 1 in 'if (hit[l]) begin'`` (scoreboard.sv:492); ``the value after 'if (hit[l]) begin' stuck at 1 in 'if (hit[l]) begin'`` (scoreboard.sv:492); ``'~rst_n | clear' stuck at 1`` (scoreboard.sv:516).
-
-The metal revisions' RTL differs in the register file, so the sign-off
-command draws other mutants. The survivors of those draws lie in the
-scoreboard's slot logic, outside the change. We have not reasoned each
-through as for the base's draws, so they stand as weaknesses of the
-testbench (run 051):
-
-- 900 MHz metal: 4 of 4 mutants in ``reg_file.sv`` caught; 3 survivors, ``u_scoreboard.g_slot[58].hit[2] stuck at 1 in 'if (hit[l]) begin'`` (scoreboard.sv:492); ``the value after 'if (hit[l]) begin' stuck at 1 in 'if (hit[l]) begin'`` (scoreboard.sv:492); ``'~rst_n | clear' stuck at 1`` (scoreboard.sv:516).
-- 900 MHz ECO metal: 4 of 4 mutants in ``reg_file.sv`` caught; 3 survivors, ``u_scoreboard.g_slot[58].hit[2] stuck at 1 in 'if (hit[l]) begin'`` (scoreboard.sv:492); ``the value after 'if (hit[l]) begin' stuck at 1 in 'if (hit[l]) begin'`` (scoreboard.sv:492); ``'~rst_n | clear' stuck at 1`` (scoreboard.sv:516).
-- 1 GHz metal: 4 of 4 mutants in ``reg_file.sv`` caught; 3 survivors, ``u_scoreboard.g_slot[58].hit[2] stuck at 1 in 'if (hit[l]) begin'`` (scoreboard.sv:492); ``the value after 'if (hit[l]) begin' stuck at 1 in 'if (hit[l]) begin'`` (scoreboard.sv:492); ``'~rst_n | clear' stuck at 1`` (scoreboard.sv:516).
-- 1 GHz ECO metal: 4 of 4 mutants in ``reg_file.sv`` caught; 3 survivors, ``u_scoreboard.g_slot[58].hit[2] stuck at 1 in 'if (hit[l]) begin'`` (scoreboard.sv:492); ``the value after 'if (hit[l]) begin' stuck at 1 in 'if (hit[l]) begin'`` (scoreboard.sv:492); ``'~rst_n | clear' stuck at 1`` (scoreboard.sv:516).
+=====  ==============================================================
+no.    what it changes, and why no test reaches it
+=====  ==============================================================
+18     ``hit[2]`` stuck at 1 in the logic of slot 58's
+       ``position_hit`` (scoreboard.sv:492), which feeds only the
+       slot's ``update``: slot 58's ``update`` is stuck at 1; base 18
+24     the value after ``if (hit[l])`` stuck at 1 in the logic of slot
+       5's ``position_hit``: slot 5's ``update`` is stuck at 1; base 23
+96     ``~rst_n | clear`` stuck at 1 in the logic of slot 29's clock
+       gate enable (scoreboard.sv:516): the gate is held open; base 95
+=====  ==============================================================
 
 Draw 1 is the sign-off command's default draw and draw 2 its ``--seed 2``.
 Both meet the bars (28 and 27 of 30 caught, 18 and 19 of 20 in control

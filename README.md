@@ -181,6 +181,10 @@ Of the work toward release 1.2:
   (run 050).
 - The spare set carries fixes of the metal revision's size, not a change in
   the 1 GHz decision loop (run 048).
+- The metal revisions' mutant draws leave three survivors in the
+  scoreboard's slot logic, outside the change; each is a mutation that the
+  base's draw makes too, and they stand as listed weaknesses of the
+  testbench with the base's reasons (`doc/plan.rst`, "Known weaknesses").
 - The metal patch stage does not estimate slew itself. The final stage lists
   the pins over the limit at SS, and reads slew about 30 ps above sign-off's
   (run 050).
