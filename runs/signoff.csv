@@ -40,20 +40,20 @@ rpc_eco,bench_prims_per_cycle,1
 rpc_eco,bench_quads_per_cycle,4
 rpc_eco,bench_window_end_ns,1289.1
 rpc_eco,bench_window_start_ns,397.2
-rpc_eco,cell_area_um2,8392.9
+rpc_eco,cell_area_um2,8430.86
 rpc_eco,core_area_um2,20309.8
 rpc_eco,die_area_um2,21585.2
-rpc_eco,eco_cells_added_or_moved,56
+rpc_eco,eco_cells_added_or_moved,87
 rpc_eco,excepted_endpoints,488
 rpc_eco,exceptions,14
-rpc_eco,hold_slack_ns,0.014006
+rpc_eco,hold_slack_ns,0.013328
 rpc_eco,max_delays_ns,1.111
 rpc_eco,period_ns,1.111
-rpc_eco,power_mw,82.3517
-rpc_eco,setup_slack_ns,0.072747
-rpc_eco,synth_cells,50657
-rpc_eco,timed_endpoints,43806
-rpc_eco,wire_length_um,599331
+rpc_eco,power_mw,82.2782
+rpc_eco,setup_slack_ns,0.032483
+rpc_eco,synth_cells,51469
+rpc_eco,timed_endpoints,43866
+rpc_eco,wire_length_um,612566
 rpc_eco_1ghz,bench_cycles,1527
 rpc_eco_1ghz,bench_prims_per_cycle,1
 rpc_eco_1ghz,bench_quads_per_cycle,4
