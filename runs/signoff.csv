@@ -22,19 +22,19 @@ rpc_1ghz,bench_prims_per_cycle,1
 rpc_1ghz,bench_quads_per_cycle,4
 rpc_1ghz,bench_window_end_ns,1289.1
 rpc_1ghz,bench_window_start_ns,397.2
-rpc_1ghz,cell_area_um2,8403.12
+rpc_1ghz,cell_area_um2,8537.49
 rpc_1ghz,core_area_um2,20309.8
 rpc_1ghz,die_area_um2,21585.2
 rpc_1ghz,excepted_endpoints,488
 rpc_1ghz,exceptions,14
-rpc_1ghz,hold_slack_ns,0.012831
+rpc_1ghz,hold_slack_ns,0.013138
 rpc_1ghz,max_delays_ns,1
 rpc_1ghz,period_ns,1
-rpc_1ghz,power_mw,86.2864
-rpc_1ghz,setup_slack_ns,0.119611
-rpc_1ghz,synth_cells,50413
-rpc_1ghz,timed_endpoints,43802
-rpc_1ghz,wire_length_um,595209
+rpc_1ghz,power_mw,86.2739
+rpc_1ghz,setup_slack_ns,0.07459
+rpc_1ghz,synth_cells,53437
+rpc_1ghz,timed_endpoints,43862
+rpc_1ghz,wire_length_um,648911
 rpc_eco,bench_cycles,1527
 rpc_eco,bench_prims_per_cycle,1
 rpc_eco,bench_quads_per_cycle,4
