@@ -59,20 +59,20 @@ rpc_eco_1ghz,bench_prims_per_cycle,1
 rpc_eco_1ghz,bench_quads_per_cycle,4
 rpc_eco_1ghz,bench_window_end_ns,1289.1
 rpc_eco_1ghz,bench_window_start_ns,397.2
-rpc_eco_1ghz,cell_area_um2,8410.63
+rpc_eco_1ghz,cell_area_um2,8551.08
 rpc_eco_1ghz,core_area_um2,20309.8
 rpc_eco_1ghz,die_area_um2,21585.2
-rpc_eco_1ghz,eco_cells_added_or_moved,104
+rpc_eco_1ghz,eco_cells_added_or_moved,171
 rpc_eco_1ghz,excepted_endpoints,488
 rpc_eco_1ghz,exceptions,14
-rpc_eco_1ghz,hold_slack_ns,0.012709
+rpc_eco_1ghz,hold_slack_ns,0.013141
 rpc_eco_1ghz,max_delays_ns,1
 rpc_eco_1ghz,period_ns,1
-rpc_eco_1ghz,power_mw,86.3098
-rpc_eco_1ghz,setup_slack_ns,0.091167
-rpc_eco_1ghz,synth_cells,51011
-rpc_eco_1ghz,timed_endpoints,43806
-rpc_eco_1ghz,wire_length_um,596664
+rpc_eco_1ghz,power_mw,86.3222
+rpc_eco_1ghz,setup_slack_ns,0.078499
+rpc_eco_1ghz,synth_cells,53128
+rpc_eco_1ghz,timed_endpoints,43866
+rpc_eco_1ghz,wire_length_um,650140
 rpc_eco_metal,bench_cycles,1527
 rpc_eco_metal,bench_prims_per_cycle,1
 rpc_eco_metal,bench_quads_per_cycle,4
