@@ -124,6 +124,12 @@ run stage reached           WNS (ps)   TNS (ps)  hold (ps) overflow           DR
 051 900 ECO metal, record   +32.5      0         +13.3     --                 0   (60.0%)            7f927ba
 052 1 GHz synthesis, 1.1    -47 (est.) not given not given not run            --  10,036 (cells)     efdd467
 052 1 GHz synthesis, now    -44 (est.) not given not given not run            --  10,153 (cells)     45b448e
+053 900 base, record        +108.6     0         +13.3     --                 0   (60.0%)            45b448e
+053 900 ECO, record         +32.5      0         +13.3     --                 0   (60.0%)            45b448e
+053 1 GHz base, record      +74.6      0         +13.1     --                 0   (60.5%)            45b448e
+053 1 GHz ECO, record       +78.5      0         +13.1     --                 0   (60.6%)            45b448e
+053 900 metal, release      +105.4     0         +13.3     --                 0   (60.0%)            45b448e
+053 900 base, release       +108.6     0         +13.3     --                 0   (60.0%)            45b448e
 === ======================= ========== ========= ========= ================== === ================== =======
 
 WNS is the worst setup slack of any path group, so a positive figure is the margin left. Run 010's

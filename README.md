@@ -71,13 +71,18 @@ and every shape on M7 and above. Releases 1.0 and 1.1 stay buildable from
 their commits.
 
 What stands now. The base and ECO layouts are those of runs 044 and 046,
-built again byte for byte on this machine (run 050). Their sign-offs below
-ran without `--record`, so each failed only its `record` check, which holds a
-run's figures to release 1.1's recorded ones.
+built again byte for byte on this machine (run 050). Their whole sign-offs
+with `--record` ran one at a time in a clean checkout of `45b448e` with the
+build folder of run 051, and all four gave SIGNOFF PASS (run 053);
+`runs/signoff.csv` holds their figures in place of release 1.1's. The
+release bars (`--release`) then ran on the configurations marked below.
+Their sign-offs without `--record` (runs 045 and 046) had given the same
+setup, hold, skew and IR drop figures.
 
 | target | limit (900 MHz / 1 GHz) | 900 MHz base | 900 MHz ECO | 1 GHz base | 1 GHz ECO | from |
 | --- | --- | --- | --- | --- | --- | --- |
-| whole sign-off, all but record | pass | pass | pass | pass | pass | runs 045, 046 |
+| whole sign-off, with `--record` | pass | pass | pass | pass | pass | run 053 |
+| release bars (`--release`) | pass | pass | not run yet | not run yet | not run yet | run 053 |
 | core clock, setup at SS, func | 1.111 / 1.0 ns | +108.6 ps | +32.5 ps | +74.6 ps | +78.5 ps | sign-off slack, runs 045, 046 |
 | setup at TT / FF | >= 0 | +261.6 / +324.0 ps | +260.9 / +323.8 ps | +201.1 / +247.0 ps | +200.9 / +246.9 ps | runs 045, 046 |
 | hold at FF | >= 0 | +13.3 ps | +13.3 ps | +13.1 ps | +13.1 ps | runs 045, 046 |
@@ -95,11 +100,15 @@ run's figures to release 1.1's recorded ones.
 The metal revisions are those of run 050 (`7f927ba`). Their whole
 sign-offs ran one at a time with `--record` in a clean checkout of `7f927ba`
 with an empty build folder, whose eight layouts came out byte for byte as
-run 050's (run 051). The 1 GHz ECO metal, 1 GHz metal, 900 MHz metal and 900 MHz ECO metal revisions gave SIGNOFF PASS.
+run 050's (run 051). The 1 GHz ECO metal, 1 GHz metal, 900 MHz metal and
+900 MHz ECO metal revisions gave SIGNOFF PASS. The release bars ran on
+`45b448e` (run 053), where the metal layouts' databases were made again
+from the same `final.def` for the supply pins' order (`ed2b21f`).
 
 | target | limit (900 MHz / 1 GHz) | 900 MHz metal | 900 MHz ECO metal | 1 GHz metal | 1 GHz ECO metal | from |
 | --- | --- | --- | --- | --- | --- | --- |
 | whole sign-off, with `--record` | pass | pass | pass | pass | pass | run 051 |
+| release bars (`--release`) | pass | pass | not run yet | not run yet | not run yet | run 053 |
 | core clock, setup at SS, func | 1.111 / 1.0 ns | +105.4 ps | +32.5 ps | +74.3 ps | +79.1 ps | sign-off slack, run 051 |
 | setup at TT / FF | >= 0 | +261.2 / +323.6 ps | +261.1 / +323.8 ps | +201.1 / +246.4 ps | +200.9 / +246.3 ps | run 051 |
 | hold at FF | >= 0 | +13.3 ps | +13.3 ps | +13.1 ps | +13.1 ps | run 051 |
@@ -163,10 +172,9 @@ estimates. The 1 GHz power figures come from the workload run at 1.0 ns.
 
 Of the work toward release 1.2:
 
-- Release 1.2 needs the whole sign-offs of the four base and ECO layouts
-  with `--record` from a clean checkout, `runs/signoff.csv` with their rows,
-  and the release bars (`--release`) on all eight configurations; neither has
-  run on the layouts with spares. The four metal revisions passed theirs (run 051).
+- Release 1.2 is not declared: the release bars (`--release`) have not run
+  yet on `rpc_eco`, `rpc_1ghz`, `rpc_eco_1ghz`, `rpc_eco_metal`, `rpc_metal_1ghz` and `rpc_eco_metal_1ghz`. All eight layouts have SIGNOFF PASS with `--record` from clean
+  checkouts (runs 051 and 053), and the release bars passed on `rpc` and `rpc_metal` (run 053).
 - The 900 MHz ECO on the base with spares keeps +100.0 ps in the decision
   loop, against +179.8 ps in release 1.1; the spare groups stand where the
   ECO's cells went (run 046).
@@ -268,7 +276,7 @@ checks on the ECO layout, then those of `signoff/rpc_metal.toml` and
 `signoff/rpc_eco_metal.toml`, each with the own checks on its layout, and the
 metal revisions' trace comparison (`make metal-traces`). `make GRADE=1ghz
 signoff` does the same at 1 GHz in `build/1ghz` with the `_1ghz`
-configurations. One whole sign-off took 40 to 47 minutes on 8 jobs (run 051),
+configurations. One whole sign-off took 41 to 52 minutes on 8 jobs (run 053),
 and the two layouts of a release 1.1 grade 68 minutes with their checks (run
 031). A release then runs the release bars on each configuration, whose
 record check compares the figures with the ones that the sign-off wrote to
@@ -278,6 +286,10 @@ record check compares the figures with the ones that the sign-off wrote to
     signoff run signoff/rpc_eco.toml --release -j 8 --out build/signoff/release-eco
     signoff run signoff/rpc_1ghz.toml --release -j 8 --out build/1ghz/signoff/release-base
     signoff run signoff/rpc_eco_1ghz.toml --release -j 8 --out build/1ghz/signoff/release-eco
+    signoff run signoff/rpc_metal.toml --release -j 8 --out build/signoff/release-metal
+
+A run with `--release` can't also take `--record`: the record is written in a
+run of its own first.
 
 Other targets: `make gds` (base to GDS), `make eco` (the ECO layout),
 `make handoff` (the views of both revisions at both grades, with the check that
