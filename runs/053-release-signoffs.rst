@@ -21,6 +21,7 @@ eight jobs, in this order:
    signoff run signoff/rpc_1ghz.toml -j 8 --out build/1ghz/signoff/full --record              05:16 to 05:57
    signoff run signoff/rpc_eco_1ghz.toml -j 8 --out build/1ghz/signoff/eco --record           05:57 to 06:45
    signoff run signoff/rpc.toml --release -j 8 --out build/signoff/release-base               06:45 to 07:26
+   signoff run signoff/rpc_eco.toml --release -j 8 --out build/signoff/release-eco                07:26 to 08:06
 
 The release runs of the base and ECO layouts compare with the rows that their record runs wrote into
 the checkout's ``runs/signoff.csv``, which are the rows committed in ``96e58f6``. ``signoff/pending`` is
@@ -37,11 +38,12 @@ Verdicts
    SIGNOFF PASS rpc_1ghz: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS rpc_eco_1ghz: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
    SIGNOFF PASS rpc (--release): 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rpc_eco (--release): 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 In a run with ``--record`` the record check writes the figures and compares nothing ("18 figures were
 written to runs/signoff.csv, not compared"), so it is not applicable there. In the release run of the
-900 MHz metal revision it compared 20 figures with run 051's rows, and in that of the 900 MHz base
-20 with this run's, and all lay within 2%. The base's
+900 MHz metal revision it compared 20 figures with run 051's rows, in those of the 900 MHz base
+and ECO 20 and 21 with this run's, and all lay within 2%. The base's
 configurations freeze nothing, so their frozen check is not applicable.
 
 Figures of the record runs (``report.json``). The release runs gave the figures of the same layout's
@@ -75,7 +77,8 @@ numbers 18, 23, 95 and 108 of draw 1.
 Not run here
 ------------
 
-The release bars of ``rpc_eco``, ``rpc_1ghz``, ``rpc_eco_1ghz``, ``rpc_eco_metal``, ``rpc_metal_1ghz``
-and ``rpc_eco_metal_1ghz`` have not run yet. The own checks and trace comparisons of ``make signoff``
+The release bars of ``rpc_1ghz``, ``rpc_eco_1ghz``, ``rpc_eco_metal``, ``rpc_metal_1ghz``
+and ``rpc_eco_metal_1ghz`` have not run yet (the one of ``rpc_1ghz`` was started at 08:06 and had not
+ended when this record was written). The own checks and trace comparisons of ``make signoff``
 did not run again in this checkout: they passed in run 051 on the working build, whose eight
 ``final.def`` are these.

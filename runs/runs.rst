@@ -130,6 +130,7 @@ run stage reached           WNS (ps)   TNS (ps)  hold (ps) overflow           DR
 053 1 GHz ECO, record       +78.5      0         +13.1     --                 0   (60.6%)            45b448e
 053 900 metal, release      +105.4     0         +13.3     --                 0   (60.0%)            45b448e
 053 900 base, release       +108.6     0         +13.3     --                 0   (60.0%)            45b448e
+053 900 ECO, release        +32.5      0         +13.3     --                 0   (60.0%)            45b448e
 === ======================= ========== ========= ========= ================== === ================== =======
 
 WNS is the worst setup slack of any path group, so a positive figure is the margin left. Run 010's

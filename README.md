@@ -82,7 +82,7 @@ setup, hold, skew and IR drop figures.
 | target | limit (900 MHz / 1 GHz) | 900 MHz base | 900 MHz ECO | 1 GHz base | 1 GHz ECO | from |
 | --- | --- | --- | --- | --- | --- | --- |
 | whole sign-off, with `--record` | pass | pass | pass | pass | pass | run 053 |
-| release bars (`--release`) | pass | pass | not run yet | not run yet | not run yet | run 053 |
+| release bars (`--release`) | pass | pass | pass | not run yet | not run yet | run 053 |
 | core clock, setup at SS, func | 1.111 / 1.0 ns | +108.6 ps | +32.5 ps | +74.6 ps | +78.5 ps | sign-off slack, runs 045, 046 |
 | setup at TT / FF | >= 0 | +261.6 / +324.0 ps | +260.9 / +323.8 ps | +201.1 / +247.0 ps | +200.9 / +246.9 ps | runs 045, 046 |
 | hold at FF | >= 0 | +13.3 ps | +13.3 ps | +13.1 ps | +13.1 ps | runs 045, 046 |
@@ -173,8 +173,8 @@ estimates. The 1 GHz power figures come from the workload run at 1.0 ns.
 Of the work toward release 1.2:
 
 - Release 1.2 is not declared: the release bars (`--release`) have not run
-  yet on `rpc_eco`, `rpc_1ghz`, `rpc_eco_1ghz`, `rpc_eco_metal`, `rpc_metal_1ghz` and `rpc_eco_metal_1ghz`. All eight layouts have SIGNOFF PASS with `--record` from clean
-  checkouts (runs 051 and 053), and the release bars passed on `rpc` and `rpc_metal` (run 053).
+  yet on `rpc_1ghz`, `rpc_eco_1ghz`, `rpc_eco_metal`, `rpc_metal_1ghz` and `rpc_eco_metal_1ghz`. All eight layouts have SIGNOFF PASS with `--record` from clean
+  checkouts (runs 051 and 053), and the release bars passed on `rpc`, `rpc_eco` and `rpc_metal` (run 053).
 - The 900 MHz ECO on the base with spares keeps +100.0 ps in the decision
   loop, against +179.8 ps in release 1.1; the spare groups stand where the
   ECO's cells went (run 046).
