@@ -131,6 +131,13 @@ run stage reached           WNS (ps)   TNS (ps)  hold (ps) overflow           DR
 053 900 metal, release      +105.4     0         +13.3     --                 0   (60.0%)            45b448e
 053 900 base, release       +108.6     0         +13.3     --                 0   (60.0%)            45b448e
 053 900 ECO, release        +32.5      0         +13.3     --                 0   (60.0%)            45b448e
+054 900 ECO metal, release  +32.5      0         +13.3     --                 0   (60.0%)            45b448e
+054 1 GHz base, release 1st +74.6      0         +13.1     --                 0   (60.5%)            45b448e
+054 1 GHz ECO, release 1st  +78.5      0         +13.1     --                 0   (60.6%)            45b448e
+054 1 GHz metal, release    +74.3      0         +13.1     --                 0   (60.5%)            45b448e
+054 1 GHz ECO metal, rel.   +79.1      0         +13.1     --                 0   (60.6%)            45b448e
+054 1 GHz base, release     +74.6      0         +13.1     --                 0   (60.5%)            45b448e
+054 1 GHz ECO, release      +78.5      0         +13.1     --                 0   (60.6%)            45b448e
 === ======================= ========== ========= ========= ================== === ================== =======
 
 WNS is the worst setup slack of any path group, so a positive figure is the margin left. Run 010's
@@ -140,4 +147,6 @@ capacity in the most crowded 5% of the die), not a global route. The rows of run
 sign-off's slack check on the ECO layout (setup at SS in the functional mode, hold at FF); their
 commit is the one at which ``make eco`` ran. The rows of run 050 marked s/e are sign-off's slack and
 electrical checks alone (``--only slack,electrical``), and its rows marked trial ran from the working
-tree on top of the commit given.
+tree on top of the commit given. Run 054's rows marked 1st are the first release runs of the 1 GHz base
+and ECO, which failed their record check alone: they compared with release 1.1's rows of
+``runs/signoff.csv``, not with run 053's; "rel." is a release run.
