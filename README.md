@@ -15,26 +15,64 @@ It comes in two revisions with the same ports, pins, outline, clock tree and
 SRAMs. The **base** revision halts every primitive at the next quad boundary.
 The **ECO** revision lets a primitive that carries the interlock bit run on
 to the end of its 8x8 tile; it is the base layout with a functional ECO of
-56 cells added and moved at 900 MHz and 104 at 1 GHz (`eco/rtl.patch`,
-`make eco`).
-`doc/integration.rst` says which to pick.
+87 cells added and moved at 900 MHz and 171 at 1 GHz (`eco/rtl.patch`,
+`make eco`). Each of the four layouts also comes as a **metal revision**,
+made from the base's spare cells in metal and vias alone: reads of the error
+counters clear them, and `ID` reads 16'h5251 (`metal/rtl.patch`, `make metal`,
+`make eco-metal`). `doc/integration.rst` says which to pick.
 
 ![routed layout, 900 MHz](doc/rpc_placed.png)
 
-The routed 900 MHz base layout of run 031 (`make picture PICTURE_STAGE=final`):
+The routed 900 MHz base layout of release 1.2 (`final.def` md5 `913b4164`,
+runs 053 and 054), drawn by `make picture PICTURE_STAGE=final` in run 054's
+checkout:
 the eight queue SRAMs in the north-west, the staging pair in the south-east
 corner, the decision loop's registers in the shaded region at the lower west
 edge and the dispatch lane registers in the shaded region at the east edge,
 with the clock wiring drawn. Die 178.85 x 120.69 um (21,585 um2, outline goal
-21,686 um2), 54% utilization at the start and 59.8% after routing.
+21,686 um2), 53.9% utilization of the design's own cells at the start (the
+spares add 0.34%) and 60.0% after routing.
 
 ![routed layout, 1 GHz](doc/rpc_placed_1ghz.png)
 
-The routed 1 GHz base layout of run 037 (`make GRADE=1ghz picture
-PICTURE_STAGE=final`), on the same die, pins and SRAM places: 53.9%
-utilization at the start and 59.9% after routing.
+The routed 1 GHz base layout of release 1.2 (`final.def` md5 `6bd1924f`,
+`make GRADE=1ghz picture PICTURE_STAGE=final`), on the same die, pins and
+SRAM places: 54.5% utilization of the design's own cells at the start and
+60.5% after routing.
 
-## Status: release 1.1
+## Status: release 1.2
+
+Release 1.2 is the commit that adds this section. It replaces the layouts of releases 1.0 and
+1.1 with ones that carry spare cells: 52 groups of spare gates and 30 spare
+flops (69.3 um2, 0.34% of the core), placed fixed before the scan stitch,
+and a revision field in bits 3:0 of `ID` that a change in metal can set
+(`doc/plan.rst`, "Spare cells and metal changes"). Both grades keep release
+1.1's die, core, 2,142 pins and LEF byte for byte, the pins from a committed
+pin table (`flow/pin_table.tsv`). It adds the metal revision of each base and
+ECO layout, so that it holds eight layouts: base, ECO, metal and ECO metal at
+900 MHz and at 1 GHz.
+
+All eight gave **SIGNOFF PASS** with `--record` from clean checkouts with
+empty build folders: the four metal revisions at `7f927ba` (run 051), the
+four base and ECO layouts at `45b448e` (run 053); `runs/signoff.csv` holds
+their figures. The release bars (`--release`) then passed on all eight
+configurations from clean checkouts of `45b448e`: `rpc`, `rpc_eco` and
+`rpc_metal` in run 053, and `rpc_eco_metal`, `rpc_1ghz`, `rpc_eco_1ghz`,
+`rpc_metal_1ghz` and `rpc_eco_metal_1ghz` in run 054, whose new checkout
+built every `final.def` again byte for byte from an empty build folder.
+In the same checkout, `make handoff` built and checked the views of all
+eight layouts (40 of 40 checks each) and found every LEF equal to release
+1.1's (run 054). After `45b448e` only documents, run records and
+`runs/signoff.csv` (the rows of run 053's record runs, which the release
+runs compare with) changed; between `7f927ba` and `45b448e` the layouts'
+`final.def` stayed the same, and the metal revisions' databases were made
+again for the supply pins' order (`ed2b21f`).
+
+Releases 1.0 (`c5c38d6`, 900 MHz) and 1.1 (`efdd467`, both grades) stay
+buildable from their commits. On main, `make signoff` and `make GRADE=1ghz
+signoff` build and sign off release 1.2's four layouts of each grade.
+
+## Release 1.1
 
 Release 1.1 is commit `efdd467`. It adds the 1 GHz grade of both revisions as a
 drop-in for the same chip floorplan: the 1 GHz abstract is the 900 MHz one,
@@ -50,19 +88,14 @@ other's, the name of one 1 GHz setting, documents and run records, and a
 rebuild at `efdd467` gave the same `final.def` for all four layouts and the
 same views (run 039).
 
-Release 1.0 (commit `c5c38d6`, 900 MHz) stays buildable: `make signoff` with
-no grade named rebuilds and signs it off unchanged.
+Release 1.0 (commit `c5c38d6`, 900 MHz) stays buildable from its commit.
+Release 1.2 replaces both releases' layouts.
 
-## Toward release 1.2: spare cells and the metal revision
+## Targets and measured results (release 1.2)
 
-Release 1.2 is not declared yet. The layouts of releases 1.0 and 1.1 are
-being replaced by ones that carry spare cells: 52 groups of spare gates and
-30 spare flops (69.3 um2, 0.34% of the core), placed fixed before the scan
-stitch, and a revision field in bits 3:0 of `ID` that a change in metal can
-set (`doc/plan.rst`, "Spare cells and metal changes"). Both grades keep
-release 1.1's die, core and 2,142 pins from a committed pin table
-(`flow/pin_table.tsv`). On each base and ECO layout, `make metal` and
-`make eco-metal` then make the metal revision (`metal/rtl.patch`): reads of
+Figures are sign-off's (`signoff run`) unless the source says otherwise;
+run records are in `runs/`, with the table in `runs/runs.rst`. On each base
+and ECO layout, `make metal` and `make eco-metal` make the metal revision (`metal/rtl.patch`): reads of
 the error counters clear them and keep the clearing cycle's events, and `ID`
 reads 16'h5251 (`doc/interface.rst`, "Metal revision"). The change rewires
 33 spares at 900 MHz and 37 at 1 GHz and routes 79 nets again on M1 to M6
@@ -70,19 +103,18 @@ alone, and keeps every cell, placement, fill shape and pin, the clock tree,
 and every shape on M7 and above. Releases 1.0 and 1.1 stay buildable from
 their commits.
 
-What stands now. The base and ECO layouts are those of runs 044 and 046,
-built again byte for byte on this machine (run 050). Their whole sign-offs
-with `--record` ran one at a time in a clean checkout of `45b448e` with the
-build folder of run 051, and all four gave SIGNOFF PASS (run 053);
-`runs/signoff.csv` holds their figures in place of release 1.1's. The
-release bars (`--release`) then ran on the configurations marked below.
-Their sign-offs without `--record` (runs 045 and 046) had given the same
-setup, hold, skew and IR drop figures.
+The base and ECO layouts are those of runs 044 and 046, built again byte
+for byte in runs 050, 051 and 054. Their whole sign-offs with `--record` ran
+one at a time in a clean checkout of `45b448e` with the build folder of run
+051, and all four gave SIGNOFF PASS (run 053); `runs/signoff.csv` holds
+their figures in place of release 1.1's. The release bars (`--release`)
+passed on all four (runs 053 and 054). Their sign-offs without `--record`
+(runs 045 and 046) had given the same setup, hold, skew and IR drop figures.
 
 | target | limit (900 MHz / 1 GHz) | 900 MHz base | 900 MHz ECO | 1 GHz base | 1 GHz ECO | from |
 | --- | --- | --- | --- | --- | --- | --- |
 | whole sign-off, with `--record` | pass | pass | pass | pass | pass | run 053 |
-| release bars (`--release`) | pass | pass | pass | not run yet | not run yet | run 053 |
+| release bars (`--release`) | pass | pass | pass | pass | pass | runs 053, 054 |
 | core clock, setup at SS, func | 1.111 / 1.0 ns | +108.6 ps | +32.5 ps | +74.6 ps | +78.5 ps | sign-off slack, runs 045, 046 |
 | setup at TT / FF | >= 0 | +261.6 / +324.0 ps | +260.9 / +323.8 ps | +201.1 / +247.0 ps | +200.9 / +246.9 ps | runs 045, 046 |
 | hold at FF | >= 0 | +13.3 ps | +13.3 ps | +13.1 ps | +13.1 ps | runs 045, 046 |
@@ -101,14 +133,15 @@ The metal revisions are those of run 050 (`7f927ba`). Their whole
 sign-offs ran one at a time with `--record` in a clean checkout of `7f927ba`
 with an empty build folder, whose eight layouts came out byte for byte as
 run 050's (run 051). The 1 GHz ECO metal, 1 GHz metal, 900 MHz metal and
-900 MHz ECO metal revisions gave SIGNOFF PASS. The release bars ran on
-`45b448e` (run 053), where the metal layouts' databases were made again
-from the same `final.def` for the supply pins' order (`ed2b21f`).
+900 MHz ECO metal revisions gave SIGNOFF PASS. The release bars passed on
+all four at `45b448e` (runs 053 and 054), where the metal layouts' databases
+were made again from the same `final.def` for the supply pins' order
+(`ed2b21f`).
 
 | target | limit (900 MHz / 1 GHz) | 900 MHz metal | 900 MHz ECO metal | 1 GHz metal | 1 GHz ECO metal | from |
 | --- | --- | --- | --- | --- | --- | --- |
 | whole sign-off, with `--record` | pass | pass | pass | pass | pass | run 051 |
-| release bars (`--release`) | pass | pass | not run yet | not run yet | not run yet | run 053 |
+| release bars (`--release`) | pass | pass | pass | pass | pass | runs 053, 054 |
 | core clock, setup at SS, func | 1.111 / 1.0 ns | +105.4 ps | +32.5 ps | +74.3 ps | +79.1 ps | sign-off slack, run 051 |
 | setup at TT / FF | >= 0 | +261.2 / +323.6 ps | +261.1 / +323.8 ps | +201.1 / +246.4 ps | +200.9 / +246.3 ps | run 051 |
 | hold at FF | >= 0 | +13.3 ps | +13.3 ps | +13.1 ps | +13.1 ps | run 051 |
@@ -125,18 +158,19 @@ from the same `final.def` for the supply pins' order (`ed2b21f`).
 | nets routed again, cells changed | metal and vias only | 79, none (frozen: 0 changes) | 79, none (frozen: 0 changes) | 79, none (frozen: 0 changes) | 79, none (frozen: 0 changes) | sign-off frozen, run 051 |
 
 `make handoff` builds and checks the views of all eight layouts, and the LEF
-of every revision at both grades is release 1.1's byte for byte (run 050).
+of every revision at both grades is release 1.1's byte for byte (runs 050
+and 054).
 The spare set's reach was measured by making the 1 GHz interlock ECO from
 spares alone: 130 of its 153 cells found a spare of their function, but a
 median of 19.9 um away, and the loop missed by over a nanosecond (run 048),
 so the set serves fixes of the metal revision's size, not a change in the
 1 GHz loop.
 
-## Targets and measured results (release 1.1)
+## Targets and measured results of release 1.1 (replaced)
 
-Figures are sign-off's (`signoff run`) unless the source says otherwise;
-run records are in `runs/`, with the table in `runs/runs.rst`. The 900 MHz
-figures are run 037's, equal to release 1.0's (run 031).
+These are the figures of release 1.1's layouts, without spares, which
+release 1.2 replaces; they stay for comparison. The 900 MHz figures are run
+037's, equal to release 1.0's (run 031).
 
 | target | limit (900 MHz / 1 GHz) | 900 MHz base | 900 MHz ECO | 1 GHz base | 1 GHz ECO | from |
 | --- | --- | --- | --- | --- | --- | --- |
@@ -170,11 +204,10 @@ estimates. The 1 GHz power figures come from the workload run at 1.0 ns.
 
 ## Open items and known weaknesses
 
-Of the work toward release 1.2:
+Of release 1.2:
 
-- Release 1.2 is not declared: the release bars (`--release`) have not run
-  yet on `rpc_1ghz`, `rpc_eco_1ghz`, `rpc_eco_metal`, `rpc_metal_1ghz` and `rpc_eco_metal_1ghz`. All eight layouts have SIGNOFF PASS with `--record` from clean
-  checkouts (runs 051 and 053), and the release bars passed on `rpc`, `rpc_eco` and `rpc_metal` (run 053).
+- `signoff/pending` is empty and the project keeps no `tb/pending`: no item of
+  any of the eight layouts is open (runs 051, 053 and 054).
 - The 900 MHz ECO on the base with spares keeps +100.0 ps in the decision
   loop, against +179.8 ps in release 1.1; the spare groups stand where the
   ECO's cells went (run 046).
@@ -207,17 +240,17 @@ Of the work toward release 1.2:
   base's run one of seven ring-reset cuts was seen to clear a counter (five
   of seven in the ECO's).
 
-Of release 1.1:
+Carried over from release 1.1, with release 1.2's figures:
 
-- `signoff/pending` is empty and the project keeps no `tb/pending`: no item of
-  either revision at either grade is open.
-- The mutant draws leave four survivors in the scoreboard's slot logic, which
-  no test reaches; they stand as listed weaknesses of the testbench in
+- The base's mutant draws leave four survivors in the scoreboard's slot
+  logic (numbers 18, 23, 95 and 108 of draw 1, run 053), which no test
+  reaches; they stand as listed weaknesses of the testbench in
   `doc/plan.rst` ("Known weaknesses"), with the reason for each.
-- The ECO spends the decision loop's reserve: the loop keeps +243.6 ps at SS
-  in the 900 MHz base and +179.8 ps after the ECO, and +248.1 ps and +156.6 ps
-  at 1 GHz (flow report), against the 120 ps that the plan reserved for it, so
-  a second change in the loop would need its own timing work.
+- The ECO spends the decision loop's reserve: the loop keeps +226.4 ps at SS
+  in the 900 MHz base and +100.0 ps after the ECO, and +193.3 ps and +155.0 ps
+  at 1 GHz (flow report, runs 044 and 046), against the 120 ps that the plan
+  reserved for it, so a second change in the loop would need its own timing
+  work.
 - At 1 GHz the block's own IR drop is 2.70% of the 3% per rail, so the chip's
   grid has 0.30% left down to the block's pins, against 0.41% at 900 MHz
   (`doc/integration.rst`).
@@ -276,11 +309,13 @@ checks on the ECO layout, then those of `signoff/rpc_metal.toml` and
 `signoff/rpc_eco_metal.toml`, each with the own checks on its layout, and the
 metal revisions' trace comparison (`make metal-traces`). `make GRADE=1ghz
 signoff` does the same at 1 GHz in `build/1ghz` with the `_1ghz`
-configurations. One whole sign-off took 41 to 52 minutes on 8 jobs (run 053),
+configurations. One whole sign-off took 41 to 52 minutes on 8 jobs in run
+053, and 18 to 24 minutes on the machine of run 054,
 and the two layouts of a release 1.1 grade 68 minutes with their checks (run
 031). A release then runs the release bars on each configuration, whose
 record check compares the figures with the ones that the sign-off wrote to
-`runs/signoff.csv`, for example:
+`runs/signoff.csv` (the committed file, so that a clean checkout compares with
+the record of the layouts it builds), for example:
 
     signoff run signoff/rpc.toml --release -j 8 --out build/signoff/release-base
     signoff run signoff/rpc_eco.toml --release -j 8 --out build/signoff/release-eco
@@ -292,8 +327,9 @@ A run with `--release` can't also take `--record`: the record is written in a
 run of its own first.
 
 Other targets: `make gds` (base to GDS), `make eco` (the ECO layout),
-`make handoff` (the views of both revisions at both grades, with the check that
-each revision's LEF is the same at both; `doc/integration.rst`), `make synth`,
+`make handoff` (the views of all four revisions at both grades, with the check
+that each revision's LEF is the same at both and is release 1.1's;
+`doc/integration.rst`), `make synth`,
 `make place`, `make model` (Murphi, outside CI), `make traces-record`, and
 `make eco-traces-doc`, which writes the ECO trace comparison into
 `doc/eco_traces.rst` (`make signoff` writes it under the build folder only).
