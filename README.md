@@ -42,7 +42,7 @@ SRAM places: 54.5% utilization of the design's own cells at the start and
 
 ## Status: release 1.2
 
-Release 1.2 is the commit that adds this section. It replaces the layouts of releases 1.0 and
+Release 1.2 is commit `4049a3d`. It replaces the layouts of releases 1.0 and
 1.1 with ones that carry spare cells: 52 groups of spare gates and 30 spare
 flops (69.3 um2, 0.34% of the core), placed fixed before the scan stitch,
 and a revision field in bits 3:0 of `ID` that a change in metal can set
