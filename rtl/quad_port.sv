@@ -61,6 +61,7 @@ module quad_port
 
   assign walk     = walk_q;
   assign halt_ack = halt_ack_q;
-  assign busy     = |valid_q;
+  // Lanes above an invalid lane 0 carry no group, so only lane 0 shows activity.
+  assign busy     = valid_q[0];
 
 endmodule

@@ -41,10 +41,12 @@ module reg_file
     .data_out (req_sync)
   );
 
+  // No access starts while the core domain is in reset, so the response
+  // register keeps its last answer for the ring node through a core reset.
   logic ack_q;
   logic access;
 
-  assign access = req_sync & ~ack_q;
+  assign access = req_sync & ~ack_q & rst_n;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -120,26 +122,23 @@ module reg_file
 
   logic response_clk;
 
+  // The response register has no reset, because the ring node can read it
+  // under its acknowledge synchronizer while the core domain enters reset.
   clock_gate u_response_gate (
     .clk         (clk),
-    .enable      (~rst_n | access),
+    .enable      (access),
     .test_enable (test_enable),
     .gated_clk   (response_clk)
   );
 
   always_ff @(posedge response_clk) begin
-    if (!rst_n) begin
-      core_error <= 1'b0;
-      core_data  <= '0;
+    core_error <= bad;
+    if (bad) begin
+      core_data <= RING_BAD_ADDR;
+    end else if (ring_write) begin
+      core_data <= ring_data;
     end else begin
-      core_error <= bad;
-      if (bad) begin
-        core_data <= RING_BAD_ADDR;
-      end else if (ring_write) begin
-        core_data <= ring_data;
-      end else begin
-        core_data <= read_value;
-      end
+      core_data <= read_value;
     end
   end
 

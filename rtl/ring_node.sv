@@ -73,17 +73,21 @@ module ring_node
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      req_q      <= 1'b0;
-      ring_write <= 1'b0;
-      ring_addr  <= '0;
-      ring_data  <= '0;
+      req_q <= 1'b0;
     end else if (start) begin
-      req_q      <= 1'b1;
+      req_q <= 1'b1;
+    end else if (req_q && (ack_sync || !core_running_sync)) begin
+      req_q <= 1'b0;
+    end
+  end
+
+  // The access word has no reset, because the core domain can still be
+  // sampling it after a ring reset has dropped the request.
+  always_ff @(posedge clk) begin
+    if (start) begin
       ring_write <= in_kind == RING_WRITE;
       ring_addr  <= in_addr;
       ring_data  <= ring_in_data[15:0];
-    end else if (req_q && (ack_sync || !core_running_sync)) begin
-      req_q <= 1'b0;
     end
   end
 
