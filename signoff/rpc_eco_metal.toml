@@ -75,19 +75,19 @@ reason = "the same reset pins while shifting; the reset synchronizers are not in
 scheme = "synchroniser"
 from = ["u_ring_node.req_q"]
 to = ["u_reg_file.u_req_sync.first_q"]
-reason = "ring access request, a level held until the acknowledge returns"
+reason = "ring access request, a level held until the acknowledge returns or the node sees a core reset; a ring reset drops it"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.ring_write", "u_ring_node.ring_addr", "u_ring_node.ring_data"]
 gated_by = ["u_reg_file.u_req_sync.second_q"]
-reason = "access word held by the ring node from the request until the acknowledge returns"
+reason = "access word, loaded only as an access starts and kept through a ring reset; a start waits for the last acknowledge to fall, and a ring reset outlasts the core side's handshake"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_reg_file.ack_q"]
 to = ["u_ring_node.u_ack_sync.first_q"]
-reason = "acknowledge of a ring access, a level held until the request falls"
+reason = "acknowledge of a ring access, a level held until the request falls or a core reset clears it"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -99,4 +99,4 @@ reason = "core reset state seen by the ring node, which answers accesses with an
 scheme = "qualified"
 from = ["u_reg_file.core_error", "u_reg_file.core_data"]
 gated_by = ["u_ring_node.u_ack_sync.second_q"]
-reason = "read data and error flag held by the register file while it acknowledges"
+reason = "read data and error flag, written only when the core domain performs an access, which it never does in reset, and kept through a core reset until the next access"
