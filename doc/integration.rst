@@ -210,13 +210,15 @@ Dispatch sizes its credit pool from the round trip above and grants one
 ``disp_credit`` pulse for every group slot that it frees. Every quad that
 reaches dispatch must return exactly one shade tag and one blend tag, even a
 quad whose pixels are all discarded in shading, because a preemption waits
-until every slot's shaded and blended counts equal its emitted count.
+until every slot's shaded and blended counts equal its emitted count. A
+quad's blend tag must not come back before its shade tag (the same cycle is
+allowed), because a slot is freed on its blended count.
 
 Memory hub
 ~~~~~~~~~~
 
 - The hub takes one save packet for each preemption, up to 581 beats
-  (9,088 bytes) ending with ``hub_tx_tlast``, and keeps it as one context.
+  (9,296 bytes) ending with ``hub_tx_tlast``, and keeps it as one context.
   It may hold ``hub_tx_tready`` low at any time.
 - It returns the packet unchanged on the restore stream. ``hub_rx_tready`` is
   high only while the block is restoring, so the hub may offer the first beat
@@ -246,10 +248,12 @@ cycle to every word.
 
 - The block's node handles one access at a time. A request while one is open
   is answered with error code 1, and one during a core reset with code 2.
-- An access crosses to ``core_clk`` and back in about four to five
-  ``ring_clk`` cycles. Its response is sent in the first cycle after that in
-  which the node forwards no word, so the controller must leave empty cycles
-  on the ring.
+- An access crosses to ``core_clk`` and back through a two-flop
+  synchronizer each way. Its response is sent in the first cycle in which
+  the node forwards no word, from the fifth ``ring_clk`` cycle after the
+  node took the request on, or from the sixth when the crossing's path
+  delays are long. The controller must therefore leave empty cycles on the
+  ring.
 - A response carries the register address but not the node. All twelve
   instances have the same register map, so the controller keeps only one
   access open on the ring at a time.

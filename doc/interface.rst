@@ -223,8 +223,9 @@ the blend pair adds one to the blended count. Several tags for one slot in one
 cycle all count. A tag whose slot is not allocated, including any value of
 ``SB_SLOTS`` or more, is counted in ``ERR_TAG`` (once for each tag) and
 ignored. A slot is freed when its walk is done and its blended count equals
-its emitted count. A primitive with no covered quad is therefore freed as soon
-as its ``last`` lane passes. Counts are 16 bits and wrap.
+its emitted count, whatever its shaded count. A primitive with no covered
+quad is therefore freed as soon as its ``last`` lane passes. Counts are 16
+bits and wrap.
 
 Throughput
 ~~~~~~~~~~
@@ -232,7 +233,8 @@ Throughput
 The block passes four quads and one primitive in every cycle while the
 rasterizer sends full groups, dispatch credits cover the round trip (see
 ``doc/integration.rst``), and no more than ``SB_ENTRIES`` primitives lie
-between the rasterizer's accept and their last blend tag.
+between the rasterizer's accept and their last blend tag (a primitive counts
+from the cycle of its accept through the cycle of its last blend tag).
 
 Preemption
 ----------
@@ -241,9 +243,10 @@ Commands
 ~~~~~~~~
 
 A command is taken in a cycle with ``fe_cmd_valid`` and ``fe_cmd_ready`` high.
-``fe_cmd_ready`` is low from the cycle after the transfer until the cycle
-after the command's response. Each command gets exactly one response: a
-cycle with ``fe_done_valid`` high and its status.
+``fe_cmd_ready`` is low from the cycle after the transfer through the cycle
+of the command's response. It is high in the cycle after the response, and
+then in every other cycle while no command is open. Each command gets exactly
+one response: a cycle with ``fe_done_valid`` high and its status.
 
 =========  ===============  ==========================================  ======
 command    allowed in       effect                                      status
@@ -258,7 +261,11 @@ reserved   any state        none                                         1
 =========  ===============  ==========================================  ======
 
 The block leaves reset in EMPTY. A refused command is answered within four
-cycles and changes nothing but ``ERR_CMD``.
+cycles and changes nothing but ``ERR_CMD``. A start is answered, and
+``rast_halt`` falls, in cycle p+2, where cycle p carries its transfer. A
+preempt is answered two cycles after the transfer of the save's last beat,
+and a restore six cycles after the transfer of its ``hub_rx_tlast`` beat,
+whatever its status.
 
 States
 ~~~~~~
@@ -553,8 +560,8 @@ beat   count            content
 next   S                scoreboard entries in issue order: the partial
                         primitive first, if there is one, then the issued
                         primitives that have not started, oldest first
-last   1                snapshot walk state, zero if it holds no partial
-                        primitive
+last   1                snapshot walk state, zero when header bit 40 is
+                        clear
 =====  ===============  =======================================================
 
 Header fields: bits 15:0 are 16'h5250, bits 23:16 the format version 1, bits
@@ -564,9 +571,11 @@ other bits zero.
 
 Scoreboard entry fields: slot in bits 7:0, started in 8, interlock in 9, x in
 21:10, y in 33:22, emitted in 49:34, shaded in 65:50, blended in 81:66, all
-other bits zero. Started is set only on the partial primitive's entry. The
-first S records of the packet are the S primitives of the entries, in the
-same order.
+other bits zero. Started is set only on the partial primitive's entry. An
+entry that has not started carries zero above bit 8, or the fields that a
+restore loaded into its slot, with any retire tags counted on the slot since
+its allocation or restore added to shaded and blended. The first S records
+of the packet are the S primitives of the entries, in the same order.
 
 After the last beat's transfer the block clears queue, skid, scoreboard and
 snapshot, sends the preempt's response with status 0, counts it in
@@ -642,8 +651,14 @@ response unchanged, in the next cycle. It takes a request whose hop is zero.
 - If an earlier access is still open, it answers at once with kind 3 and code 1.
 - Otherwise the access crosses to the core domain. Its response, kind 2 with
   the address and the read data (a write returns the data written), or kind 3
-  with code 3 for an unknown address or a write to a read-only register, goes
-  out in the first cycle after the crossing in which no word is forwarded.
+  with code 3 for an unknown address or a write to a read-only register,
+  takes the first empty slot (a cycle with ``ring_in_valid`` low) from cycle
+  t+4 on, where cycle t carries the take, and goes out in the cycle after
+  it. The two synchronizers, with the crossing's paths bounded to one core
+  period each, can move this start to cycle t+5. With every slot free the
+  response is therefore on ``ring_out`` in cycle t+5, or t+6 at the latest,
+  and each word that comes in without a gap from then on delays it by one
+  cycle.
 - A core reset that begins during the crossing turns its response into kind 3
   with code 2.
 
@@ -679,8 +694,11 @@ address  name               acc   reset   content
 =======  =================  ====  ======  =========================================
 
 WC means that a write of any value clears the register. ``QUEUE_COUNT`` and
-``FREE_SLOTS`` are sampled when the access reaches the core domain, and
-``FREE_SLOTS`` then shows the free list of up to two cycles before.
+``FREE_SLOTS`` are sampled when the access reaches the core domain.
+``FREE_SLOTS`` then shows the free list of up to two cycles before, and
+``QUEUE_COUNT`` follows setup transfers and passed ``last`` lanes at the
+ports by up to three cycles. In RESTORE the values of both are not
+specified, and from RESUME on they follow the restored context.
 
 Reset
 -----
