@@ -54,7 +54,7 @@ if {$queue_back_density > 0} {
 }
 
 # The stitched netlist is placed again from the start, now driven by timing.
-global_placement -timing_driven -density $place_density -force_center_initial_place
+global_placement -timing_driven -density $place_density -force_center_initial_place {*}$place_route_options
 
 if {$back_blockage ne ""} { odb::dbBlockage_destroy $back_blockage }
 

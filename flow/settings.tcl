@@ -86,6 +86,11 @@ set dispatch_region_area 250.0       ;# um2, for 200 flops, their reset gates an
 
 set place_density 0.62
 
+# Global placement swells cells until the routes' demand is 90% of the capacity rather than all of it. With
+# the full aim the first route left one M4 edge in the scoreboard's slot logic a track over its reserve at
+# 900 MHz (run 055).
+set place_route_options {-routability_target_rc_metric 0.9}
+
 # Setup repair keeps a margin on every path for the tree and the routes to come, and a larger one on the
 # paths into the loop registers, which must keep the ECO's 120 ps at SS once routed. The loop margins add
 # 30, 20 and 10 ps for the stages still to come, a little over what the clock tree (30 ps) and the global
