@@ -659,8 +659,15 @@ response unchanged, in the next cycle. It takes a request whose hop is zero.
   response is therefore on ``ring_out`` in cycle t+5, or t+6 at the latest,
   and each word that comes in without a gap from then on delays it by one
   cycle.
-- A core reset that begins during the crossing turns its response into kind 3
-  with code 2.
+- The core domain performs the access at the third rising edge of
+  ``core_clk`` after the request reaches it, which is more than two and at
+  most four ``core_clk`` periods after the take (the request's path is bounded
+  to one core period). A core reset asserted before that edge leaves the
+  access unperformed, and the response is kind 3 with code 2. A core reset
+  asserted after that edge and before the response goes out gives either the
+  access's own response or kind 3 with code 2, and the order is free. The
+  own response carries the data that the access read or wrote, never data
+  cleared by the reset.
 
 Error codes: 1 busy, 2 core in reset, 3 bad address. A response that the
 node creates carries hop 0.
@@ -719,14 +726,16 @@ the second rising edge of ``core_clk`` after its release:
 - queue, scoreboard, snapshot, state (EMPTY), counters and registers return
   to their reset values;
 - the ring node answers requests for this block with code 2, and an open
-  access gets code 2;
+  access gets code 2 unless the core domain performed it before the reset
+  (see Register ring);
 - a command that was taken and not yet answered gets no response, and the
   front end must treat it as ended.
 
 While the ring domain is in reset, ``ring_out_valid`` is low, no ring word is
 taken or forwarded, and an open access is dropped without a response. The
 core side completes its part of the handshake and returns to idle. A write
-that had already reached the core domain is performed.
+that the node took before the ring reset was asserted is performed in the
+core domain, with its own address and data.
 
 A core reset also resets the link partners, as an integration rule (see
 ``doc/integration.rst``): dispatch's credit pool, the rasterizer's credits,
@@ -751,6 +760,10 @@ restore while setup offers records            ``setup_ready`` is low in EMPTY, s
                                               no record is taken
 command during a core reset                   not taken (``fe_cmd_ready`` low)
 ring request during a core reset              error response, code 2
+core reset during an open ring access         code 2, or the access's own
+                                              response if the core domain
+                                              performed it first (see Register
+                                              ring)
 ring request while an access is open          error response, code 1
 ``disp_credit`` in any state                  forwarded two cycles later
 groups in EMPTY, DRAIN, SAVE, RESTORE         held and credited back

@@ -369,12 +369,18 @@ two-flop synchronizer on ``ring_clk`` (``u_running_sync``), so it sees both
 the assertion and the release up to three ``ring_clk`` edges late. While it sees the core in reset it
 answers a request with error code 2 and starts no crossing, and an open
 access is answered with code 2. For up to three ``ring_clk`` cycles after the
-core has left reset the node still answers code 2.
+core has left reset the node still answers code 2. The register file starts
+no access while the core is in reset, and its response register
+(``core_data``, ``core_error``) has no reset, so an acknowledge that reaches
+the node before it sees the reset still carries the access's own data.
 
 A ring reset alone clears the ring node. An open access is dropped without a
 response. The crossing is a four-phase request and acknowledge with held
 data, so the core side sees the request fall, completes its half and returns
-to idle. A write that had already reached the core is performed.
+to idle. The access word (``ring_write``, ``ring_addr``, ``ring_data``) has no
+reset and loads only as an access starts, so the core still samples the
+word that was taken, and a write that had reached the core is performed with
+its own address and data.
 
 The minimum reset length of eight ``ring_clk`` cycles covers the slower side
 of this. After either reset is asserted, the other side needs two
