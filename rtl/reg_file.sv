@@ -41,12 +41,10 @@ module reg_file
     .data_out (req_sync)
   );
 
-  // No access starts while the core domain is in reset, so the response
-  // register keeps its last answer for the ring node through a core reset.
   logic ack_q;
   logic access;
 
-  assign access = req_sync & ~ack_q & rst_n;
+  assign access = req_sync & ~ack_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -122,11 +120,13 @@ module reg_file
 
   logic response_clk;
 
-  // The response register has no reset, because the ring node can read it
-  // under its acknowledge synchronizer while the core domain enters reset.
+  // The response register has no reset and loads only out of reset, because
+  // the ring node can read it under its acknowledge synchronizer while the
+  // core domain enters reset. The counters ignore an access in reset, since
+  // their own reset holds them.
   clock_gate u_response_gate (
     .clk         (clk),
-    .enable      (access),
+    .enable      (access & rst_n),
     .test_enable (test_enable),
     .gated_clk   (response_clk)
   );
