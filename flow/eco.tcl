@@ -205,17 +205,17 @@ dict for {name value} $eco::touched {
 }
 set kept_before {}
 foreach inst [$block getInsts] { if {[$inst isDoNotTouch]} { dict set kept_before $inst 1 } }
-set kept_cells {}
+set kept_cell_names {}
 foreach inst [$block getInsts] {
     if {[dict exists $free_cells $inst] || [[$inst getMaster] getType] eq "CORE_SPACER"} continue
     $inst setDoNotTouch 1
-    lappend kept_cells $inst
+    lappend kept_cell_names [$inst getName]
 }
-set kept_nets {}
+set kept_net_names {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL" || [dict exists $eco::touched [eco::net_name [$net getName]]]} continue
     $net setDoNotTouch 1
-    lappend kept_nets $net
+    lappend kept_net_names [$net getName]
 }
 global_route -start_incremental
 repair_design
@@ -266,7 +266,15 @@ for {set round 1} {$round <= $eco_free_rounds} {incr round} {
     repair_timing -setup -setup_margin $eco_setup_margin
 }
 repair_timing -hold -hold_margin 0
-foreach object [concat $kept_cells $kept_nets] { $object setDoNotTouch 0 }
+# Repair may remove a freed buffer of the base and its net, so the kept objects are found again by name.
+foreach name $kept_cell_names {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} { $inst setDoNotTouch 0 }
+}
+foreach name $kept_net_names {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} { $net setDoNotTouch 0 }
+}
 set repaired {}
 set resized 0
 foreach inst [$block getInsts] {
