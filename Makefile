@@ -77,7 +77,7 @@ traces-record: $(TRACE_DIR)/sim
 # CI
 
 # The bench and the traces do not depend on the grade; the layout checks run for both grades.
-ci: bench traces ci-layout
+ci: bench traces crossing-check ci-layout
 	$(MAKE) --no-print-directory GRADE=1ghz ci-layout
 
 ci-layout: ci-flow check-floorplan equivalence-check early

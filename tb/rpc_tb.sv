@@ -231,6 +231,8 @@ module rpc_tb;
   int         ras_ack_hold;
   bit         ras_spurious_ack;
   int         ras_stray;
+  bit         ras_hold_upper;         // idle cycles repeat lanes 1 to 3 of the last group behind an invalid lane 0
+  bit [199:0] ras_last_group;
   bit [199:0] man_quads[$];
   bit [127:0] man_walk[$];
   int         group_id[8][4];
@@ -918,6 +920,16 @@ module rpc_tb;
     return lanes;
   endfunction
 
+  function automatic bit [199:0] upper_lanes();
+    bit [199:0] lanes;
+    lanes      = ras_last_group;
+    lanes[0]   = 1'b0;
+    lanes[50]  = 1'b1;
+    lanes[100] = 1'b1;
+    lanes[150] = 1'b1;
+    return lanes;
+  endfunction
+
   task automatic rasterizer_step();
     bit [199:0] quads;
     bit [127:0] walk;
@@ -993,9 +1005,11 @@ module rpc_tb;
       ras_credits--;
       ras_idle       = 0;
       ras_next_group = 1;
+      ras_last_group = quads;
     end else begin
       ras_idle++;
       if (ras_noise) quads = noise_lanes();
+      if (ras_hold_upper) quads = upper_lanes();
     end
     rast_quad_data <= quads;
     rast_walk_data <= walk;
@@ -1257,6 +1271,10 @@ module rpc_tb;
   bit [31:0]  ring_open_word;
   int         ring_open_id;
   bit         ring_open_reset;
+  realtime    ring_open_time;         // ring edge that took the open access
+  realtime    rexp_time;
+  realtime    ring_reset_time;        // core reset assertion while the access was open
+  bit [31:0]  ring_reset_own;         // the access's own response at that assertion
   bit [31:0]  ring_result[int];
   bit         ring_done[int];
   bit         ring_dropped[int];
@@ -1286,6 +1304,7 @@ module rpc_tb;
   task automatic ring_response_check();
     bit [31:0] expected;
     bit [31:0] seen;
+    realtime   after;
     seen = ring_out_data;
     if (ring_scratch_either && ring_open_word[31:30] == RING_READ && ring_open_word[23:16] == REG_SCRATCH) begin
       if (seen[31:30] == 2'd2 && seen[15:0] == ring_scratch_other) model.scratch = ring_scratch_other;
@@ -1294,9 +1313,22 @@ module rpc_tb;
     if (seen[29:24] !== 6'd0) fail($sformatf("ring response %08h to %08h carries hop %0d, expected 0", seen,
                                              ring_open_word, seen[29:24]));
     if (ring_open_reset) begin
-      if (seen[31:30] !== 2'd3 || seen[15:0] !== 16'(CODE_RESET))
-        fail($sformatf("ring response %08h to %08h, expected kind 3 code 2 after a core reset in the crossing",
-                       seen, ring_open_word));
+      // A core reset in the crossing may cut the access until the core's
+      // third edge after the take, which can lie up to four core periods on.
+      expected = ring_reset_own;
+      after    = ring_reset_time - ring_open_time;
+      if (seen[31:30] !== 2'd3 || seen[15:0] !== 16'(CODE_RESET)) begin
+        if (after < 2.0 * period_ns)
+          fail($sformatf("ring response %08h to %08h with a core reset %0.3f ns after the take, expected code 2",
+                         seen, ring_open_word, after));
+        else if (expected[31:30] == 2'd2 &&
+                 (seen[31:30] !== 2'd2 || seen[23:16] !== expected[23:16] || seen[15:0] !== expected[15:0]))
+          fail($sformatf("ring response %08h to %08h with a core reset %0.3f ns after the take, expected %08h or code 2",
+                         seen, ring_open_word, after, expected));
+        else if (expected[31:30] != 2'd2 && (seen[31:30] !== 2'd3 || seen[15:0] !== expected[15:0]))
+          fail($sformatf("ring response %08h to %08h with a core reset %0.3f ns after the take, expected code %0d or 2",
+                         seen, ring_open_word, after, expected[15:0]));
+      end
     end else begin
       expected = model.ring_response(ring_open_word, 0);
       if (expected[31:30] == 2'd2) begin
@@ -1376,6 +1408,7 @@ module rpc_tb;
             ring_open_word  = rexp_request;
             ring_open_id    = rexp_id;
             ring_open_reset = 0;
+            ring_open_time  = rexp_time;
           end
         end
         default: ;
@@ -1393,6 +1426,7 @@ module rpc_tb;
         end else begin
           rexp_request = word;
           rexp_id      = id;
+          rexp_time    = $realtime;
           if (core_certain_reset()) begin
             rexp_kind  = RX_ERROR;
             rexp_codes = 4'b0100;
@@ -1406,6 +1440,7 @@ module rpc_tb;
             ring_open_word  = word;
             ring_open_id    = id;
             ring_open_reset = 0;
+            ring_open_time  = $realtime;
           end
         end
       end
@@ -1780,7 +1815,13 @@ module rpc_tb;
     core_rst_n       = 1'b0;
     core_rst_active  = 1'b1;
     core_assert_time = $realtime;
-    if (ring_open) ring_open_reset = 1;
+    // The model still holds the registers as the access found them, as its
+    // reset follows at the next core edge.
+    if (ring_open && !ring_open_reset) begin
+      ring_open_reset = 1;
+      ring_reset_time = $realtime;
+      ring_reset_own  = model.ring_response(ring_open_word, 0);
+    end
     for (int i = 0; i < 4; i++) begin
       exp_disp[i]   = '0;
       exp_credit[i] = 0;
@@ -1851,6 +1892,7 @@ module rpc_tb;
     ras_spurious_ack   = 0;
     ras_stray          = 0;
     ras_noise          = 0;
+    ras_hold_upper     = 0;
     ras_quiet          = 0;
     ras_lanes          = 4;
     disp_pool_size     = 16;
@@ -2631,6 +2673,102 @@ module rpc_tb;
     join
   endtask
 
+  // One access to this node with a core reset asserted at the given time after
+  // the ring edge that takes it. The ring monitor judges the response.
+  task automatic access_cut_by_core_reset(input bit [31:0] word, input real after_ns, inout int own, inout int cut);
+    bit [31:0] response;
+    bit        dropped;
+    int        id;
+    realtime   take;
+
+    if (word[31:30] == RING_READ && word[23:16] == REG_SCRATCH) ring_write(REG_SCRATCH, 16'h0505);
+    while (!core_certain_running() || ring_open || ring_tx_q.size() > 0) @(negedge ring_clk);
+    ring_send(word, id);
+    @(posedge ring_clk);
+    @(posedge ring_clk);
+    take = $realtime;
+    #(after_ns);
+    if (!ring_open || ring_open_time != take || ring_open_word != word)
+      fail($sformatf("access %08h not open %0.3f ns after its take", word, after_ns));
+    core_reset(40.0);
+    ring_wait(id, response, dropped);
+    if (dropped) fail($sformatf("access %08h cut by a core reset was dropped", word));
+    if (response[31:30] == 2'd3 && response[15:0] == CODE_RESET) cut++;
+    else own++;
+    wait_core_out_of_reset();
+  endtask
+
+  // Core resets swept over the core's access edge, and accesses in the first
+  // ring cycles after the release.
+  task automatic core_reset_sweep();
+    bit [31:0] words[5];
+    bit [31:0] response;
+    int        own;
+    int        cut;
+    int        cuts_so_far;
+
+    words[0] = ring_word(RING_WRITE, 0, REG_SCRATCH, 16'h1005);
+    words[1] = ring_word(RING_READ, 0, REG_SCRATCH, 0);
+    words[2] = ring_word(RING_WRITE, 0, REG_ID, 16'h1005);
+    words[3] = ring_word(RING_READ, 0, REG_ID, 0);
+    words[4] = ring_word(RING_READ, 0, REG_PARAM, 0);
+    own = 0;
+    cut = 0;
+
+    // between two and four core periods after the take, either answer
+    foreach (words[w])
+      for (int step = 0; step < 16; step++) access_cut_by_core_reset(words[w], 4.0 + step * 0.4, own, cut);
+
+    // before two core periods, code 2 only
+    for (int step = 0; step < 4; step++) begin
+      cuts_so_far = cut;
+      access_cut_by_core_reset(words[step % 2], 0.3 + step * 0.6, own, cut);
+      if (cut != cuts_so_far + 1)
+        fail($sformatf("access cut by a core reset %0.1f ns after its take was performed", 0.3 + step * 0.6));
+    end
+
+    // accesses from the release on, retried while the core leaves reset
+    for (int wait_cycles = 0; wait_cycles < 4; wait_cycles++) begin
+      core_reset(40.0);
+      repeat (wait_cycles) @(negedge ring_clk);
+      ring_do_access(RING_WRITE, REG_SCRATCH, 16'h3CC3 + 16'(wait_cycles), response);
+      if (response[31:30] != 2'd2) fail($sformatf("write after a core reset answered %08h", response));
+      ring_expect(REG_SCRATCH, 16'h3CC3 + 16'(wait_cycles), "SCRATCH written just after a core reset");
+      wait_core_out_of_reset();
+    end
+    $display("core resets in the crossing: %0d accesses performed, %0d answered code 2", own, cut);
+  endtask
+
+  // A write taken just before a ring reset, with the core clock slowed so that
+  // the core's access edge falls after the first ring edge in reset.
+  task automatic ring_reset_slow_core();
+    bit [31:0] response;
+    bit        dropped;
+    int        id;
+    real       period;
+
+    period    = period_ns;
+    ring_write(REG_SCRATCH, 16'h0FF0);
+    period_ns = 2.0;
+    cycles(4);
+    @(negedge ring_clk);
+    ring_send(ring_word(RING_WRITE, 0, REG_SCRATCH, 16'h5AA5), id);
+    @(posedge ring_clk);
+    @(posedge ring_clk);
+    #1.3;
+    if (!ring_open || ring_open_word != ring_word(RING_WRITE, 0, REG_SCRATCH, 16'h5AA5))
+      fail("ring write not open for the ring reset at a slow core clock");
+    ring_reset(32.0);
+    ring_wait(id, response, dropped);
+    if (!dropped) fail($sformatf("access open at a ring reset answered %08h, expected no response", response));
+
+    // the request reached the core domain a ring cycle before the reset dropped it
+    model.scratch = 16'h5AA5;
+    ring_expect(REG_SCRATCH, 16'h5AA5, "SCRATCH after a write cut by a ring reset at a slow core clock");
+    period_ns = period;
+    cycles(4);
+  endtask
+
   // Each reset alone, in mid-traffic and in mid-access.
   task automatic test_reset();
     bit [31:0] response;
@@ -2776,6 +2914,9 @@ module rpc_tb;
     preempt(TRIG_NOW);
     check_credits("after the resets");
     check_registers("after the resets");
+
+    core_reset_sweep();
+    ring_reset_slow_core();
   endtask
 
   // Save and restore cycles. In the ladder, blend tags are held while k
@@ -2849,9 +2990,68 @@ module rpc_tb;
     check_complete();
     ring_expect(REG_FREE_SLOTS, SB_SLOTS, "after the save and restore cycles");
     check_registers("RUN after the save and restore cycles");
+    drain_with_upper_lanes(0);
+    drain_with_upper_lanes(1);
+    wait_idle(20000);
+    check_complete();
     preempt(TRIG_NOW);
     check_credits("after the save and restore cycles");
     check_registers("after the save and restore cycles");
+  endtask
+
+  // The save of a preempt whose rasterizer leaves valid bits on lanes 1 to 3
+  // in the cycles without a group, held from its last group or random. A
+  // retire tag reaches the slot counts three cycles after the pin and the
+  // drain registers two cycles later, and the first save beat follows about
+  // six cycles after the drain ends. DRAIN_LIMIT, counted from the later of
+  // the acknowledge and the last retire tag, allows about four times the
+  // eleven cycles that this makes.
+  localparam int DRAIN_LIMIT = 40;
+
+  task automatic drain_with_upper_lanes(input bit random_lanes);
+    int ack_cycle;
+    int latest;
+    int latency;
+    bit done;
+
+    partners_default();
+    ras_ack_max   = 0;
+    ras_extra_max = 4;
+    shade_lat     = 2;
+    shade_jitter  = 2;
+    blend_lat     = 4;
+    blend_jitter  = 2;
+    feed(30, PK_LARGE, 0);
+    cycles(40);
+    ras_hold_upper = !random_lanes;
+    ras_noise      = random_lanes;
+    ack_cycle      = -1;
+    latency        = -1;
+    done           = 0;
+    fork
+      begin
+        preempt(TRIG_NOW);
+        done = 1;
+      end
+      while (!done) begin
+        @(negedge core_clk);
+        if (model.state == ST_DRAIN) begin
+          if (ack_cycle < 0) ack_cycle = cyc;
+          latest = (last_tag_cycle > ack_cycle) ? last_tag_cycle : ack_cycle;
+          if (cyc > latest + DRAIN_LIMIT && shade_q.size() == 0 && blend_q.size() == 0)
+            fail($sformatf("no save %0d cycles after the acknowledge and the last retire tag, lanes 1 to 3 %0s, model %0s",
+                           DRAIN_LIMIT, random_lanes ? "random" : "held", model.drained() ? "drained" : "not drained"));
+        end else if (ack_cycle >= 0 && latency < 0) begin
+          latency = cyc - latest;
+        end
+      end
+    join
+    ras_hold_upper = 0;
+    ras_noise      = 0;
+    if (ack_cycle < 0 || latency < 0) fail("preempt with lanes 1 to 3 valid was not seen in DRAIN");
+    $display("save %0d cycles after the acknowledge and the last retire tag, lanes 1 to 3 %0s", latency,
+             random_lanes ? "random" : "held");
+    packet_restore_last();
   endtask
 
   // Packets built by the bench, good and malformed.
@@ -3438,6 +3638,10 @@ module rpc_tb;
     ring_open_word   = 0;
     ring_open_id     = 0;
     ring_open_reset  = 0;
+    ring_open_time   = 0;
+    rexp_time        = 0;
+    ring_reset_time  = 0;
+    ring_reset_own   = 0;
     ring_ids         = 0;
     ring_forwarded   = 0;
     ring_scratch_either = 0;

@@ -50,6 +50,24 @@ xprop-check:
 		tests/xprop_tb.sv,$(XPROP_DIR)/sim.log)
 	grep '^xprop' $(XPROP_DIR)/sim.log
 
+# RING CROSSING
+
+CROSSING_DIR ?= $(BUILD)/crossing
+CROSSING_RTL ?= $(shell cat rtl/files.f)
+
+# The bench forces a delayed request into the core synchronizer, so it runs on the RTL alone. It prints
+# CROSSING PASS last, or CROSSING FAIL followed by a fatal stop. The check passes on exit status 0 with
+# CROSSING PASS as the last line, the simulator's report lines aside.
+crossing-check:
+	rm -rf $(CROSSING_DIR) && mkdir -p $(CROSSING_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 --Mdir $(CROSSING_DIR)/obj \
+		--top-module crossing_tb -o sim tests/icg_model.sv tests/tie_model.sv $(CROSSING_RTL) \
+		macros/fakeram_256x64.v macros/fakeregfile_128x64.v tests/crossing_tb.sv > $(CROSSING_DIR)/build.log 2>&1 \
+		|| { tail -20 $(CROSSING_DIR)/build.log; exit 1; }
+	$(CROSSING_DIR)/obj/sim > $(CROSSING_DIR)/sim.log 2>&1; status=$$?; \
+	grep '^crossing\|^CROSSING' $(CROSSING_DIR)/sim.log; \
+	test $$status -eq 0 -a "$$(grep -v '^- ' $(CROSSING_DIR)/sim.log | tail -1)" = "CROSSING PASS"
+
 # SLVT SHARE
 
 SLVT_DIR := $(CHECK_DIR)/slvt
@@ -98,4 +116,4 @@ own-checks:
 	$(MAKE) --no-print-directory power-check || status=1; \
 	exit $$status
 
-.PHONY: scan-check xprop-check slvt-check power-check own-checks
+.PHONY: scan-check xprop-check crossing-check slvt-check power-check own-checks
