@@ -138,6 +138,18 @@ run stage reached           WNS (ps)   TNS (ps)  hold (ps) overflow           DR
 054 1 GHz ECO metal, rel.   +79.1      0         +13.1     --                 0   (60.6%)            45b448e
 054 1 GHz base, release     +74.6      0         +13.1     --                 0   (60.5%)            45b448e
 054 1 GHz ECO, release      +78.5      0         +13.1     --                 0   (60.6%)            45b448e
+055 900 global route, FAIL  met        0         +15.0     1 / 0 tracks       --  --                 89eafa6
+055 900 g. route, 90% aim   met        0         +15.0     0 / 0 tracks       --  --                 89eafa6
+055 900 base, final         met        0         +9.8      0 / 0 tracks       0   12,320 (61%)       9b3b20a
+055 1 GHz base, final       met        0         +5.1      0 / 0 tracks       0   12,296 (61%)       9b3b20a
+056 1 GHz base, record      +134.7     0         +10.8     --                 0   (60.5%)            17cf6f5
+056 1 GHz ECO, record       +106.8     0         +10.7     --                 0   (60.6%)            17cf6f5
+056 1 GHz metal, record     +134.9     0         +10.6     --                 0   (60.5%)            17cf6f5
+056 1 GHz ECO metal, rec.   +106.9     0         +10.7     --                 0   (60.6%)            17cf6f5
+056 900 base, record        +137.0     0         +12.7     --                 0   (60.7%)            17cf6f5
+056 900 ECO, record         +116.9     0         +12.7     --                 0   (60.7%)            17cf6f5
+056 900 metal, record       +137.0     0         +12.7     --                 0   (60.7%)            17cf6f5
+056 900 ECO metal, record   +116.0     0         +12.7     --                 0   (60.7%)            17cf6f5
 === ======================= ========== ========= ========= ================== === ================== =======
 
 WNS is the worst setup slack of any path group, so a positive figure is the margin left. Run 010's
@@ -149,4 +161,6 @@ commit is the one at which ``make eco`` ran. The rows of run 050 marked s/e are 
 electrical checks alone (``--only slack,electrical``), and its rows marked trial ran from the working
 tree on top of the commit given. Run 054's rows marked 1st are the first release runs of the 1 GHz base
 and ECO, which failed their record check alone: they compared with release 1.1's rows of
-``runs/signoff.csv``, not with run 053's; "rel." is a release run.
+``runs/signoff.csv``, not with run 053's; "rel." is a release run. Run 055's "90% aim" row is a trial
+from the stitched placement of the row before it, with global placement's aim as a trial setting; the
+final rows are the flow's own timing, in which "met" is a worst setup slack of at least zero.
