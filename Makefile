@@ -60,6 +60,11 @@ bench:
 bench-only:
 	signoff run $(CONFIG) --only design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/bench-only
 
+# The ECO revision's testbench on its patched RTL. Some base logic, such as the walk front's interlock register, is
+# read only by the ECO's pass decision, so a fault in it shows in this bench alone.
+eco-bench: eco-sources
+	signoff run $(ECO_CONFIG) --only design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/eco-bench
+
 # PORT TRACES
 
 TRACE_DIR := $(BUILD)/traces
@@ -77,12 +82,12 @@ traces-record: $(TRACE_DIR)/sim
 # CI
 
 # The bench and the traces do not depend on the grade; the layout checks run for both grades.
-ci: bench traces crossing-check ci-layout
+ci: bench eco-bench traces crossing-check ci-layout
 	$(MAKE) --no-print-directory GRADE=1ghz ci-layout
 
 ci-layout: ci-flow check-floorplan equivalence-check early
 
-.PHONY: all bench bench-only traces traces-record ci ci-layout
+.PHONY: all bench bench-only eco-bench traces traces-record ci ci-layout
 
 # SIGN-OFF OF ALL REVISIONS
 

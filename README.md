@@ -136,6 +136,10 @@ Of the repaired layouts on main:
 - `signoff/pending` is empty and the project keeps no `tb/pending`: no item of
   any of the eight layouts is open (run 056). The release bars have not been
   run on them.
+- The walk front's interlock register (`front_interlock_q`) is read only by
+  the ECO revision's pass decision, so no output of the base can show a fault
+  in its load. The ECO revision's testbench fails on such a fault in four
+  runs, and CI runs it (`doc/plan.rst`, "Known weaknesses").
 - The crossing bench (`make crossing-check`) forces a delayed request inside
   the design, so it runs on the RTL alone and not on the netlists.
 - The flow has no repair after detailed routing. One 900 MHz layout of run
@@ -231,7 +235,8 @@ The test command, which CI runs, is
     make ci
 
 It runs `signoff` on the lock, design description, testbench, coverage and
-mutants, the port-trace comparison against the first passing RTL, and the
+mutants, and on the ECO revision's testbench with its patched RTL (`make
+eco-bench`), the port-trace comparison against the first passing RTL, and the
 ring crossing bench (`make crossing-check`, a delayed request and a ring reset
 after the take, on the RTL); then,
 for each grade, synthesis through global placement with the flow's checks, the
