@@ -936,8 +936,9 @@ run                           what it drives
                               the first cycle after release
 ``+test=cycles``              save and restore cycles that put the partial
                               entry on every slot and lane
-``+test=stream``              long backpressure and a restore packet failing
-                              each check
+``+test=stream``              long backpressure, a restore packet failing
+                              each check, and restored counts with bit 15
+                              set, saved back and then walked to the end
 ``+test=errors``              credit latency, recycled credits, ``ERR_TAG``
                               and ``ERR_WALK``
 ``+test=ring``                every register, read-only writes, unknown
@@ -1064,3 +1065,16 @@ no.    what it changes, and why no test reaches it
 Draw 1 is the sign-off command's default draw and draw 2 its ``--seed 2``.
 Both meet the bars (28 and 27 of 30 caught, 18 and 19 of 20 in control
 logic) on the testbench of commit ``fcbedd9``.
+
+Two one-line faults outside the draws are covered as follows:
+
+- ``front_interlock_q`` (scoreboard.sv) never loaded from the decision.
+  No output of the base revision can show it, because only the ECO
+  revision's pass decision reads the register. The ECO revision's
+  testbench fails on it in the interlock, starts, cycles and eco runs, and
+  CI runs that testbench as well (``make eco-bench``).
+- The restore's blended count without its bit 15. The stream run restores
+  entries whose counts have bit 15 set, saves them back before any offer
+  is taken and then walks them to the end. With the fault the restored
+  slot never balances, so the preempt after the restore is never answered
+  and the run fails.

@@ -3099,6 +3099,53 @@ module rpc_tb;
     return head;
   endfunction
 
+  // Restored counts with bit 15 set come back unchanged in a save, and the
+  // slots free on them. The partial entry's counts wrap on its next quads.
+  task automatic restore_high_counts(input int perm[SB_SLOTS]);
+    record_q_t  records;
+    slot_q_t    slots;
+    bit [127:0] beats[$];
+    prim_t      first;
+    prim_t      p;
+    bit [15:0]  count;
+    int         entry;
+
+    first = make_prim(PK_LARGE, 0);
+    while (first.n < 5) begin
+      first.tracked = 0;
+      first = make_prim(PK_LARGE, 0);
+    end
+    records.push_back(first.record);
+    for (int r = 1; r < 6; r++) begin
+      p = make_prim((r == 3) ? PK_EMPTY : PK_RANDOM, 0);
+      records.push_back(p.record);
+    end
+    for (int k = 0; k < 6; k++) slots.push_back(perm[SB_SLOTS - 1 - k]);
+    first.passed = 2;
+    build_packet(beats, records, slots, 1, first.walk_state(2, 8'(slots[0])), 16'hFFFE, first.x[1], first.y[1]);
+    for (int k = 1; k < 6; k++) begin
+      entry = 1 + 4 * records.size() + k;
+      count = 16'h8000 | 16'(rnd(32768));
+      beats[entry][49:34] = count;
+      beats[entry][65:50] = count;
+      beats[entry][81:66] = count;
+    end
+
+    // saved again before any offer is taken
+    ras_ready_pct = 0;
+    restore(beats, STATUS_DONE);
+    cycles(20);
+    preempt(TRIG_NOW);
+    expect_packet(last_save, beats, "save of restored counts with bit 15 set");
+
+    // walked to the end
+    ras_ready_pct = 100;
+    restore(beats, STATUS_DONE);
+    wait_idle(20000);
+    ring_expect(REG_FREE_SLOTS, SB_SLOTS, "after walking the entries with restored counts");
+    preempt(TRIG_NOW);
+  endtask
+
   // Save and restore streams under backpressure, and every restore check.
   task automatic test_stream();
     record_q_t  records;
@@ -3248,6 +3295,7 @@ module rpc_tb;
     packet_restore_last();
     wait_idle(40000);
     preempt(TRIG_NOW);
+    restore_high_counts(perm);
 
     // and the context saved under backpressure
     restore(packet.beats, STATUS_DONE);
