@@ -150,6 +150,8 @@ run stage reached           WNS (ps)   TNS (ps)  hold (ps) overflow           DR
 056 900 ECO, record         +116.9     0         +12.7     --                 0   (60.7%)            17cf6f5
 056 900 metal, record       +137.0     0         +12.7     --                 0   (60.7%)            17cf6f5
 056 900 ECO metal, record   +116.0     0         +12.7     --                 0   (60.7%)            17cf6f5
+057 bench, two faults       --         --        --        --                 --  --                 10b10f9
+057 900 gatesim, 4 revs     --         --        --        --                 --  --                 10b10f9
 === ======================= ========== ========= ========= ================== === ================== =======
 
 WNS is the worst setup slack of any path group, so a positive figure is the margin left. Run 010's
@@ -163,4 +165,5 @@ tree on top of the commit given. Run 054's rows marked 1st are the first release
 and ECO, which failed their record check alone: they compared with release 1.1's rows of
 ``runs/signoff.csv``, not with run 053's; "rel." is a release run. Run 055's "90% aim" row is a trial
 from the stitched placement of the row before it, with global placement's aim as a trial setting; the
-final rows are the flow's own timing, in which "met" is a worst setup slack of at least zero.
+final rows are the flow's own timing, in which "met" is a worst setup slack of at least zero. Run 057's
+rows are testbench and gate simulation runs, with no layout change.
