@@ -53,6 +53,11 @@ base, ``10b10f9``                       12 of 12 pass (no output can     stream 
 ECO, ``10b10f9``                        4 of 12 fail                     stream fails
 ======================================  ===============================  ==============================
 
+The same was seen through the sign-off command in a clean clone of ``291362a``: with the first fault
+``make eco-bench`` fails (bench 12 of 16 items, the four runs above), and with the second ``make
+bench-only`` fails (bench 15 of 16, the stream run). ``.ci/run`` on the clone without a fault passed in
+11 minutes with an empty HOME.
+
 With the second fault the stream run stops at its own time-out, ``no response to command 1``: the
 preempt after the restore is taken in RESUME, and DRAIN never ends because the restored slot's blended
 count no longer equals its emitted count.
